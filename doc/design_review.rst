@@ -1,0 +1,175 @@
+JSC design review
+=================
+
+The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing case
+found, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are
+named by their plusargs (``test=workload``), and flow runs by their record in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The first frame of every scan took the previous scan's phase and coefficients, because tau is formed a frame
+       ahead and the scan start is seen only with the frame's beat 0.
+     - high
+     - Superseded by second-review case 1. Positions belong to the output frame, whose scan start is known D
+       frames ahead, so the restart needs no second multiplier.
+     - ``test=scanstart``
+   * - 2
+     - Whole bands routed to lanes with four-beat buffers made beat 3 wait 22 cycles, and round-robin with free
+       acceptance still gave 16 cycles for beat 9.
+     - high
+     - Beat b goes to lane b mod 3 and is accepted only when its lane starts it on the next edge.
+     - latency assertion in every run, ``test=workload`` throughput figure
+   * - 3
+     - The latency table left out the output register (valid at edge 14), and three lanes shared one assembly
+       register.
+     - medium
+     - One assembly register a lane, rounding constant added with x0, saturation in the last Horner cycle, output
+       register at edge 13, a 16-beat FIFO with credit pacing.
+     - latency assertion, ``test=backpressure``
+   * - 4
+     - The read-during-write bypass replaced only the newest sample, so with offset 2 the read of pair k - 1 met its
+       own write and x[k - 1] was lost.
+     - medium
+     - The whole written word replaces the read data when a macro's read and write addresses match.
+     - ``test=offsets`` at O = 2 and O = 62, gate-level runs from random memories
+   * - 5
+     - Four lanes need ten macros and a 12-cycle frame, two lanes need 768 words a macro, and the sizing rule could
+       still pick four.
+     - medium
+     - The lane count is fixed at 3 with its reason. The planned size is corrected to the synthesized count.
+     - trial synthesis record in runs/
+   * - 6
+     - The eight macros do not fit the 46% outline with 40 um channels (1,516 um of macro in a 1,651 um wing), and
+       every macro side has pins.
+     - high
+     - The 46% outline is tried first, then three arrangements, then the smallest outline that routes, with the
+       die-area miss listed. No macro sits flush with the edge.
+     - floorplan record in runs/
+   * - 7
+     - The tree was planned to 0.40 ns clock slew, but sign-off allows 150 ps at typical, and a leaf at 0.40 ns at ss
+       gives 250 to 270 ps there.
+     - high
+     - The tree is built for about 0.23 ns at ss, eight stages of about 0.43 ns, with the clock pin in the gap
+       between lanes 1 and 2.
+     - clock slew, skew and insertion scripts at every corner
+   * - 8
+     - No cell meets the SRAMs' 0.04 ns limit on address and mask at ss, so repair stops and the electrical check
+       fails.
+     - high
+     - A run-time Liberty copy without the limit, 0.10 ns on those pins in the SDC, a driver at each pin, and the
+       pins listed as macro pins with that reason.
+     - sign-off electrical check, flow log
+   * - 9
+     - A macro turned by 90 degrees lays its met4 supply stripes parallel to the met5 straps, so a regular grid never
+       reaches four macros.
+     - high
+     - Each turned macro gets its own met5 pair over one pair of stripes, its position snapped to them.
+     - unconnected-supply check in CI, sign-off grid and IR checks
+   * - 10
+     - The IR basis took 5 mW a macro, but sign-off adds that to the Liberty clock energy, about 9.6 mW in all.
+     - medium
+     - The 5 mW of the requirements stays. The straps are sized for about 9.6 mW a macro.
+     - sign-off IR check, marked as an estimate
+   * - 11
+     - With two resets the toggle handshake acknowledges a write that a core reset lost, and repeats an access after a
+       register-port reset.
+     - high
+     - Both sides of the crossing block and track on either reset, ``reg_ack`` stays low until both domains are out
+       of reset, and a pending request is retried once.
+     - ``test=resets`` runs (seeds 1 and 2)
+   * - 12
+     - After a core reset the lanes sent samples from words never written, and a ghost set before the templates were
+       loaded staged a wrong update.
+     - medium
+     - Zero output after a core reset, and the fit runs only once the host sets FIT_ENABLE.
+     - ``test=resets``, ``test=ghost``, gate-level runs
+   * - 13
+     - A reset in mid-frame rotated the frame count against the sender, and a reset in mid-set mixed old and new
+       ghost bins.
+     - medium
+     - After a core reset the input drops beats until the next frame start, the phase and frame count wait for the
+       next scan start, and the ghost input drops bins through the next last bin.
+     - ``test=resets``, ``test=sync``
+   * - 14
+     - The coefficient stage had one cycle for the divisions by 3 and 6, the bypass and the wire, about 11 to 12 ns at
+       ss.
+     - medium
+     - Coefficients are computed six times over as integer sums, and the last step multiplies by mu / 6.
+     - placed timing at ss with derates, runs/
+   * - 15
+     - The shear term needs the ZPD frame of the current scan before the metrology front end has seen it, and a
+       stalled sample input moves the match of pairs to frames.
+     - medium
+     - The shear term uses the previous scan's ZPD offset, and the interface states that the offset is exact only
+       while the sample input is not held off.
+     - ``test=metrology``
+   * - 16
+     - A flow SDC holding ``scan_en`` at 0 leaves shift hold unrepaired, and an asynchronous reset could move an SRAM
+       select between edges.
+     - medium
+     - The flow SDC leaves ``scan_en`` and ``test_mode`` free. SRAM select and write-enable registers take a
+       synchronous reset.
+     - sign-off hold in shift mode, ``test=resets``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Tau and the shear term were evaluated for input frame k, while the output belongs to frame k - D. With D = 32,
+       k_zpd = 500 and sigma = 0.02, grid point 990 took a shear of -9.56 samples for +9.80, and the last 32 outputs of
+       each scan took the next scan's coefficients.
+     - high
+     - Positions are evaluated for the output frame with its own scan index. The phase, coefficients and ZPD offset
+       switch D frames after the input scan start, on the frame that carries ``sample_out_scan_start``.
+     - ``test=scanstart``, ``test=metrology``
+   * - 2
+     - The typical-only SRAM view was scaled by 1.166 at ss, while kit cells are about 1.5 times slower there, so the
+       half-cycle read path could pass sign-off and fail in slow, aged silicon.
+     - high
+     - At the slow corner the SRAM late derate and setup checks are also scaled by the typical-to-slow ratio measured
+       on kit cells, and the fast corner alike for hold.
+     - derate script, sign-off timing at ss and ff
+   * - 3
+     - A register-port reset alone cleared the core-side crossing registers asynchronously, so a false write strobe
+       or a write with half-cleared data could reach the running register file.
+     - high
+     - The running side synchronizes the other reset's level, blocks strobes and tracks the toggle. The toggle path is
+       longer than the reset path, and the held address and data have no reset.
+     - ``test=resets`` with the register-port reset in every phase of a transfer
+   * - 4
+     - Zero output ended after D + 3 frames, but positive offsets reach back up to 62 samples, so unwritten words were
+       sent as valid data for up to 30 frames.
+     - medium
+     - Zeros are sent until 64 frames are written after a core reset.
+     - ``test=resets`` with offsets near 60 samples
+   * - 5
+     - Each ghost correction is one scan old, and at unity gain the loop oscillates (0, 0, 1, 2, 2, 1, 0 ...).
+     - medium
+     - The hardware saturates the loop gain at 0.5, and the specification states the return delay for which the loop
+       is stable.
+     - ``test=ghost`` closed loop
+   * - 6
+     - Nothing defined the origin of the unwrapped phase, so the ZPD marker could sit thousands of fringes off.
+     - medium
+     - At each input scan start the unwrapped phase is loaded from ZPD_START, and the marker is its sign change.
+     - ``test=metrology``

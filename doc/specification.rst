@@ -1,0 +1,568 @@
+JSC specification
+=================
+
+JSC corrects the sampling jitter and the off-axis shear of the detector samples of an FTIR sounder. The instrument
+samples 48 channels on a fixed clock, so vibration of the scan mirror appears as a periodic timing error, and
+off-axis pixels see a stretched path difference. JSC resamples every channel onto the nominal path-difference grid
+by cubic Lagrange interpolation, at a position that a timing-error model gives for each sample. The model sums
+eight harmonics of the scan period and adds a shear term for each channel. The harmonic coefficients are refined
+once a scan from the ghost bins that the spectral block returns, so the correction loop is closed through the
+spectral block.
+
+The block is hardened as one flat level ``jsc`` in sky130 (sky130hd cells and the kit's SRAM macros), with a core
+clock of 83.3 MHz. Ports and registers are given in the interface document (JSC interface). This document gives the
+function, the arithmetic, the pipeline and the physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+     - Memories
+   * - Sample input
+     - ``sample_input``
+     - input register at the west edge, frame and beat count, routing of beats to lanes, pacing by lane and by
+       output credit, frame synchronization
+     - none
+   * - Metrology front end
+     - ``metrology_frontend``
+     - offset and gain on I and Q, arctangent by a pipelined CORDIC, unwrap to fringe phase, zero-path-difference
+       (ZPD) marker
+     - none
+   * - Timing-error model
+     - ``timing_model``
+     - harmonic sum, scan tracking for output frames, coefficient sets, shear term, tap index and fraction for every
+       slot of every lane
+     - none
+   * - Farrow lane (three)
+     - ``farrow_lane``
+     - window store, tap read, Lagrange coefficients, three-step Horner chain, beat assembly
+     - two 512x32
+   * - Output
+     - ``sample_output``
+     - output FIFO and output register at the notch, credit count
+     - none
+   * - Ghost fit
+     - ``ghost_fit``
+     - bin store, correlation against templates, 2x2 least-squares solve for each harmonic, loop gain and clamps
+     - one 512x32, one 256x32
+   * - Register port
+     - ``register_port``
+     - four-phase port on ``reg_clk``, crossing to ``clk``, register file
+     - none
+
+Kit cells are used only through wrappers: ``sram_512x32`` (sky130_sram_2kbyte_1rw1r_32x512_8), ``sram_256x32``
+(sky130_sram_1kbyte_1rw1r_32x256_8), ``clock_gate`` (sky130_fd_sc_hd__sdlclkp_4), ``synchronizer`` (two flip-flops)
+and ``reset_synchronizer``.
+
+The number of lanes is 3. Two lanes would need 768 words a macro for a 64-sample window, and four lanes would need
+ten macros, which the outline cannot hold, and a 12-cycle frame, which one harmonic multiplier cannot serve. Three
+lanes keep the window, the eight macros and one corrected sample per lane and cycle.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode (``func``)
+     - Shift mode (``shift``)
+   * - ``clk``, core
+     - 12.0 ns
+     - 40.0 ns
+   * - ``reg_clk``, register port, asynchronous to ``clk``
+     - 50.0 ns
+     - 40.0 ns
+
+Both resets (``rst_n`` for the core, ``reg_rst_n`` for the register port) are active low, asserted asynchronously
+and released through a two-flip-flop reset synchronizer in their own domain. In ``func`` mode ``scan_en`` and
+``test_mode`` are 0. In ``shift`` mode both are 1 and both clocks run at 40 ns. ``test_mode`` passes the reset pins
+straight to the reset nets, so that every reset pin is controllable in test.
+
+Data format
+-----------
+
+A beat carries four signed 16-bit samples of one pixel row of one band, column 0 in bits 15:0 up to column 3 in bits
+63:48. Twelve beats make a frame, in the order band 0 rows 0 to 3, band 1, band 2, so beat b holds channels 4b to
+4b + 3. The start flags mark beat 0 of a frame (``frame_start``) and beat 0 of the first frame of a scan
+(``scan_start``). The output has the same format and order, and every input frame gives one output frame.
+
+Input frames are counted after a core reset, and k is the count of the frame being processed (0 for the first
+complete frame). Output frame j = k - D is sent for input frame k, where D is the base delay (register BASE_DELAY,
+2 to 62, 32 after reset). Output beat b of input frame k holds the channels of beat b, resampled at grid point k - D.
+``sample_out_scan_start`` is set on beat 0 of the output frame of input frame K when input frame K - D carried
+``sample_in_scan_start``.
+
+Lanes and pacing
+----------------
+
+Beat b of a frame goes to lane b mod 3, so lane 0 takes beats 0, 3, 6 and 9, and each lane serves 16 channels of all
+three bands. A lane processes one channel a cycle. The lane-local channel of slot s of beat l + 3q is 4q + s.
+
+A beat is accepted only when its lane can start it on the next edge. A lane that started a beat at edge t can start
+its next one at edge t + 4, so at most three beats are accepted in four cycles, a frame takes 16 cycles and each lane
+emits one corrected sample a cycle. The channel rate is then 3 x 83.3 MHz / 48 = 5.2 MS/s.
+
+The output unit holds a FIFO of 16 beats behind the output register at the notch, 17 beats in all.
+``sample_in_ready`` admits a beat only while every accepted beat that has not reached the output unit, every beat
+held there and the new one fit in those 17 places. Back-pressure from the spectral block therefore reaches the input
+without stopping a lane, and lanes never stall.
+
+Frame synchronization
+~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the input accepts and drops beats until a beat with ``sample_in_frame_start``. A beat with
+``frame_start`` before beat 11 of the current frame, or a beat without it after beat 11, is a sync error. That beat is
+accepted and dropped, FRAME_ERRORS counts it, and the input drops beats until the next ``frame_start``. Beats of the
+broken frame that were already taken are processed and sent, so the output frame is short. A channel whose sample
+was lost pairs two samples that are not adjacent in its next window word, so its output is not defined for the next
+64 frames.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the edge that accepts an input beat (edge 0) to the edge after which its output beat is
+valid at the port. The requirements limit it to 13 core cycles without contention. The window of the requirements
+is the 64-sample raw window that a lane holds for each channel. Its newest sample comes with the accepted beat, so
+latency runs from the acceptance of that beat. A beat waits longer only behind earlier beats in the output FIFO,
+which is the contention that the limit excludes.
+
+.. list-table:: Slot 0 of a beat
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - beat accepted into the input register at the west edge; the lane's read-address, read-select and write
+       registers for slot 0 are loaded from positions prepared in advance
+   * - 1
+     - macros sample the pair write and both tap reads; the lane copies the beat
+   * - 2
+     - read data, valid after the falling edge, captured at the macro pins
+   * - 3
+     - C1, C2, C3 and x0 with the rounding constant, after the written-word substitution
+   * - 5
+     - T1, a two-cycle multiply
+   * - 7
+     - T2, a two-cycle multiply
+   * - 9
+     - y, rounded and saturated, in slot 0 of the lane's assembly register
+   * - 12
+     - slot 3 written, beat complete
+   * - 13
+     - beat in the output register at the notch, valid
+
+This meets the limit with no cycle to spare. The tap index and fraction of a slot are computed before its beat
+arrives, so the read address does not wait for the data. If placement shows that the beat needs a second register to
+cross the die, that cycle must come out of the Horner chain.
+
+Window store
+------------
+
+Each lane holds a 64-sample window for each of its 16 channels in two 512x32 macros, A and B. A word holds the pair
+of consecutive samples that starts at j, with x[j] in bits 15:0 and x[j + 1] in bits 31:16. With j6 = j mod 64, the
+pair goes to A when bit 1 of j6 is 0 and to B otherwise, at address 32 ch + 2 (j6 >> 2) + (j6 & 1). Each macro then
+holds 32 pairs of each channel.
+
+A new sample x[k] completes the pair k - 1, which is written on port 0 of its macro. The previous sample of each
+channel is kept in a register bank (0 after reset), so the write needs no read. The four taps x[m - 1] to x[m + 2]
+are the pair m - 1 and the pair m + 1, which always lie in different macros and are read together on port 1.
+
+Read data leaves a macro after the falling edge, so it is captured in a register at the macro's read pins with no
+logic in front. A read of the word being written in the same cycle is undefined in the macro. That happens only for
+m = k - 2 (offsets between 1 and 2 samples), where the pair m + 1 is the one being written, so when a macro's read and write addresses match, the whole
+written word replaces the read data.
+
+After a core reset the window holds no valid sample until 64 frames have been written. Every output sample produced
+by input frames 0 to 62 is therefore 0, whatever offset the timing model gives. Memories keep their contents through
+a reset, and these zeros hide both power-up contents and samples from before the reset.
+
+Interpolation
+-------------
+
+With x-1 = x[m - 1], x0 = x[m], x1 = x[m + 1] and x2 = x[m + 2], the Lagrange coefficients are computed six times
+over, as integers, so that no constant divider sits in the path:
+
+.. code-block:: text
+
+   C3 = (x2 - x-1) + 3 (x0 - x1)              19 bits signed
+   C2 = 3 (x-1 + x1) - 6 x0                   20 bits signed
+   C1 = 6 x1 - 2 x-1 - 3 x0 - x2              20 bits signed
+   T1 = ((C3 * mu) >>> 12) + C2
+   T2 = ((T1 * mu) >>> 12) + C1
+   y  = sat16((x0 * 2^15 + 2^14 + T2 * mu6) >>> 15)
+
+The fraction mu is 12 bits unsigned (mu / 4096 of a sample) and mu6 = (mu * 2731) >> 11 approximates mu / 6 in units
+of 2^-15. ``>>>`` is an arithmetic shift, that is floor division. sat16 clamps to -32768 to 32767. With mu = 0 the
+output is exactly x0.
+
+Timing-error model
+------------------
+
+Positions are evaluated for the output frame that an input frame produces, so the phase and the shear belong to the
+grid point being sent. The output scan index n is 0 on the frame that carries ``sample_out_scan_start`` and counts up
+by one a frame after it, stopping at 65,535. Before the first output scan start after a core reset there is no scan,
+and tau and the shear term are 0.
+
+Harmonic sum
+~~~~~~~~~~~~
+
+The phase is theta_n = n x PHASE_STEP mod 2^24 (24 bits to a turn). For harmonic h = 1 to 8 the table index is
+q_h = ((h x theta_n) mod 2^24) >> 14, 1024 steps to a turn. A quarter-wave table holds
+S[i] = round(32767 sin(2 pi (i + 0.5) / 1024)) for i = 0 to 255. The sine of q is S[i], S[255 - i], -S[i] and
+-S[255 - i] in quadrants 0 to 3 (quadrant q >> 8, i = q & 255), and the cosine of q is the sine of q + 256 mod 1024.
+
+.. code-block:: text
+
+   acc    = sum over h of (a_h cos(q_h) + b_h sin(q_h))       units of 2^-25 sample
+   tau12  = (acc + 2^12) >>> 13                               units of 2^-12 sample
+
+The coefficients a_h and b_h are signed 16-bit values in units of 2^-10 sample. The sum is formed with one multiplier,
+16 products a frame.
+
+Shear and offset
+~~~~~~~~~~~~~~~~
+
+Each channel c has a shear scale sigma_c (register SHEAR[c], signed, units of 2^-16 sample a frame). With n_zpd the
+ZPD offset in frames (register ZPD_FRAME):
+
+.. code-block:: text
+
+   shear12 = (sigma_c * (n - n_zpd)) >>> 4
+   O       = D * 4096 + tau12 + shear12
+
+O is clamped to 4097 to 62 x 4096 (1 + 2^-12 to 62 samples), so all four taps stay in the window, and CLAMP_COUNT
+counts every clamped channel position. Below 2 samples the taps x[k - 1] and x[k] are needed, and x[k] is being
+written in the same cycle, which is why the written-word substitution of the window store exists. With m_off = O >> 12 and f = O & 4095, the tap index is m = k - m_off and mu = 0 when f = 0, and
+otherwise m = k - m_off - 1 and mu = 4096 - f.
+
+Scan boundaries
+~~~~~~~~~~~~~~~
+
+Let input frame K produce an output scan-start frame. Because D is at least 2, this is known when beat 0 of input
+frame K - 2 is accepted. At that acceptance the active coefficient set is updated from the staged set, each value
+moving toward its staged value by at most COEF_STEP and then being clamped to plus or minus COEF_LIMIT. ZPD_FRAME
+takes the offset that the metrology front end measured in the previous scan at the same point. A set staged later
+waits for the following scan start. The harmonic sum for frame K is formed after this point, two frames ahead of use,
+and is ready before beat 0 of frame K can be accepted.
+
+The coefficients of a scan therefore change only at its first output frame, and the last D output frames of a scan,
+which leave while the next input scan has begun, still use that scan's set, phase and ZPD offset.
+
+Metrology front end
+-------------------
+
+The front end receives the laser's I/Q pair and turns it into fringe phase:
+
+.. code-block:: text
+
+   I' = sat16(((I - I_OFFSET) * I_GAIN) >>> 14)           I_GAIN in Q2.14, likewise for Q
+
+The arctangent is a vectoring CORDIC on x = I', y = Q' with 18-bit internal values. If x < 0, x and y are negated and
+z starts at 0x8000, else at 0. For i = 0 to 13, if y >= 0 then x += y >>> i, y -= x >>> i, z += A[i], otherwise the
+signs are reversed. A[i] = round(atan(2^-i) / 2 pi x 65536), and the phase is z mod 2^16 in turns.
+
+Successive phases are unwrapped: d = phi - phi_prev taken as a signed 16-bit value, U = U + d, with U a signed 32-bit
+phase in units of 2^-16 fringe. The first pair after a core reset only sets phi_prev.
+
+The phase alone gives no origin, so the host programs ZPD_START, the phase of the scan-start frame relative to ZPD.
+At the acceptance of beat 0 of each input scan-start frame, U is loaded with ZPD_START. The ZPD marker is the first
+pair of the scan after which U changes sign. At the marker the measured ZPD offset is the index, within the scan, of
+the latest input frame whose beat 0 was accepted before the pair (the scan-start frame has index 0). The offset is
+exact only while the sample input is not held off, because a stalled sample stream no longer marks time. The measured
+offset becomes the shear term's n_zpd at the next output scan start.
+
+The front end takes 20 cycles from a pair to its phase. A marker among the pairs of the last 20 cycles before the next
+scan start still updates ZPD_MEASURED, but it is not in the offset that the next scan takes, and two scan starts
+within 20 cycles give no offset. Scans are far longer, and the ZPD lies near the middle of a scan.
+
+Ghost fit
+---------
+
+The spectral block returns 256 ghost bins a scan (64 bits each, re in 31:0, im in 63:32). They are written into the
+bins macro as two words a bin (re at word 2i, im at 2i + 1), so ``ghost_in_ready`` admits one bin every two cycles.
+A set ends with ``ghost_in_last``. A set of other than 256 bins is discarded and counted in GHOST_DISCARDS, and bins
+beyond the 256th are not written. The fit runs after a complete set only when CONTROL.FIT_ENABLE is set, which the
+host does after loading the templates.
+
+The template memory holds 16 templates of 16 complex entries (re in 15:0, im in 31:16), template t at words 16t to
+16t + 15. Harmonic h uses template 2(h - 1) as its cosine template C and 2(h - 1) + 1 as its sine template S, and owns
+bins 32(h - 1) to 32(h - 1) + 31. Entry i mod 16 of a template applies to bin i of the harmonic. With g the bins and
+sums over the 32 bins:
+
+.. code-block:: text
+
+   A11 = sum(C.re^2 + C.im^2)     A22 = sum(S.re^2 + S.im^2)     A12 = sum(C.re S.re + C.im S.im)
+   b1  = sum(C.re g.re + C.im g.im)                              b2  = sum(S.re g.re + S.im g.im)
+   A'  = A >>> 8                  b'  = sat32(b >>> GHOST_SHIFT)
+   det = A11' A22' - A12'^2
+   qa  = sat18(trunc((A22' b1' - A12' b2') / det))
+   qb  = sat18(trunc((A11' b2' - A12' b1') / det))
+   da  = clamp((qa * gain) >>> 15, -COEF_STEP, +COEF_STEP)        db likewise
+
+The staged coefficient becomes the active one plus the correction, clamped to plus or minus COEF_LIMIT. A harmonic
+with det <= 0 keeps its staged values and counts in FIT_SKIPS. One divider serves all sixteen divisions. All eight
+harmonics are staged in one cycle at the end of the fit, and FIT_COUNT counts fits.
+
+Loop stability
+~~~~~~~~~~~~~~
+
+The last output frames of scan n leave D frames into scan n + 1, so the bins of scan n reach the block during scan
+n + 1 and can only update scan n + 2. The correction is measured with the coefficients of scan n and added to those
+of scan n + 1, which gives x[n + 2] = x[n + 1] + g (t - x[n]) for a coefficient x with target t and gain g. The poles
+are the roots of z^2 - z + g, which lie on the unit circle at g = 1, so a gain of 1 oscillates with a period of six
+scans. The hardware stores LOOP_GAIN saturated at 0x4000 (g = 0.5), where the poles have a magnitude of 0.71. The loop
+is stable for a return delay of one scan. A longer return delay is outside this specification.
+
+Register port and clock crossing
+--------------------------------
+
+``reg_req`` and ``reg_ack`` form a four-phase handshake on ``reg_clk``. The port holds the address and write data and
+sends a request toggle through a synchronizer into the ``clk`` domain, where the register file and the memories are.
+The access is executed there, and read data and a completion toggle return the same way. The held address, write
+data and read data have no reset and are used only while their toggle says they are stable.
+
+A toggle handshake with two resets can see a false toggle when only one side is reset. Each side therefore
+synchronizes the other side's reset level through a plain two-flip-flop synchronizer. While the other side is seen in
+reset, or the side itself is in reset, the side takes no strobe and its last-seen toggle follows the synchronized
+toggle, so no edge is seen when the resets end. The toggle paths are four flip-flops long and the reset-level paths
+two, so the block always arrives before a toggle change that a reset causes. An asynchronous clear of the running
+side's crossing registers is never used, because it could strobe the register file between edges.
+
+Resets
+------
+
+A core reset (``rst_n``) alone returns every ``clk``-domain register to its reset value: configuration, coefficients,
+counters, pipelines and the FIFO. Memories keep their contents. While it lasts, ``sample_in_ready``,
+``ghost_in_ready`` and ``sample_out_valid`` are 0 and register accesses wait. Afterwards the sample input drops beats
+until the next ``sample_in_frame_start``, the phase and the frame count wait for the next scan start, the first 63
+input frames give zero samples, and the ghost input drops bins up to and including the next ``ghost_in_last``. A
+register request that was pending when the core reset is retried once the core leaves reset and then acknowledged
+once. Any earlier effect of it was undone by the reset.
+
+A register-port reset (``reg_rst_n``) alone resets only the ``reg_clk`` side. Core state and traffic continue. A
+request in progress when it falls may or may not take effect, and ``reg_ack`` stays 0 until both domains are out of
+reset.
+
+Each reset, alone or with the other, must be held for at least 200 ns (four ``reg_clk`` cycles, which also covers
+four ``clk`` cycles). That lets the two-stage reset synchronizers and the reset-level synchronizers of the crossing
+see it, and lets the crossing's last-seen toggles follow their toggles, on both clocks. The core pipelines are
+cleared asynchronously and need no extra length.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a mux-D scan flop. There are eight chains, seven in the ``clk`` domain and one in the ``reg_clk``
+domain, so no chain crosses a domain and no lockup latch is needed. Chains are balanced and stitched by location after
+global placement, and none ends on the first stage of a synchronizer. Scan ports are declared in the RTL with
+``scan_out`` tied low until the chains are stitched.
+
+Clock gates use ``sdlclkp`` with SCE on ``scan_en``. There is a gate for each lane's pipeline, one for each
+coefficient bank, one on the ghost fit's datapath and one on the metrology pipeline. Each enable covers every cycle in
+which its registers must load.
+
+The registers that drive SRAM select and write-enable pins take a synchronous reset, so that a reset never moves them
+between clock edges.
+
+Timing constraints
+------------------
+
+Constraints are arranged by clock and interface, one SDC for each mode, and a flow SDC that leaves ``scan_en`` and
+``test_mode`` free so that shift paths get hold repair. Setup is signed off at ss_100C_1v60 with maximum RC and hold
+at ff_n40C_1v95 with minimum RC, with 360 ps of setup and 50 ps of hold uncertainty in both modes.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - External delay
+   * - sample input (``sample_in_*``)
+     - ``clk``
+     - 6.0 ns
+   * - metrology (``metrology_*``)
+     - ``clk``
+     - 5.4 ns
+   * - ghost bins (``ghost_in_*``)
+     - ``clk``
+     - 4.8 ns
+   * - corrected output (``sample_out_*``)
+     - ``clk``
+     - 4.8 ns
+   * - register port
+     - ``reg_clk``
+     - 22 ns
+   * - scan ports
+     - both
+     - 40% of the 40 ns shift period
+
+The same delay applies to both directions of an interface. The register port's outputs take its 22 ns input budget,
+since the requirements give only the input. Every input is driven by ``sky130_fd_sc_hd__buf_2`` and every output
+loads 10 fF.
+
+The end-of-life derate applies in every mode and corner: a late cell derate of 1.113 (5% OCV and 6% aging) and an
+early one of 0.95, nets plus and minus 5%. The SRAM macros have only a typical view, so their instances take 1.166
+late and 0.90 early. A typical view understates a slow corner by far more than 10%, so at the slow corner the SRAM
+late derate is further multiplied by the typical-to-slow delay ratio measured on kit cells, and the macro's setup
+checks are scaled alike. At the fast corner the early derate is multiplied by the typical-to-fast ratio for hold.
+The ratios come from the kit's Liberty files and are given with the constraints.
+
+The transition limit is 0.75 ns on data and 0.40 ns on clock paths. The SRAM Liberty limits the address, mask and
+select pins to 0.04 ns, which no cell meets at the slow corner. The flow reads a run-time copy of that Liberty without
+the limit, the SDC sets 0.10 ns on those pins, and each is driven by a register or a buffer at the macro.
+
+The register crossing and the reset inputs are bounded by ``set_max_delay -ignore_clock_latency`` of one core period
+(12.0 ns), with hold cut.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L whose bounding box is 1.6:1, with the spectral block filling its southeast quarter (the notch).
+Standard cells take 46% of the core area that the macros leave free. The planned figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - standard-cell area
+     - 37,000 cells at about 13.5 um2
+     - 0.50 mm2
+   * - free core area
+     - 0.50 / 0.46
+     - 1.09 mm2
+   * - macro area
+     - 7 x 683.1 x 416.5 um + 479.8 x 397.5 um
+     - 2.18 mm2
+   * - L area
+     - free area + macros
+     - 3.27 mm2
+   * - bounding box
+     - L area / 0.75, at 1.6:1
+     - 4.36 mm2, 2,641 x 1,651 um
+   * - notch
+     - half of each side
+     - 1,320 x 825 um
+
+The outline is corrected to the cell area that synthesis measures. The macros fill two thirds of the L, and the
+quarter is narrower than two 512x32 macros in either direction. The west wing stacks the ghost macros and the two
+turned lane 0 macros, 1,516 um of macro in all, which needs a core of at least 1,676 um with 40 um channels against
+the 1,651 um that the 46% outline gives. The floorplan is first tried at that outline. If the macros cannot be placed
+with the channels that the router needs, the smallest outline that routes is used, the die-area target is listed as
+missed with its figure, and three different arrangements are tried before that outline stands.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - south band of the west wing
+     - ghost fit: template macro in the southwest corner, bins macro east of it against the notch's west-facing edge
+       and the ghost pins
+   * - west strip
+     - input register, beat routing and metrology front end, beside their pins
+   * - middle of the west wing
+     - lane 0: its two macros turned 90 degrees, side by side
+   * - north edge, west and centre
+     - lane 1: its two macros unturned, along the edge
+   * - east end of the north wing
+     - lane 2: its two macros turned 90 degrees
+   * - around the notch's inner corner
+     - timing model, Horner chains of lanes 1 and 2, output register beside its pins
+   * - under the north edge between lanes 1 and 2
+     - register port
+
+Each macro's read side (``dout1``, the north edge of the macro's own view) faces the region where its lane's capture
+registers sit, and each write side faces a channel of at least 40 um. Every macro side carries used pins, so no macro
+sits flush with the core edge. The notch carries hard placement and routing blockages on every layer, and the mouths
+of the channels between macros carry soft placement blockages.
+
+Pins
+~~~~
+
+Sample and metrology inputs are on the west edge, the register port, clocks, resets and test ports on the north edge,
+the corrected output on the notch's north-facing edge and the ghost bins on the notch's west-facing edge. The ``clk``
+pin sits on the north edge in the gap between lanes 1 and 2, the gap nearest to the L's centroid (0.42 W, 0.58 H).
+
+Routing and power grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on met1 to met4. The power grid is met1 rails, met4 straps and met5 straps, with the block's supply
+pins on met5, and no grid enters the notch. A macro's supply pins are met4 stripes along its two short edges. On an
+unturned macro the horizontal met5 straps cross them. On a turned macro they lie parallel to met5, so each turned
+macro gets its own met5 pair laid along one pair of stripes, and its position is snapped so that the pair lands on
+them.
+
+Static IR drop is limited to 2% a rail. The sign-off estimate takes each macro's Liberty clock energy (13.8 pJ an edge,
+about 4.6 mW at full rate) and adds the 5 mW of the requirements, so the straps are sized for about 9.6 mW a macro.
+
+Clock tree
+----------
+
+The tree of ``clk`` is built for a clock-pin slew of about 0.23 ns at the slow corner, which keeps the 150 ps that
+sign-off allows at the typical corner, and not only for the 0.40 ns limit. At about 0.43 ns a stage at ss, eight
+stages fit in the 3.5 ns insertion limit for a farthest sink about 2.9 mm from the pin, so the trunk buffers are large
+and evenly spaced. Skew is at most 0.6 ns with the macros' clock pins counted. The trunk and branch nets above the
+leaf buffers use a rule of double width and double spacing on met3 and met4. ``reg_clk`` has its own small tree near
+the register port.
+
+Order of events
+---------------
+
+These rules settle what the sections above leave to the order of events. The reference model follows them.
+
+Frames and scans
+~~~~~~~~~~~~~~~~
+
+The input frame count k counts frames begun in sync. The beat whose ``frame_start`` breaks sync starts no frame, and
+its ``scan_start`` is ignored. Beats dropped while out of sync are not counted, so a break counts as one error. The
+output scan index n and the frame index within an input scan start at the first scan start after a core reset, and
+the ZPD marker is not armed before it.
+
+At the acceptance of a beat 0 the steps are taken in this order: the pending ZPD offset is latched if the beat starts
+a scan, the unwrapped phase is loaded and the marker re-armed, the coefficients and ZPD_FRAME switch if frame k + 2
+starts an output scan, and the positions of frame k + 2 are then fixed. With D = 2 the pending offset latched at a
+scan start is used at the same edge. At every input scan start the pending offset becomes the offset measured in the
+scan that ends, or none if that scan had no marker, and it is cleared when the switch uses it.
+
+Positions
+~~~~~~~~~
+
+Tau of frame k uses the active set and PHASE_STEP in effect at beat 0 of frame k - 2, after any switch there, and n,
+the output scan-start flag and ZPD_FRAME are fixed at the same point with the D then in effect. SHEAR[c] is read when
+the slot of channel c is taken, so a shear write takes effect at a slot boundary. CLAMP_COUNT counts every slot taken,
+also in frames before the first scan and frames with k < 63, and not the slots that a short frame never takes.
+
+Metrology
+~~~~~~~~~
+
+A pair taken at the same edge as a beat 0 belongs to the frame before it, and a scan start at that edge is loaded
+before the pair is applied. The measured offset saturates at 65,535.
+
+Ghost fit
+~~~~~~~~~
+
+Bins of a set that is later discarded are written to the bins memory as they arrive, up to 256. The set dropped after
+a core reset is not written. FIT_COUNT counts every fit, also one in which every harmonic is skipped. The fit reads
+the active set, gain, shift, step and limit when it stages its result, so a coefficient switch during a fit is seen
+by that fit.
+
+Registers
+~~~~~~~~~
+
+Bits outside a register's field are dropped before saturation, so BASE_DELAY takes the value of bits 5:0 clamped to 2
+to 62, and LOOP_GAIN the smaller of bits 15:0 and 0x4000. Writes to staged coefficients are not clamped to
+COEF_LIMIT, which applies when the set becomes active. When a counter is cleared in the same cycle as it counts, the
+clear wins.
