@@ -1,0 +1,67 @@
+ID = 0x0000
+CONTROL = 0x0001
+STATUS = 0x0002
+BASE_DELAY = 0x0003
+PHASE_STEP = 0x0004
+COEF_STEP = 0x0005
+COEF_LIMIT = 0x0006
+LOOP_GAIN = 0x0007
+GHOST_SHIFT = 0x0008
+ZPD_START = 0x0009
+ZPD_FRAME = 0x000A
+ZPD_MEASURED = 0x000B
+I_OFFSET = 0x000C
+Q_OFFSET = 0x000D
+I_GAIN = 0x000E
+Q_GAIN = 0x000F
+CLAMP_COUNT = 0x0010
+FRAME_ERRORS = 0x0011
+GHOST_DISCARDS = 0x0012
+FIT_COUNT = 0x0013
+FIT_SKIPS = 0x0014
+PHASE = 0x0015
+COEF_BASE = 0x0020
+ACTIVE_BASE = 0x0030
+SHEAR_BASE = 0x0040
+TEMPLATE_BASE = 0x0100
+BINS_BASE = 0x0200
+
+ID_VALUE = 0x4A530103
+
+COUNTERS = {
+    CLAMP_COUNT: "CLAMP_COUNT",
+    FRAME_ERRORS: "FRAME_ERRORS",
+    GHOST_DISCARDS: "GHOST_DISCARDS",
+    FIT_COUNT: "FIT_COUNT",
+    FIT_SKIPS: "FIT_SKIPS",
+}
+
+COUNTER_MAX = 0xFFFFFFFF
+
+
+def coef_a(h):
+    return COEF_BASE + 2 * (h - 1)
+
+
+def coef_b(h):
+    return COEF_BASE + 2 * (h - 1) + 1
+
+
+def active_a(h):
+    return ACTIVE_BASE + 2 * (h - 1)
+
+
+def active_b(h):
+    return ACTIVE_BASE + 2 * (h - 1) + 1
+
+
+def shear(channel):
+    return SHEAR_BASE + channel
+
+
+def template(word):
+    return TEMPLATE_BASE + word
+
+
+def bins(word):
+    return BINS_BASE + word

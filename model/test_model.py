@@ -1,0 +1,692 @@
+import math
+import random
+
+import pytest
+
+from model import registers as reg
+from model.ghost import pack_template
+from model.jsc_model import (JscModel, channel_position, cordic, ghost_solve, lane_interpolate,
+                             metrology_correct, mu_div6, pair_location, sine_table, timing_error)
+from model.timing import cosq, sinq
+
+
+def lagrange(taps, mu):
+    u = mu / 4096
+    before, centre, after, far = taps
+    return (before * (-u * (u - 1) * (u - 2) / 6)
+            + centre * ((u + 1) * (u - 1) * (u - 2) / 2)
+            + after * (-(u + 1) * u * (u - 2) / 2)
+            + far * ((u + 1) * u * (u - 1) / 6))
+
+
+def pack(samples):
+    word = 0
+    for slot, sample in enumerate(samples):
+        word |= (sample & 0xFFFF) << (16 * slot)
+    return word
+
+
+def unpack(word):
+    values = []
+    for slot in range(4):
+        value = (word >> (16 * slot)) & 0xFFFF
+        values.append(value - 0x10000 if value & 0x8000 else value)
+    return values
+
+
+def run_frame(model, k, scan=False, sample=lambda k, c: 0, beats=12):
+    outputs = []
+    for b in range(beats):
+        data = pack([sample(k, 4 * b + s) for s in range(4)])
+        outputs += model.beat(data, b == 0, scan and b == 0)
+    return outputs
+
+
+def frame_samples(outputs):
+    return [value for beat in outputs for value in unpack(beat.data)]
+
+
+def noise(seed):
+    generator = random.Random(seed)
+    table = {}
+
+    def sample(k, c):
+        if (k, c) not in table:
+            table[(k, c)] = generator.randint(-20000, 20000)
+        return table[(k, c)]
+    return sample
+
+
+# lane arithmetic
+
+def test_interpolation_matches_lagrange():
+    generator = random.Random(1)
+    for _ in range(20000):
+        taps = [generator.randint(-4000, 3999) for _ in range(4)]
+        mu = generator.randint(0, 4095)
+        assert abs(lane_interpolate(taps, mu) - lagrange(taps, mu)) <= 2, (taps, mu)
+
+
+def test_interpolation_full_scale_within_mu6_error():
+    # mu6 is short of mu/6 by up to 1.67 units of 2^-15, so the error grows with T2
+    generator = random.Random(2)
+    for _ in range(20000):
+        taps = [generator.randint(-32768, 32767) for _ in range(4)]
+        mu = generator.randint(0, 4095)
+        expected = min(max(lagrange(taps, mu), -32768), 32767)
+        c1, c2, c3 = (6 * taps[2] - 2 * taps[0] - 3 * taps[1] - taps[3],
+                      3 * (taps[0] + taps[2]) - 6 * taps[1],
+                      (taps[3] - taps[0]) + 3 * (taps[1] - taps[2]))
+        t2 = (c3 * mu / 4096 + c2) * mu / 4096 + c1
+        bound = 1.0 + abs(t2) * 1.67 / 32768
+        assert abs(lane_interpolate(taps, mu) - expected) <= bound, (taps, mu)
+
+
+def test_interpolation_hand_cases():
+    # C = (18, 9, -9), T1 = 4, T2 = 20, mu6 = 2731
+    assert lane_interpolate([0, 0, 3, 0], 2048) == 2
+    # T1 = -5, T2 = -21, (16384 - 57351) >> 15 = -2
+    assert lane_interpolate([0, 0, -3, 0], 2048) == -2
+    assert lane_interpolate([0, 0, 1, 0], 1024) == 0
+    assert lane_interpolate([100, 200, 300, 400], 1024) == 225
+
+
+def test_interpolation_saturates():
+    assert lane_interpolate([-32768, 32767, 32767, -32768], 2048) == 32767
+    assert lane_interpolate([32767, -32768, -32768, 32767], 2048) == -32768
+
+
+def test_mu_zero_gives_centre_tap():
+    generator = random.Random(3)
+    for _ in range(5000):
+        taps = [generator.randint(-32768, 32767) for _ in range(4)]
+        assert lane_interpolate(taps, 0) == taps[1]
+    assert lane_interpolate([32767, -32768, 32767, -32768], 0) == -32768
+    assert lane_interpolate([-32768, 32767, -32768, 32767], 0) == 32767
+
+
+def test_mu_div6():
+    assert mu_div6(0) == 0
+    assert mu_div6(4095) == 5460
+    for mu in range(4096):
+        assert abs(mu_div6(mu) - mu * 32768 / (6 * 4096)) < 1.67
+
+
+def test_pair_location_splits_taps_over_macros():
+    seen = set()
+    for channel in range(16):
+        for j in range(64):
+            macro, address = pair_location(j, channel)
+            assert (macro, address) not in seen
+            seen.add((macro, address))
+            assert 0 <= address < 512
+            assert pair_location(j + 2, channel)[0] != macro
+            assert pair_location(j - 64, channel) == (macro, address)
+    assert len(seen) == 2 * 16 * 32
+
+
+# timing model
+
+def test_sine_table_against_sin():
+    table = sine_table()
+    assert len(table) == 256
+    for q in range(1024):
+        angle = 2 * math.pi * (q + 0.5) / 1024
+        assert abs(sinq(q) - 32767 * math.sin(angle)) <= 0.5 + 1e-9, q
+        assert abs(cosq(q) - 32767 * math.cos(angle)) <= 0.5 + 1e-9, q
+
+
+def test_cosq_is_quarter_turn_ahead():
+    for q in range(1024):
+        assert cosq(q) == sinq((q + 256) % 1024)
+    assert sinq(0) == 101 and sinq(255) == 32767 and sinq(256) == 32767 and sinq(768) == -32767
+
+
+def test_timing_error_against_float():
+    generator = random.Random(4)
+    for _ in range(300):
+        coefs = [generator.randint(-32768, 32767) for _ in range(16)]
+        theta = generator.randrange(1 << 24)
+        exact = 0.0
+        for h in range(1, 9):
+            q = ((h * theta) % (1 << 24)) >> 14
+            angle = 2 * math.pi * (q + 0.5) / 1024
+            exact += coefs[2 * h - 2] * math.cos(angle) + coefs[2 * h - 1] * math.sin(angle)
+        # every table entry is within half an LSB, plus the final rounding
+        bound = 0.5 + sum(abs(c) for c in coefs) * 0.5 / 8192 + 1e-6
+        assert abs(timing_error(coefs, theta) - exact * 32767 / 8192) <= bound
+    assert timing_error([1024] + [0] * 15, 0) == 4096
+    assert timing_error([0, 1024] + [0] * 14, 1 << 22) == 4096
+    assert timing_error([-1024] + [0] * 15, 0) == -4096
+
+
+def test_position_clamp_ends():
+    low = channel_position(100, 2, -5000, 0, None)
+    assert (low.m, low.mu, low.mu6, low.clamped) == (98, 4095, mu_div6(4095), True)
+    high = channel_position(100, 62, 5000, 0, None)
+    assert (high.m, high.mu, high.mu6, high.clamped) == (38, 0, 0, True)
+
+    exact_low = channel_position(100, 2, 0, 0, None)
+    assert (exact_low.m, exact_low.mu, exact_low.clamped) == (98, 0, False)
+    exact_high = channel_position(100, 62, 0, 0, None)
+    assert (exact_high.m, exact_high.mu, exact_high.clamped) == (38, 0, False)
+    assert not channel_position(100, 2, -4095, 0, None).clamped
+    assert channel_position(100, 2, -4096, 0, None).clamped
+    assert channel_position(100, 62, 1, 0, None).clamped
+
+    inside = channel_position(100, 10, -1024, 0, None)
+    assert (inside.m, inside.mu, inside.mu6, inside.clamped) == (90, 1024, mu_div6(1024), False)
+    shear = channel_position(100, 10, 0, -16 * 1024, 4)
+    assert (shear.m, shear.mu, shear.clamped) == (91, 0, False)
+
+
+def test_clamp_counter_counts_positions():
+    model = JscModel()
+    model.write(reg.BASE_DELAY, 2)
+    model.write(reg.shear(5), 0x8000)
+    model.write(reg.shear(47), 0x7FFF)
+    scan = 3
+    for k in range(12):
+        run_frame(model, k, scan=(k == scan))
+    # channel 5 clamps low from n = 2 on, channel 47 moves the other way and stays inside
+    first = scan + 2
+    assert model.read(reg.CLAMP_COUNT) == 11 - first - 1
+    model.write(reg.CLAMP_COUNT, 1)
+    assert model.read(reg.CLAMP_COUNT) == 0
+
+
+# sample stream
+
+def test_zero_output_before_window_is_full():
+    model = JscModel()
+    model.write(reg.BASE_DELAY, 2)
+    sample = noise(5)
+    for k in range(63):
+        outputs = run_frame(model, k, sample=sample)
+        assert len(outputs) == 12
+        assert all(beat.data == 0 for beat in outputs)
+        assert not model.read(reg.STATUS) & 2
+    outputs = run_frame(model, 63, sample=sample)
+    assert model.read(reg.STATUS) & 2
+    assert frame_samples(outputs) == [sample(61, c) for c in range(48)]
+
+
+@pytest.mark.parametrize("delay", [2, 7, 32, 62])
+def test_scan_start_flag_follows_after_d_frames(delay):
+    model = JscModel()
+    model.write(reg.BASE_DELAY, delay)
+    scan = 4
+    flags = []
+    for k in range(scan + delay + 3):
+        outputs = run_frame(model, k, scan=(k == scan))
+        assert [beat.frame_start for beat in outputs] == [True] + [False] * 11
+        flags.append([beat.scan_start for beat in outputs])
+    for k, frame_flags in enumerate(flags):
+        expected = [k == scan + delay] + [False] * 11
+        assert frame_flags == expected, k
+    assert model.read(reg.STATUS) & 4
+
+
+@pytest.mark.parametrize("delay", [2, 17, 62])
+def test_integer_delay_is_exact(delay):
+    model = JscModel()
+    model.write(reg.BASE_DELAY, delay)
+    sample = noise(delay)
+    for k in range(80):
+        outputs = run_frame(model, k, sample=sample)
+        if k >= 63:
+            assert frame_samples(outputs) == [sample(k - delay, c) for c in range(48)]
+
+
+def test_fractional_positions_end_to_end():
+    model = JscModel()
+    delay = 20
+    model.write(reg.BASE_DELAY, delay)
+    model.write(reg.PHASE_STEP, 0x012345)
+    model.write(reg.COEF_STEP, 0x7FFF)
+    coefs = [900, -700, 300, 250, -120, 60, 40, -30, 20, 10, -5, 5, 3, -3, 1, 1]
+    for index, value in enumerate(coefs):
+        model.write(reg.COEF_BASE + index, value)
+    shear = [((c * 997) % 4001) - 2000 for c in range(48)]
+    for c, value in enumerate(shear):
+        model.write(reg.shear(c), value)
+    model.write(reg.ZPD_FRAME, 9)
+
+    def sample(k, c):
+        return round(12000 * math.sin(0.05 * k + 0.3 * c))
+
+    scan = 60
+    history = {}
+    for k in range(110):
+        for c in range(48):
+            history[(k, c)] = sample(k, c)
+        outputs = run_frame(model, k, scan=(k == scan), sample=sample)
+        got = frame_samples(outputs)
+        if k < 63:
+            continue
+        n = k - (scan + delay) if k >= scan + delay else None
+        tau12 = 0 if n is None else timing_error(coefs, (n * 0x012345) % (1 << 24))
+        dn = None if n is None else n - 9
+        for c in range(48):
+            position = channel_position(k, delay, tau12, shear[c], dn)
+            taps = [history[(position.m + i, c)] for i in (-1, 0, 1, 2)]
+            assert got[c] == lane_interpolate(taps, position.mu), (k, c)
+            if n is not None and position.mu:
+                exact = lagrange(taps, position.mu)
+                assert abs(got[c] - exact) <= 2
+    assert [model.read(reg.active_a(1)), model.read(reg.active_b(1))] == [900, (-700) & 0xFFFFFFFF]
+
+
+def test_frame_sync_errors():
+    model = JscModel()
+    assert len(run_frame(model, 0, beats=3)) == 3
+    assert model.read(reg.STATUS) & 8
+
+    # frame_start after three beats breaks sync and is dropped with its frame
+    assert len(run_frame(model, 1, beats=12)) == 0
+    assert model.read(reg.FRAME_ERRORS) == 1
+    assert not model.read(reg.STATUS) & 8
+
+    assert len(run_frame(model, 2)) == 12
+    assert model.beat(0, False, False) == []
+    assert model.read(reg.FRAME_ERRORS) == 2
+    assert model.beat(0, False, False) == []
+    assert model.read(reg.FRAME_ERRORS) == 2
+    assert len(run_frame(model, 3)) == 12
+    assert model.frame == 2
+
+    assert len(run_frame(model, 4, beats=11)) == 11
+    assert model.beat(0, True, False) == []
+    assert model.read(reg.FRAME_ERRORS) == 3
+
+    model.write(reg.FRAME_ERRORS, 0)
+    assert model.read(reg.FRAME_ERRORS) == 0
+
+
+def test_input_waits_for_frame_start_after_reset():
+    model = JscModel()
+    assert model.beat(pack([1, 2, 3, 4]), False, False) == []
+    assert model.read(reg.FRAME_ERRORS) == 0
+    assert len(model.beat(0, True, False)) == 1
+    model.reset_core()
+    assert model.beat(0, False, False) == []
+    assert not model.read(reg.STATUS) & 8
+
+
+# coefficients
+
+def test_step_and_limit_clamp():
+    model = JscModel()
+    model.write(reg.BASE_DELAY, 2)
+    model.write(reg.COEF_STEP, 100)
+    model.write(reg.COEF_LIMIT, 1000)
+    model.write(reg.coef_a(3), 450)
+    model.write(reg.coef_b(8), -5000 & 0xFFFF)
+
+    trace = []
+    k = 0
+    for _ in range(14):
+        for offset in range(3):
+            run_frame(model, k, scan=(offset == 0))
+            k += 1
+        trace.append((model.active[4], model.active[15]))
+    assert [a for a, _ in trace[:6]] == [100, 200, 300, 400, 450, 450]
+    assert [b for _, b in trace[:3]] == [-100, -200, -300]
+    assert trace[-1][1] == -1000
+    assert model.read(reg.active_b(8)) == (-1000) & 0xFFFFFFFF
+    assert model.read(reg.coef_b(8)) == (-5000) & 0xFFFFFFFF
+
+
+def test_switch_happens_two_frames_before_output_scan_start():
+    model = JscModel()
+    delay = 6
+    model.write(reg.BASE_DELAY, delay)
+    model.write(reg.coef_a(1), 77)
+    scan = 1
+    for k in range(scan + delay - 2):
+        run_frame(model, k, scan=(k == scan))
+        assert model.active[0] == 0
+    model.beat(0, True, False)
+    assert model.active[0] == 77
+
+
+# metrology
+
+def pair(angle, radius=20000):
+    i = round(radius * math.cos(2 * math.pi * angle / 65536))
+    q = round(radius * math.sin(2 * math.pi * angle / 65536))
+    return (i & 0xFFFF) | ((q & 0xFFFF) << 16)
+
+
+def test_cordic_against_atan2():
+    generator = random.Random(6)
+    for _ in range(5000):
+        while True:
+            i = generator.randint(-32768, 32767)
+            q = generator.randint(-32768, 32767)
+            if math.hypot(i, q) >= 8000:
+                break
+        expected = math.atan2(q, i) / (2 * math.pi) * 65536
+        error = (cordic(i, q) - expected + 32768) % 65536 - 32768
+        assert abs(error) <= 6, (i, q)
+    assert cordic(32767, 0) in (0, 1, 65535)
+    assert abs(cordic(0, 32767) - 16384) <= 2
+    assert abs(cordic(-32768, 0) - 32768) <= 2
+
+
+def test_offset_and_gain():
+    assert metrology_correct(100, 20, 0x8000) == 160
+    assert metrology_correct(30000, -10000, 0x4000) == 32767
+    assert metrology_correct(-30000, 10000, 0x4000) == -32768
+    assert metrology_correct(-3, 0, 0x2000) == -2
+    assert metrology_correct(1234, 0, 0x4000) == 1234
+
+    # with Q' forced to 0 the phase can only be 0 or half a turn
+    model = JscModel()
+    model.write(reg.Q_GAIN, 0)
+    model.metrology(pair(16000))
+    model.metrology(pair(40000))
+    first = cordic(round(20000 * math.cos(2 * math.pi * 16000 / 65536)), 0)
+    second = cordic(round(20000 * math.cos(2 * math.pi * 40000 / 65536)), 0)
+    step = (second - first + 32768) % 65536 - 32768
+    assert abs(abs(step) - 32768) <= 16
+    assert model.read(reg.PHASE) == step & 0xFFFFFFFF
+
+    model = JscModel()
+    model.write(reg.Q_GAIN, 0)
+    model.write(reg.I_OFFSET, (-30000) & 0xFFFF)
+    model.metrology(pair(0))
+    model.metrology(pair(32768))
+    step = (cordic(10000, 0) - cordic(32767, 0) + 32768) % 65536 - 32768
+    assert abs(step) <= 16
+    assert model.read(reg.PHASE) == step & 0xFFFFFFFF
+
+
+def test_unwrap():
+    model = JscModel()
+    model.metrology(pair(1000))
+    assert model.read(reg.PHASE) == 0
+    angle = 1000
+    for _ in range(200):
+        angle += 3000
+        model.metrology(pair(angle % 65536))
+    assert abs(model.read(reg.PHASE) - 600000) <= 10
+    for _ in range(400):
+        angle -= 3000
+        model.metrology(pair(angle % 65536))
+    assert abs(((model.read(reg.PHASE) + 2 ** 31) % 2 ** 32 - 2 ** 31) + 600000) <= 10
+
+
+def test_zpd_marker_pending_and_switch():
+    model = JscModel()
+    delay = 4
+    model.write(reg.BASE_DELAY, delay)
+    model.write(reg.ZPD_START, (-5500) & 0xFFFFFFFF)
+    angle = 0
+    model.metrology(pair(angle))
+
+    # one pair of +1000 after each beat 0, scan starts at frames 2 and 20
+    k = 0
+    for k in range(20):
+        run_frame(model, k, scan=(k == 2))
+        if k >= 2:
+            angle += 1000
+            model.metrology(pair(angle % 65536))
+    assert model.read(reg.ZPD_MEASURED) == (1 << 31) | 5
+    assert model.read(reg.ZPD_FRAME) == 0
+
+    run_frame(model, 20, scan=True)
+    assert model.read(reg.PHASE) == (-5500) & 0xFFFFFFFF
+    run_frame(model, 21)
+    assert model.read(reg.ZPD_FRAME) == 0
+    model.beat(0, True, False)
+    assert model.read(reg.ZPD_FRAME) == 5
+
+
+def test_pair_before_scan_start_belongs_to_old_scan():
+    model = JscModel()
+    model.write(reg.ZPD_START, 100)
+    model.metrology(pair(0))
+    run_frame(model, 0, scan=True)
+    run_frame(model, 1)
+    model.metrology(pair(60000))
+    assert model.read(reg.ZPD_MEASURED) == (1 << 31) | 1
+    model.metrology(pair(0))
+    assert model.read(reg.PHASE) == 100
+
+    model.metrology(pair(60000))
+    model.beat(0, True, True)
+    assert model.read(reg.PHASE) == 100
+    model.metrology(pair(54000), same_edge=True)
+    assert model.read(reg.ZPD_MEASURED) == (1 << 31) | 0
+
+    # a pair at the edge of beat 0 of scan frame 3 still refers to frame 2
+    for _ in range(11):
+        model.beat(0, False, False)
+    model.write(reg.ZPD_START, 50)
+    run_frame(model, 3, scan=True)
+    run_frame(model, 4)
+    run_frame(model, 5)
+    model.beat(0, True, False)
+    model.metrology(pair(48000), same_edge=True)
+    assert model.read(reg.ZPD_MEASURED) == (1 << 31) | 2
+
+
+# ghost fit
+
+def test_ghost_solve_against_least_squares():
+    generator = random.Random(7)
+    for shift in (8, 10):
+        templates = [(generator.randint(-1000, 1000), generator.randint(-1000, 1000)) for _ in range(256)]
+        truth = [(generator.randint(-500, 500), generator.randint(-500, 500)) for _ in range(8)]
+        bins = []
+        for h in range(8):
+            for i in range(32):
+                c = templates[32 * h + i % 16]
+                s = templates[32 * h + 16 + i % 16]
+                ea, eb = truth[h]
+                bins.append(tuple(ea * c[part] + eb * s[part] + generator.randint(-20000, 20000)
+                                  for part in (0, 1)))
+        solutions = ghost_solve(bins, templates, shift)
+        for h in range(8):
+            rows = []
+            for i in range(32):
+                c = templates[32 * h + i % 16]
+                s = templates[32 * h + 16 + i % 16]
+                g = bins[32 * h + i]
+                rows += [(float(c[0]), float(s[0]), float(g[0])), (float(c[1]), float(s[1]), float(g[1]))]
+            a11 = sum(r[0] * r[0] for r in rows)
+            a22 = sum(r[1] * r[1] for r in rows)
+            a12 = sum(r[0] * r[1] for r in rows)
+            b1 = sum(r[0] * r[2] for r in rows)
+            b2 = sum(r[1] * r[2] for r in rows)
+            det = a11 * a22 - a12 * a12
+            scale = 256 / 2 ** shift
+            expected = ((a22 * b1 - a12 * b2) / det * scale, (a11 * b2 - a12 * b1) / det * scale)
+            for got, want in zip(solutions[h], expected):
+                assert abs(got - want) <= 1 + 1e-3 * abs(want), (shift, h)
+
+
+def test_ghost_solve_skip_and_saturation():
+    templates = [(1000, -300)] * 256
+    bins = [(5, 5)] * 256
+    assert ghost_solve(bins, templates, 0) == [None] * 8
+
+    templates = ([(16, 0)] * 16 + [(0, 16)] * 16) * 8
+    bins = [(2 ** 31 - 1, -2 ** 31)] * 256
+    assert ghost_solve(bins, templates, 0) == [(131071, -131072)] * 8
+    assert ghost_solve(bins, templates, 24) == [(2047, -2048)] * 8
+    bins = [(-100, 99)] * 256
+    assert ghost_solve(bins, templates, 0) == [(-1600, 1584)] * 8
+    # -50.5 and 50.5 truncate toward zero
+    bins = [(-101, 101)] * 256
+    assert ghost_solve(bins, templates, 5) == [(-50, 50)] * 8
+
+    # b' saturates at 32 bits while q stays inside 18 bits
+    templates = ([(400, 0)] * 16 + [(0, 400)] * 16) * 8
+    bins = [(2 ** 31 - 1, -2 ** 31)] * 256
+    assert ghost_solve(bins, templates, 0) == [(107374, -107374)] * 8
+
+
+def load_templates(model, templates):
+    for word, (re, im) in enumerate(templates):
+        model.write(reg.template(word), pack_template(re, im))
+
+
+def test_ghost_set_handling_and_memories():
+    model = JscModel()
+    model.write(reg.template(17), 0xDEADBEEF)
+    assert model.read(reg.template(17)) == 0xDEADBEEF
+    model.write(reg.bins(3), 0x1234)
+
+    model.ghost([(1, 2)] * 256)
+    assert model.read(reg.bins(0)) == 0
+    assert model.read(reg.GHOST_DISCARDS) == 0
+
+    model.ghost([(-1, 7)] * 300)
+    assert model.read(reg.GHOST_DISCARDS) == 1
+    assert model.read(reg.bins(510)) == 0xFFFFFFFF and model.read(reg.bins(511)) == 7
+    model.ghost([(3, 4)] * 10)
+    assert model.read(reg.GHOST_DISCARDS) == 2
+    assert [model.read(reg.bins(w)) for w in (18, 19, 20, 21)] == [3, 4, 0xFFFFFFFF, 7]
+
+    model.ghost([(9, 9)] * 256)
+    assert model.read(reg.FIT_COUNT) == 0
+    model.write(reg.CONTROL, 3)
+    assert model.read(reg.CONTROL) == 1
+    model.ghost([(9, 9)] * 256)
+    assert model.read(reg.FIT_COUNT) == 1
+    assert model.read(reg.FIT_SKIPS) == 8
+
+    model.reset_core()
+    assert model.read(reg.template(17)) == 0xDEADBEEF
+    assert model.read(reg.bins(2)) == 9
+
+
+def closed_loop(gain_word, scans=40, gain_override=None):
+    generator = random.Random(9)
+    model = JscModel()
+    model.write(reg.BASE_DELAY, 2)
+    model.write(reg.COEF_STEP, 0x7FFF)
+    model.write(reg.GHOST_SHIFT, 8)
+    model.write(reg.LOOP_GAIN, gain_word)
+    if gain_override is not None:
+        model.loop_gain = gain_override
+    model.write(reg.CONTROL, 1)
+    templates = [(generator.randint(-1000, 1000), generator.randint(-1000, 1000)) for _ in range(256)]
+    load_templates(model, templates)
+    target = [generator.randint(-3000, 3000) for _ in range(16)]
+    model.ghost([(0, 0)])
+
+    def spectral_bins(active):
+        bins = []
+        for h in range(8):
+            ea = target[2 * h] - active[2 * h]
+            eb = target[2 * h + 1] - active[2 * h + 1]
+            for i in range(32):
+                c = templates[32 * h + i % 16]
+                s = templates[32 * h + 16 + i % 16]
+                bins.append((ea * c[0] + eb * s[0], ea * c[1] + eb * s[1]))
+        return bins
+
+    k = 0
+    seen = None
+    trace = []
+    for _ in range(scans):
+        for offset in range(4):
+            run_frame(model, k, scan=(offset == 0))
+            k += 1
+            if offset == 1 and seen is not None:
+                model.ghost(spectral_bins(seen))
+        seen = list(model.active)
+        trace.append(max(abs(t - a) for t, a in zip(target, model.active)))
+    return model, trace
+
+
+def test_closed_ghost_loop_converges_at_half_gain():
+    model, trace = closed_loop(0x4000)
+    assert trace[0] > 1000
+    assert trace[-1] <= 2
+    assert model.read(reg.FIT_COUNT) == 39
+    assert model.read(reg.FIT_SKIPS) == 0
+
+
+def test_gain_of_one_is_stored_as_half():
+    model = JscModel()
+    model.write(reg.LOOP_GAIN, 0x8000)
+    assert model.read(reg.LOOP_GAIN) == 0x4000
+    model.write(reg.LOOP_GAIN, 0x1FFFF)
+    assert model.read(reg.LOOP_GAIN) == 0x4000
+    model.write(reg.LOOP_GAIN, 0x3FFF)
+    assert model.read(reg.LOOP_GAIN) == 0x3FFF
+
+    _, written_one = closed_loop(0x8000)
+    _, written_half = closed_loop(0x4000)
+    assert written_one == written_half
+    # a true gain of one with one scan of return delay leaves the loop on the unit circle
+    _, unlimited = closed_loop(0x8000, gain_override=0x8000)
+    assert max(unlimited[-6:]) > 1000
+
+
+# register map
+
+def test_register_reset_values():
+    model = JscModel()
+    expected = {
+        reg.ID: 0x4A530103, reg.CONTROL: 0, reg.STATUS: 0, reg.BASE_DELAY: 32, reg.PHASE_STEP: 0,
+        reg.COEF_STEP: 0x100, reg.COEF_LIMIT: 0x7FFF, reg.LOOP_GAIN: 0, reg.GHOST_SHIFT: 0,
+        reg.ZPD_START: 0, reg.ZPD_FRAME: 0, reg.ZPD_MEASURED: 0, reg.I_OFFSET: 0, reg.Q_OFFSET: 0,
+        reg.I_GAIN: 0x4000, reg.Q_GAIN: 0x4000, reg.PHASE: 0,
+    }
+    for address, value in expected.items():
+        assert model.read(address) == value, hex(address)
+    for address in list(reg.COUNTERS) + list(range(0x20, 0x70)) + [0x16, 0x1F, 0x70, 0xFF, 0x400, 0xFFFF]:
+        assert model.read(address) == 0, hex(address)
+
+
+def test_register_fields_and_saturation():
+    model = JscModel()
+    model.write(reg.BASE_DELAY, 0)
+    assert model.read(reg.BASE_DELAY) == 2
+    model.write(reg.BASE_DELAY, 63)
+    assert model.read(reg.BASE_DELAY) == 62
+    model.write(reg.BASE_DELAY, 0x45)
+    assert model.read(reg.BASE_DELAY) == 5
+    model.write(reg.PHASE_STEP, 0xFFFFFFFF)
+    assert model.read(reg.PHASE_STEP) == 0xFFFFFF
+    model.write(reg.COEF_LIMIT, 0xFFFF)
+    assert model.read(reg.COEF_LIMIT) == 0x7FFF
+    model.write(reg.GHOST_SHIFT, 0x7F)
+    assert model.read(reg.GHOST_SHIFT) == 0x3F
+    model.write(reg.I_OFFSET, 0x18000)
+    assert model.read(reg.I_OFFSET) == 0xFFFF8000
+    model.write(reg.Q_GAIN, 0x1C000)
+    assert model.read(reg.Q_GAIN) == 0xC000
+    model.write(reg.ZPD_START, 0x80000000)
+    assert model.read(reg.ZPD_START) == 0x80000000
+    model.write(reg.shear(47), 0xFFFE)
+    assert model.read(reg.shear(47)) == 0xFFFFFFFE
+    model.write(reg.coef_a(2), 0x12345)
+    assert model.read(reg.coef_a(2)) == 0x2345
+
+    for address in (reg.ID, reg.STATUS, reg.ZPD_MEASURED, reg.PHASE, reg.active_a(1), 0x16, 0x500):
+        model.write(address, 0xFFFFFFFF)
+    assert model.read(reg.ID) == 0x4A530103
+    assert model.read(reg.STATUS) == 0
+    assert model.read(reg.PHASE) == 0
+    assert model.read(reg.active_a(1)) == 0
+
+    model.reset_core()
+    assert model.read(reg.BASE_DELAY) == 32
+    assert model.read(reg.coef_a(2)) == 0
+    assert model.read(reg.shear(47)) == 0
+
+
+def test_counters_saturate():
+    model = JscModel()
+    model.counters["FRAME_ERRORS"] = 0xFFFFFFFE
+    model.beat(0, True, False)
+    model.beat(0, True, False)
+    model.beat(0, True, False)
+    model.beat(0, True, False)
+    assert model.read(reg.FRAME_ERRORS) == 0xFFFFFFFF
