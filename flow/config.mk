@@ -1,0 +1,84 @@
+export DESIGN_NAME = jsc
+export PLATFORM = sky130hd
+export VERILOG_FILES = $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = constraints/flow.sdc
+export MODE_SDC_FILES = constraints/func.sdc constraints/shift.sdc
+
+# kit
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export SLOW_CORNER = ss_100C_1v60
+export TYPICAL_CORNER = tt_025C_1v80
+export FAST_CORNER = ff_n40C_1v95
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(SLOW_CORNER).lib
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(FAST_CORNER).lib
+export TYPICAL_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(TYPICAL_CORNER).lib
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_TCL = $(PLATFORM_DIR)/make_tracks.tcl
+
+# run-time copies of the sram views: Liberty without the 0.04 ns pin limit, LEF with antenna gate area
+export KIT_DIR = build/$(DESIGN_NAME)/kit
+export MACRO_LIB_FILES = $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/$(name)_TT_1p8V_25C.lib)
+export MACRO_LEFS = $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/$(name).lef)
+
+# cells kept out of synthesis and repair
+# latches and the plain clock gate have no scan twin, and the enable flops would become sedfxtp,
+# which costs a scan path 0.4 ns; probe, isolation, level-shifter and keep-alive cells serve other supplies
+export DONT_USE_CELLS = \
+    sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_* \
+    sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf* \
+    sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+# synthesis maps to plain flops, which the flow swaps for their scan twins after the floorplan
+export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sky130_fd_sc_hd__sdf*
+
+# floorplan
+export CORE_UTILIZATION = 46
+# a final utilization of 68% routed clean on met1 to met4, 74% did not
+export MAX_UTILIZATION = 68
+export DIE_ASPECT_RATIO = 1.6
+export CORE_MARGIN = 10
+# 40 um channels (the write sides' least) overflowed global routing on 10% of the die, 60 on 5% and 70 on 4%;
+# 80 um is the narrowest that routed within the free tracks
+export MACRO_CHANNEL = 80
+export READ_CHANNEL = 80
+export CHANNEL_BLOCKAGE = mouths
+export PLACE_SITE = unithd
+# rows stay this far from macros, so the rail beside a macro meets a met4 strap before the grid's halo ends it
+export MACRO_ROW_HALO = 4
+export TAP_CELL_NAME = sky130_fd_sc_hd__tapvpwrvgnd_1
+export TAP_DISTANCE = 14
+
+# power grid
+export PDN_RAIL_WIDTH = 0.48
+export PDN_STRAP_WIDTH = 1.6
+export PDN_MET4_PITCH = 27.14
+export PDN_MET5_PITCH = 27.2
+export PDN_MET5_OFFSET = 13.6
+export MACRO_GRID_HALO = 2
+# a turned macro's own met5 pair lands midway between two core straps when its bottom edge sits this far above one
+export PDN_TURNED_OFFSET = 2.87
+# a turned sram's ground stripe is centred 2.23 um above its bottom edge, its power stripe 3.4 um above that
+export PDN_TURNED_GROUND_CENTRE = 2.23
+export PDN_TURNED_SPACING = 1.8
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
+
+# repair and reports
+export TNS_END_PERCENT = 100
+export REPORT_PATHS = 1000
+
+# scan
+export SCAN_CHAINS = 8
+export SCAN_REG_CLOCK_CHAIN = 7
+export SCAN_BAND = 50
