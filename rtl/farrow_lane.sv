@@ -223,34 +223,40 @@ module farrow_lane (
 
   // stage 2, tap selects
   // zero beats clear all four taps, which gives y = 0
+  // each select is held once a byte, because one flop driving all 32 bits left the coefficient stage 1 ns short
+  // at placement
   logic [31:0] word_2;
-  logic        lower_from_a;
-  logic        lower_from_b;
-  logic        lower_from_word;
-  logic        upper_from_a;
-  logic        upper_from_b;
-  logic        upper_from_word;
+  logic [3:0]  lower_from_a;
+  logic [3:0]  lower_from_b;
+  logic [3:0]  lower_from_word;
+  logic [3:0]  upper_from_a;
+  logic [3:0]  upper_from_b;
+  logic [3:0]  upper_from_word;
 
   always_ff @(posedge gated_clk) begin
     word_2 <= word_1;
-    lower_from_a <= ~zero_1 & ~lower_bypass_1 & ~lower_in_b_1;
-    lower_from_b <= ~zero_1 & ~lower_bypass_1 & lower_in_b_1;
-    lower_from_word <= ~zero_1 & lower_bypass_1;
-    upper_from_a <= ~zero_1 & ~upper_bypass_1 & lower_in_b_1;
-    upper_from_b <= ~zero_1 & ~upper_bypass_1 & ~lower_in_b_1;
-    upper_from_word <= ~zero_1 & upper_bypass_1;
+    lower_from_a <= {4{~zero_1 & ~lower_bypass_1 & ~lower_in_b_1}};
+    lower_from_b <= {4{~zero_1 & ~lower_bypass_1 & lower_in_b_1}};
+    lower_from_word <= {4{~zero_1 & lower_bypass_1}};
+    upper_from_a <= {4{~zero_1 & ~upper_bypass_1 & lower_in_b_1}};
+    upper_from_b <= {4{~zero_1 & ~upper_bypass_1 & ~lower_in_b_1}};
+    upper_from_word <= {4{~zero_1 & upper_bypass_1}};
   end
 
   // the written word replaces a read of the same word, whose data is undefined
   logic [31:0] lower_word;
   logic [31:0] upper_word;
 
-  assign lower_word = ({32{lower_from_a}} & a_read_data)
-                    | ({32{lower_from_b}} & b_read_data)
-                    | ({32{lower_from_word}} & word_2);
-  assign upper_word = ({32{upper_from_a}} & a_read_data)
-                    | ({32{upper_from_b}} & b_read_data)
-                    | ({32{upper_from_word}} & word_2);
+  always_comb begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      lower_word[bit_index] = (lower_from_a[bit_index / 8] & a_read_data[bit_index])
+                            | (lower_from_b[bit_index / 8] & b_read_data[bit_index])
+                            | (lower_from_word[bit_index / 8] & word_2[bit_index]);
+      upper_word[bit_index] = (upper_from_a[bit_index / 8] & a_read_data[bit_index])
+                            | (upper_from_b[bit_index / 8] & b_read_data[bit_index])
+                            | (upper_from_word[bit_index / 8] & word_2[bit_index]);
+    end
+  end
 
   // lagrange coefficients
   logic signed [19:0] tap_before;
