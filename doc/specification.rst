@@ -55,6 +55,58 @@ Units
      - four-phase port on ``reg_clk``, crossing to ``clk``, register file
      - none
 
+Size
+----
+
+The first synthesis at ss_100C_1v60 gave 49,032 cells (10,883 of them flip-flops) and 0.518 mm2 of standard cells,
+against the 37,000 cells first planned, and the planned size is now that count. The timing model is the largest
+unit, because each lane has its own shear multiplier and an eight-entry position buffer, and the SHEAR registers and
+the output FIFO are flip-flops.
+
+.. list-table:: Cells by unit at the first synthesis
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+     - Area (um2)
+   * - timing model
+     - 13,856
+     - 2,756
+     - 140,262
+   * - Farrow lane, each of three
+     - 5,372 to 5,473
+     - 1,196
+     - 58,469 to 58,973
+   * - ghost fit
+     - 5,400
+     - 1,126
+     - 52,867
+   * - metrology front end
+     - 4,698
+     - 958
+     - 49,603
+   * - register port
+     - 3,915
+     - 1,103
+     - 48,336
+   * - output
+     - 3,896
+     - 1,141
+     - 40,742
+   * - sample input
+     - 692
+     - 207
+     - 8,182
+   * - top and reset synchronizers
+     - 353
+     - 4
+     - 2,436
+   * - total
+     - 49,032
+     - 10,883
+     - 518,396
+
 Kit cells are used only through wrappers: ``sram_512x32`` (sky130_sram_2kbyte_1rw1r_32x512_8), ``sram_256x32``
 (sky130_sram_1kbyte_1rw1r_32x256_8), ``clock_gate`` (sky130_fd_sc_hd__sdlclkp_4), ``synchronizer`` (two flip-flops)
 and ``reset_synchronizer``.
@@ -413,8 +465,10 @@ checks are scaled alike. At the fast corner the early derate is multiplied by th
 The ratios come from the kit's Liberty files and are given with the constraints.
 
 The transition limit is 0.75 ns on data and 0.40 ns on clock paths. The SRAM Liberty limits the address, mask and
-select pins to 0.04 ns, which no cell meets at the slow corner. The flow reads a run-time copy of that Liberty without
-the limit, the SDC sets 0.10 ns on those pins, and each is driven by a register or a buffer at the macro.
+select pins to 0.04 ns, which no cell meets at the slow corner. The flow reads a run-time copy of that Liberty in which
+the limit on those pins is 0.10 ns, and each pin is driven by a register or a buffer at the macro. The timer takes no
+transition limit on a single pin, so the 0.10 ns lives in that copy and not in the SDC. Sign-off lists the pins as
+macro pins with this reason.
 
 The register crossing and the reset inputs are bounded by ``set_max_delay -ignore_clock_latency`` of one core period
 (12.0 ns), with hold cut.
@@ -453,12 +507,22 @@ Standard cells take 46% of the core area that the macros leave free. The planned
      - half of each side
      - 1,320 x 825 um
 
-The outline is corrected to the cell area that synthesis measures. The macros fill two thirds of the L, and the
+The outline is corrected to the cell area that synthesis measures. With the 0.518 mm2 of the first synthesis the 46%
+outline is 2,692.5 x 1,682.8 um, with a free core area of 1.13 mm2. The macros fill two thirds of the L, and the
 quarter is narrower than two 512x32 macros in either direction. The west wing stacks the ghost macros and the two
 turned lane 0 macros, 1,516 um of macro in all, which needs a core of at least 1,676 um with 40 um channels against
 the 1,651 um that the 46% outline gives. The floorplan is first tried at that outline. If the macros cannot be placed
 with the channels that the router needs, the smallest outline that routes is used, the die-area target is listed as
 missed with its figure, and three different arrangements are tried before that outline stands.
+
+At 46% no arrangement is legal. The arrangement below leaves channels of 36.4 um at most there, and stacking lane 0
+unturned or putting lanes 1 and 2 in one north row leaves none. With 40 um channels the smallest legal outlines are
+2,738.8 x 1,713.6 um (this arrangement), 3,069.1 x 1,920.3 um and 2,980.8 x 1,863.2 um. All signal wiring between the
+macros runs in the channels, because the macros block met1 to met3 and most of met4, and global routing overflowed
+10% of the die at 40 um, 5% at 60 um and 4% at 70 um. Channels of 80 um route, so the outline is 2,999.2 x 1,876.8 um
+(a bounding box of 5.63 mm2, 24% over the 4.53 mm2 that 46% gives), with a core L of 4.12 mm2 and 1.94 mm2 left
+free by the macros. The die-area target is missed by that margin, and the standard cells take 27% of the free area
+after synthesis and 34% after scan, repair and buffering.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
