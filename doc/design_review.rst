@@ -42,7 +42,7 @@ First review
        own write and x[k - 1] was lost.
      - medium
      - The whole written word replaces the read data when a macro's read and write addresses match.
-     - ``test=offsets`` at O = 2 and O = 62, gate-level runs from random memories
+     - ``test=offsets`` at both clamp ends (1 + 2^-12 and 62 samples) and across them, gate-level runs from random memories
    * - 5
      - Four lanes need ten macros and a 12-cycle frame, two lanes need 768 words a macro, and the sizing rule could
        still pick four.
