@@ -391,8 +391,15 @@ module farrow_lane (
   assign last_slot = valid_line[8] && slot_line[8] == 2'd3;
 
   always_ff @(posedge gated_clk) begin
+    // a case on the slot, because an indexed part-select here was read at offset 0 by Verilator once Yosys had
+    // flattened the design for the mutation runs
     if (valid_line[8]) begin
-      lane_out_data[16 * slot_line[8] +: 16] <= y;
+      case (slot_line[8])
+        2'd0: lane_out_data[15:0] <= y;
+        2'd1: lane_out_data[31:16] <= y;
+        2'd2: lane_out_data[47:32] <= y;
+        default: lane_out_data[63:48] <= y;
+      endcase
     end
   end
 
