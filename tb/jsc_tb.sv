@@ -31,6 +31,7 @@ module jsc_tb;
   localparam logic [7:0] OP_MARK = 8'h0e;
   localparam logic [7:0] OP_MODE = 8'h0f;
   localparam logic [7:0] OP_STALL = 8'h10;
+  localparam logic [7:0] OP_TEST_MODE = 8'h11;
 
   // beat flags
   localparam int F_FRAME_START = 0;
@@ -517,6 +518,7 @@ module jsc_tb;
           fill_peak = flight.size();
           forced_stall = ops[pc][127:96];
         end
+        OP_TEST_MODE: test_mode = ops[pc][96];
         default: fail($sformatf("unknown operation code %02h", code));
       endcase
       pc++;

@@ -9,6 +9,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.append(str(ROOT))
 
 from model.jsc_model import JscModel  # noqa: E402
+from model.metrology import CORDIC_ANGLES, cordic  # noqa: E402
 
 CASE_MAGIC = 0x4A534331
 
@@ -29,6 +30,7 @@ OP_RESET_WAIT = 0x0D
 OP_MARK = 0x0E
 OP_MODE = 0x0F
 OP_STALL = 0x10
+OP_TEST_MODE = 0x11
 
 FRAME_START = 1 << 0
 SCAN_START = 1 << 1
@@ -219,6 +221,9 @@ class Case:
     def stall(self, cycles, check_fill=False):
         self.op(OP_STALL, CHECK_FILL if check_fill else 0, cycles)
 
+    def test_mode(self, on):
+        self.op(OP_TEST_MODE, 0, int(on))
+
     def reset(self, kind, trigger=AFTER_CYCLES, parameter=0, length_ps=MIN_RESET_PS, fraction=None):
         if fraction is None:
             fraction = self.rng.randrange(1000)
@@ -376,6 +381,33 @@ def random_bins(rng, count, size=1 << 20):
     return [(rng.randint(-size, size), rng.randint(-size, size)) for _ in range(count)]
 
 
+def cordic_off_by_one(i, q, stage):
+    """The model's CORDIC with the lowest bit of x inverted where iteration stage reads it."""
+    x, y, z = i, q, 0
+    if x < 0:
+        x, y, z = -x, -y, 0x8000
+    for step, angle in enumerate(CORDIC_ANGLES):
+        read = x ^ 1 if step == stage else x
+        if y >= 0:
+            x, y, z = read + (y >> step), y - (x >> step), z + angle
+        else:
+            x, y, z = read - (y >> step), y + (x >> step), z - angle
+    return z & 0xFFFF
+
+
+def near_tie_pairs(rng, stages=range(11), tries=40000):
+    """One I/Q pair for each iteration whose phase depends on the last bit of x there."""
+    pairs = []
+    for stage in stages:
+        for _ in range(tries):
+            i = rng.randint(-32768, 32767)
+            q = rng.randint(-32768, 32767)
+            if cordic_off_by_one(i, q, stage) != cordic(i, q):
+                pairs.append(u16(i) | (u16(q) << 16))
+                break
+    return pairs
+
+
 def configure_timing(case, rng, coefficients=True, shear_size=300, phase_step=None, step=0x0100):
     case.write(PHASE_STEP, phase_step if phase_step is not None else rng.randrange(1, 1 << 24))
     case.write(COEF_STEP, step)
@@ -467,6 +499,17 @@ def test_backpressure(case):
 
     hooks = {(0, 20): hold(400), (0, 70): hold(250), (1, 5): hold(600), (1, 33): hold(300)}
     run_scans(case, signal, [90, 60], fringe, hooks=hooks)
+    final_reads(case)
+
+    # beats one at a time into a held output, so that each is admitted with nothing in flight
+    case.stall(520, check_fill=True)
+    for _ in range(2):
+        samples = signal.frame(case.frame + 1)
+        for b in range(12):
+            case.beat(pack_beat(samples[4 * b:4 * b + 4]), b == 0, False)
+            case.idle(16)
+        case.frame += 1
+    run_scans(case, signal, [4], fringe, first_scan=False)
     final_reads(case)
 
 
@@ -625,6 +668,34 @@ def test_resets(case):
         case.read(addr)
     final_reads(case)
 
+    # test mode with scan_en low, where the reset pins reach the reset nets without synchronizers
+    case.mark(400)
+    case.test_mode(True)
+    for kind, phase in ((BOTH, AFTER_CYCLES), (REGISTER, ACK_HIGH), (CORE, REQUEST_HIGH), (REGISTER, AFTER_CYCLES)):
+        target = coef(1, 1)
+        old = case.model.read(target)
+        value = fresh_value()
+        if phase == AFTER_CYCLES:
+            case.reset(kind, phase, rng.randint(0, 40), MIN_RESET_PS)
+        else:
+            case.reset(kind, phase, 0, MIN_RESET_PS)
+            case.write(target, value, background=True, tracked=True, model=False)
+        case.reset_wait()
+        if kind != REGISTER:
+            case.core_reset_model()
+        first_access(case, ID)
+        case.sync()
+        if kind == REGISTER and phase != AFTER_CYCLES:
+            case.read_after_reset(target, value, old, either=True)
+        elif phase != AFTER_CYCLES:
+            case.read_after_reset(target, case.model.read(target), value)
+        case.write(target, fresh_value())
+        case.read(target)
+    post_reset_frames(case, rng, 66)
+    case.drain()
+    case.test_mode(False)
+    final_reads(case)
+
 
 def test_ghost(case):
     rng = case.rng
@@ -728,6 +799,46 @@ def test_ghost(case):
         case.read(coef(h, 0))
         case.read(coef(h, 1))
 
+    # template writes held by a fit, read back before the next one
+    # the idle cycles vary how long each write is held
+    for number in range(4):
+        case.ghost_set(ghost_bins(templates, [rng.randint(-300, 300) for _ in range(16)]))
+        case.idle(number)
+        word = rng.randrange(256)
+        case.write(template(word), rng.getrandbits(32), hold=True)
+        case.op(OP_WAIT_FIT)
+        case.read(template(word))
+        case.write(template(word), templates[word])
+
+    # correlations beyond 32 bits saturate, then the step and the limit clamp both ways
+    case.write(GHOST_SHIFT, 0)
+    case.write(LOOP_GAIN, 0x4000)
+    for step, limit in ((0x0100, 0x7FFF), (0x7FFF, 0x0080)):
+        case.write(COEF_STEP, step)
+        case.write(COEF_LIMIT, limit)
+        case.ghost_set(random_bins(rng, 256, 1 << 22), fit=True)
+        for h in range(1, 9):
+            case.read(coef(h, 0))
+            case.read(coef(h, 1))
+    case.read(FIT_COUNT)
+    case.read(FIT_SKIPS)
+
+    # a template write held by a fit and cut off by a register-port reset, then a read of another word
+    case.ghost_set(ghost_bins(templates, [rng.randint(-300, 300) for _ in range(16)]))
+    word, other = rng.sample(range(256), 2)
+    old = case.model.read(template(word))
+    value = rng.getrandbits(32)
+    case.reset(REGISTER, REQUEST_HIGH, 20, MIN_RESET_PS)
+    case.write(template(word), value, background=True, tracked=True, model=False)
+    case.reset_wait()
+    first_access(case, template(other))
+    case.sync()
+    case.read_after_reset(template(word), value, old, either=True)
+    case.op(OP_WAIT_FIT)
+    case.write(template(word), old)
+    case.read(template(word))
+    case.read(FIT_COUNT)
+
 
 def test_scanstart(case):
     rng = case.rng
@@ -797,6 +908,21 @@ def test_scanstart(case):
         stage(random_set(800))
         run_scans(case, signal, [length], fringe)
     run_scans(case, signal, [case.delay + 4], fringe)
+    case.mode()
+    final_reads(case)
+
+    # shear rewritten while the input pauses, mid-frame and between frames, after positions were prepared
+    case.mode(gap=0, stall=0)
+    for pause in (6, 0, 9, 3):
+        samples = signal.frame(case.frame + 1)
+        metro = {b: fringe.pair() for b in (2, 5, 8, 11)}
+        for b in range(12):
+            if b == pause:
+                for channel in range(4 * b, min(4 * b + 24, 48)):
+                    case.write(shear(channel), u16(rng.choice((-1, 1)) * rng.randint(2000, 4000)))
+            case.beat(pack_beat(samples[4 * b:4 * b + 4]), b == 0, False, metro.get(b))
+        case.frame += 1
+        run_scans(case, signal, [3], fringe, first_scan=False)
     case.mode()
     final_reads(case)
 
@@ -901,6 +1027,67 @@ def test_metrology(case):
     case.write(I_OFFSET, u16(32767))
     case.write(Q_OFFSET, u16(-32768))
     for _ in range(20):
+        case.metro(fringe.pair())
+    case.idle(40)
+    case.read(PHASE)
+    final_reads(case)
+
+    # no marker before the first scan start after a core reset
+    case.reset(CORE, AFTER_CYCLES, 0, MIN_RESET_PS)
+    case.reset_wait()
+    case.core_reset_model()
+    first_access(case, ID)
+    case.sync()
+    fringe = Fringe(rng, step=-0.21)
+    for _ in range(60):
+        case.metro(fringe.pair())
+    fringe.step = 0.37
+    for _ in range(60):
+        case.metro(fringe.pair())
+    case.idle(40)
+    case.read(PHASE)
+    case.read(ZPD_MEASURED)
+
+    # a marker on the scan-start pair itself, then two sign changes in one scan, of which the first counts
+    fringe.step = 0.2
+    per_frame = 4
+    case.write(BASE_DELAY, 6)
+    case.write(ZPD_START, -300 & 0xFFFFFFFF)
+    for offset in range(12):
+        metro = {b: fringe.pair() for b in (0, 3, 6, 9)}
+        case.frame_beats(signal.frame(case.frame + 1), scan_start=offset == 0, metro=metro)
+    case.idle(40)
+    case.read(ZPD_MEASURED)
+    case.write(ZPD_START, -int(fringe.step * per_frame * 5.5 * 65536) & 0xFFFFFFFF)
+    for offset in range(24):
+        if offset == 9:
+            fringe.step = -0.2
+        metro = {b: fringe.pair() for b in (1, 4, 7, 10)}
+        case.frame_beats(signal.frame(case.frame + 1), scan_start=offset == 0, metro=metro)
+        if offset in (7, 14, 23):
+            case.idle(40)
+            case.read(ZPD_MEASURED)
+            case.read(PHASE)
+    run_scans(case, signal, [12], fringe)
+    case.drain()
+    case.read(ZPD_FRAME)
+
+    # pairs whose phase hangs on the last bit of x in one iteration
+    # PHASE is read after each of them, because the step to the next pair would cancel the error in U
+    case.write(I_OFFSET, 0)
+    case.write(Q_OFFSET, 0)
+    case.write(I_GAIN, 0x4000)
+    case.write(Q_GAIN, 0x4000)
+    for word in near_tie_pairs(rng):
+        case.metro(fringe.pair())
+        case.metro(word)
+        case.idle(30)
+        case.read(PHASE)
+
+    # saturating correction on Q
+    case.write(Q_GAIN, 0xFFFF)
+    case.write(Q_OFFSET, u16(9000))
+    for _ in range(40):
         case.metro(fringe.pair())
     case.idle(40)
     case.read(PHASE)
