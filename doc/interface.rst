@@ -147,6 +147,10 @@ input beat to the edge after which the output beat is valid, while the output FI
 ``sample_out_ready`` is 1. ``sample_out_data`` and its flags are held while ``sample_out_valid`` is 1 and
 ``sample_out_ready`` is 0.
 
+A write to any SHEAR register makes the timing model prepare the positions it holds again, so ``sample_in_ready``
+can stay 0 for up to 8 cycles after it, and the input then takes fewer than three beats in four cycles. SHEAR should
+be written between scans.
+
 The output samples of the first 63 input frames after a core reset are 0. ``sample_out_frame_start`` marks beat 0 of
 every output frame, and ``sample_out_scan_start`` marks beat 0 of the output frame sent for input frame K when input
 frame K - D carried ``sample_in_scan_start``.
