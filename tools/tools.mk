@@ -15,6 +15,15 @@ layout_def = printf 'read_db %s\nwrite_def %s\n' $(1) $(2) > $(3).tcl && $(LAYOU
 # equivalence of a netlist with the RTL, scan held off if the fourth word is scan: $(call equivalence,netlist,folder,log[,scan])
 equivalence = tools/equivalence.sh $(1) $(2) $(4) > $(3) 2>&1
 
+# simulation of a file list in four states, netlists without their timing: $(call simulate,list,top,log)
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) -nospecify > $(3) 2>&1
+
+# estimates that follow the extraction rules, for timing on global routes
+export ESTIMATE_TCL = tools/estimate.tcl
+
+# the router's own repairs on the extracted layout, run by the detailed route stage
+export POST_DETAIL_ROUTE_TCL = tools/post_route.tcl
+
 TOOL_VERSIONS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL)
 
 # constraints that matched nothing, as the timer reports them in the logs of the layout stages; false if any
