@@ -24,8 +24,8 @@ export REPORT_DIR = $(REPORTS)
 export SIGNOFF_CORNER = $(SLOW_CORNER)
 export SIGNOFF_ROLE = slow
 
-.PHONY: all synth floorplan pdn scan place stitch dplace picture equivalence early check-floorplan ci-flow ci \
-	corner-ratio clean FORCE
+.PHONY: all synth floorplan pdn scan place stitch dplace picture cts groute route gds equivalence early check-floorplan \
+	ci-flow ci corner-ratio clean FORCE
 all: dplace picture
 
 # a stage is remade only when the contents of its inputs or the flow's settings change: $(call inputs,STAGE,FILES)
@@ -125,6 +125,71 @@ $(PLACED).png: $(STAMPS)/picture.hash
 	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 picture: $(PLACED).png
 
+# stages after placement read both corners and the copies of the sram views
+ROUTE_INPUTS = flow/read_corners.tcl flow/report_stage.tcl $(SDC_INPUTS) $(MACRO_LIB_FILES) $(MACRO_LEFS) flow/config.mk
+CORNER_LIBS_slow = $(SLOW_LIB_FILES)
+CORNER_LIBS_typical = $(TYPICAL_LIB_FILES)
+CORNER_LIBS_fast = $(FAST_LIB_FILES)
+CORNER_RC_slow = $(ROUTED_RC_RULES)
+CORNER_RC_typical = $(subst .max.,.nom.,$(ROUTED_RC_RULES))
+CORNER_RC_fast = $(subst .max.,.min.,$(ROUTED_RC_RULES))
+
+# latency, skew and slew of the trees at each corner: $(call clock_reports,odb,parasitics,stage)
+clock_reports = $(foreach corner,slow typical fast,INPUT_ODB=$(1) CLOCK_CORNER=$(corner) \
+	CLOCK_LIB_FILES="$(CORNER_LIBS_$(corner))" CLOCK_RC_RULES=$(CORNER_RC_$(corner)) CLOCK_PARASITICS=$(2) \
+	CLOCK_REPORT=$(REPORTS)/$(3)_clock_$(corner).txt \
+	$(call layout,flow/clock_report.tcl,$(LOGS)/$(3)_clock_$(corner).log) &&) \
+	cat $(foreach corner,slow typical fast,$(REPORTS)/$(3)_clock_$(corner).txt) > $(REPORTS)/$(3)_clock.txt
+
+# clock tree, with the repairs that follow it
+$(eval $(call inputs,cts,$(OUT)/6_dplace.odb flow/cts.tcl flow/clock_nets.tcl flow/clock_report.tcl $(ROUTE_INPUTS)))
+$(OUT)/7_cts.odb: export INPUT_ODB = $(OUT)/6_dplace.odb
+$(OUT)/7_cts.odb: export OUTPUT_ODB = $@
+$(OUT)/7_cts.odb: $(STAMPS)/cts.hash
+	$(call layout,flow/cts.tcl,$(LOGS)/cts.log)
+	$(call clock_reports,$@,placement,cts)
+cts: $(OUT)/7_cts.odb
+
+# global route, repair on its wires, antennas
+$(eval $(call inputs,groute,$(OUT)/7_cts.odb flow/global_route.tcl $(ESTIMATE_TCL) flow/clock_nets.tcl \
+	flow/clock_report.tcl $(ROUTE_INPUTS)))
+$(OUT)/8_groute.odb: export INPUT_ODB = $(OUT)/7_cts.odb
+$(OUT)/8_groute.odb: export OUTPUT_ODB = $@
+$(OUT)/8_groute.odb: $(STAMPS)/groute.hash
+	$(call layout,flow/global_route.tcl,$(LOGS)/groute.log)
+	$(call clock_reports,$@,global_routing,groute)
+groute: $(OUT)/8_groute.odb
+
+# detailed route and fill; the final DEF and netlist are written before any extraction
+FINAL = $(OUT)/$(DESIGN_NAME)_final
+$(eval $(call inputs,route,$(OUT)/8_groute.odb flow/detail_route.tcl $(POST_DETAIL_ROUTE_TCL) flow/clock_nets.tcl \
+	flow/clock_report.tcl $(ROUTE_INPUTS)))
+$(OUT)/9_route.odb $(FINAL).def $(FINAL).v &: export INPUT_ODB = $(OUT)/8_groute.odb
+$(OUT)/9_route.odb $(FINAL).def $(FINAL).v &: export OUTPUT_ODB = $(OUT)/9_route.odb
+$(OUT)/9_route.odb $(FINAL).def $(FINAL).v &: export OUTPUT_DEF = $(FINAL).def
+$(OUT)/9_route.odb $(FINAL).def $(FINAL).v &: export OUTPUT_NETLIST = $(FINAL).v
+$(OUT)/9_route.odb $(FINAL).def $(FINAL).v &: $(STAMPS)/route.hash
+	$(call layout,flow/detail_route.tcl,$(LOGS)/route.log)
+	$(call clock_reports,$(OUT)/9_route.odb,extracted,route)
+route: $(OUT)/9_route.odb
+
+# stream out, with the cells' and the srams' own layout
+GDS_FILES = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)
+$(eval $(call inputs,gds,$(FINAL).def flow/gds.py $(GDS_FILES) $(PLATFORM_DIR)/$(PLATFORM).lyt $(MACRO_LEFS)))
+$(FINAL).gds: $(STAMPS)/gds.hash
+	$(PYTHON) flow/gds.py --def $(FINAL).def --lyt $(PLATFORM_DIR)/$(PLATFORM).lyt \
+		--lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --gds $(GDS_FILES) --top $(DESIGN_NAME) \
+		--technology $(FINAL).lyt --out $@ > $(LOGS)/gds.log 2>&1
+
+$(eval $(call inputs,final_picture,$(FINAL).def flow/picture.tcl flow/picture_view.tcl))
+$(FINAL).png: export PICTURE_DEF = $(FINAL).def
+$(FINAL).png: export PICTURE_PNG = $@
+$(FINAL).png: export PICTURE_RESOLUTION = 2.5
+$(FINAL).png: $(STAMPS)/final_picture.hash
+	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(LOGS)/final_picture.log 2>&1
+gds: $(FINAL).gds $(FINAL).png
+
 # equivalence with the RTL, of the synthesized netlist and of the stitched placement with scan held off
 $(eval $(call inputs,equivalence_synth,$(OUT)/synth.v tools/equivalence.sh))
 $(OUT)/equivalence_synth.pass: $(STAMPS)/equivalence_synth.hash
@@ -176,3 +241,120 @@ corner-ratio:
 
 clean:
 	rm -rf $(OUT)
+
+# own sign-off checks on the final layout, for what the sign-off command does not measure
+CHECKS = build/checks
+CHECK_CORNERS = $(SLOW_CORNER) $(TYPICAL_CORNER) $(FAST_CORNER)
+CHECK_MODES = func shift
+CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+RC_$(SLOW_CORNER) = max
+RC_$(TYPICAL_CORNER) = nom
+RC_$(FAST_CORNER) = min
+ROLE_$(SLOW_CORNER) = slow
+ROLE_$(TYPICAL_CORNER) = typical
+ROLE_$(FAST_CORNER) = fast
+OWN_CHECKS = check-clock-slew check-clock-skew check-clock-trunks check-scan check-reset check-utilization
+.PHONY: signoff signoff-scripts signoff-scripts-faults $(OWN_CHECKS)
+
+signoff: gds $(FINAL).def
+	status=0; signoff run signoff/$(DESIGN_NAME).toml || status=$$?; \
+	$(MAKE) --no-print-directory signoff-scripts; exit $$status
+
+signoff-scripts:
+	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
+	echo "signoff-scripts: all $(words $(OWN_CHECKS)) passed"
+
+# parasitics of each corner, slow with maximum RC and fast with minimum
+$(CHECKS)/parasitics/%.spef: $(FINAL).def signoff/checks/extract.tcl
+	@mkdir -p $(@D) $(CHECKS)/logs
+	CHECK_DEF=$< CHECK_RC_RULES=$(RC_RULES).$(RC_$*).calibre CHECK_SPEF=$@ \
+		openroad -threads $(THREADS) -no_splash -exit signoff/checks/extract.tcl > $(CHECKS)/logs/extract_$*.log 2>&1
+
+# clock network at each corner and mode: $(call clock_report,corner,mode,def,report)
+clock_report = SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(ROLE_$(1)) CHECK_MODE=$(2) CHECK_DEF=$(3) \
+	CHECK_SPEF=$(CHECKS)/parasitics/$(1).spef CHECK_OUT=$(4) \
+	openroad -threads 1 -no_splash -exit signoff/checks/clock_tree.tcl > $(4:.txt=.log) 2>&1
+define clock_rule
+$(CHECKS)/clock/$(1)_$(2).txt: $(FINAL).def $(CHECKS)/parasitics/$(1).spef signoff/checks/clock_tree.tcl \
+		constraints/$(2).sdc $(SDC_INPUTS)
+	@mkdir -p $$(@D)
+	$$(call clock_report,$(1),$(2),$(FINAL).def,$$@)
+endef
+$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(eval $(call clock_rule,$(corner),$(mode)))))
+CLOCK_REPORTS = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECKS)/clock/$(corner)_$(mode).txt))
+
+check-clock-slew: $(CLOCK_REPORTS)
+	$(PYTHON) signoff/checks/clock_slew.py $^ | tee $(CHECKS)/clock_slew.txt
+
+check-clock-skew: $(CLOCK_REPORTS)
+	$(PYTHON) signoff/checks/clock_skew.py $^ | tee $(CHECKS)/clock_skew.txt
+
+check-clock-trunks: $(FINAL).def
+	@mkdir -p $(CHECKS)
+	$(PYTHON) signoff/checks/clock_trunks.py --def $< --lef $(CHECK_LEFS) --report $(CHECKS)/clock_trunks.txt
+
+check-utilization: $(FINAL).def
+	$(PYTHON) signoff/checks/utilization.py --def $< --lef $(CHECK_LEFS)
+
+# simulation models: the kit's cells, and its srams without their access messages
+CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SIM_MODELS = $(CELL_MODELS) $(foreach name,$(SRAM_NAMES),$(CHECKS)/models/$(name).v)
+$(CHECKS)/models/%.v: $(SRAM_DIR)/verilog/%.v
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
+
+# file list for the simulator: $(call file_list,list,files)
+file_list = mkdir -p $(dir $(1)) && printf '%s\n' -DFUNCTIONAL -DUNIT_DELAY= $(2) > $(1)
+
+# scan flush on the final netlist, or on the stitched placement before there is one
+SCAN_NETLIST = $(firstword $(wildcard $(FINAL).v) $(PLACED).v)
+# $(call scan_flush,netlist,folder)
+scan_flush = $(PYTHON) signoff/checks/scan_chains.py trace --netlist $(1) --record $(LOGS)/stitch.log --out $(2) && \
+	$(call file_list,$(2)/files.f,+incdir+$(2) $(SIM_MODELS) $(1) signoff/checks/scan_tb.sv) && \
+	$(call simulate,$(2)/files.f,scan_tb,$(2)/simulation.log) && \
+	$(PYTHON) signoff/checks/scan_chains.py judge --out $(2) --log $(2)/simulation.log
+check-scan: $(SCAN_NETLIST) $(OUT)/5_stitch.odb $(SIM_MODELS)
+	$(call scan_flush,$(SCAN_NETLIST),$(CHECKS)/scan)
+
+# four-state reset on the RTL and the synthesized netlist: $(call reset_run,name,files,folder)
+reset_run = $(call file_list,$(3)/$(1).f,$(SIM_MODELS) $(2) signoff/checks/reset_tb.sv) && \
+	$(call simulate,$(3)/$(1).f,reset_tb,$(3)/$(1).log) && \
+	grep '^reset: ' $(3)/$(1).log | sed 's/^reset:/reset on $(1):/' && grep -q '^reset: PASS' $(3)/$(1).log
+check-reset: $(OUT)/synth.v $(SIM_MODELS)
+	$(call reset_run,rtl,$(VERILOG_FILES),$(CHECKS)/reset)
+	$(call reset_run,synth,$(OUT)/synth.v,$(CHECKS)/reset)
+
+# each check shown a fault that it must catch: $(call caught,fault,command)
+caught = if $(2); then echo "signoff-scripts-faults: the $(1) went unnoticed"; exit 1; \
+	else echo "signoff-scripts-faults: the $(1) was caught"; fi
+signoff-scripts-faults: $(FINAL).def $(CHECKS)/parasitics/$(TYPICAL_CORNER).spef $(SCAN_NETLIST) $(OUT)/5_stitch.odb \
+		$(OUT)/synth.v $(SIM_MODELS)
+	rm -rf $(CHECKS)/faults && mkdir -p $(CHECKS)/faults
+
+	$(PYTHON) signoff/checks/damage_def.py slow-clock --def $(FINAL).def --out $(CHECKS)/faults/delayed.def
+	$(call clock_report,$(TYPICAL_CORNER),func,$(CHECKS)/faults/delayed.def,$(CHECKS)/faults/delayed.txt)
+	$(call caught,slowed clock tree,$(PYTHON) signoff/checks/clock_slew.py $(CHECKS)/faults/delayed.txt > $(CHECKS)/faults/delayed_slew.txt)
+	grep '^clock slew: FAIL, .* over 0.40 ns' $(CHECKS)/faults/delayed_slew.txt
+	$(call caught,slowed clock tree,$(PYTHON) signoff/checks/clock_skew.py $(CHECKS)/faults/delayed.txt > $(CHECKS)/faults/delayed_skew.txt)
+	grep '^FAIL .* clk skew .* is over 0.6 ns' $(CHECKS)/faults/delayed_skew.txt
+
+	$(PYTHON) signoff/checks/damage_def.py strip-rule --def $(FINAL).def --out $(CHECKS)/faults/no_rule.def
+	$(call caught,trunk without its rule,$(PYTHON) signoff/checks/clock_trunks.py --def $(CHECKS)/faults/no_rule.def \
+		--lef $(CHECK_LEFS) --report $(CHECKS)/faults/no_rule.txt > $(CHECKS)/faults/no_rule.log)
+	grep '^FLAG .*: no non-default rule' $(CHECKS)/faults/no_rule.log
+
+	$(PYTHON) signoff/checks/cut_chain.py --netlist $(SCAN_NETLIST) --chain 3 --out $(CHECKS)/faults/cut.v
+	$(call caught,cut scan chain,$(call scan_flush,$(CHECKS)/faults/cut.v,$(CHECKS)/faults/scan))
+	grep '^scan chain 3: FAIL' $(CHECKS)/faults/scan/simulation.log
+
+	mkdir -p $(CHECKS)/faults/reset && cp -r rtl $(CHECKS)/faults/reset/
+	patch -s -d $(CHECKS)/faults/reset -p1 < tests/cases/reset_fault.patch
+	$(call caught,register without reset,$(call reset_run,rtl,$(addprefix $(CHECKS)/faults/reset/,$(VERILOG_FILES)),$(CHECKS)/faults/reset))
+	grep '^reset: FAIL, .* unknown control outputs' $(CHECKS)/faults/reset/rtl.log
+
+	$(call caught,utilization over the limit,MAX_UTILIZATION=30 $(PYTHON) signoff/checks/utilization.py \
+		--def $(FINAL).def --lef $(CHECK_LEFS) > $(CHECKS)/faults/utilization.txt)
+	grep '^FAIL utilization: .* is over the routable 30%' $(CHECKS)/faults/utilization.txt

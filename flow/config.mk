@@ -82,3 +82,35 @@ export REPORT_PATHS = 1000
 export SCAN_CHAINS = 8
 export SCAN_REG_CLOCK_CHAIN = 7
 export SCAN_BAND = 50
+
+# clock tree
+export MAX_CLK_ROUTING_LAYER = met4
+export CTS_CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_*
+# a copy of the clock gate for every 150 registers within 300 um; one gate for a lane's registers put six
+# to eight levels of tree below it, and copies for a dozen registers spread each enable over 850 gates
+export CTS_GATE_CLUSTER_SINKS = 150
+export CTS_GATE_CLUSTER_SPAN = 300
+# 150 ps at the typical corner, where sign-off reads clock-pin slew, is about 0.23 ns at the slow one;
+# the tree is built to that, and leaves over 0.21 ns after repair are sized up to leave room for routing
+export CTS_MAX_SLEW = 0.23
+export CTS_LEAF_SLEW = 0.21
+export CTS_MAX_SKEW = 0.4
+export CTS_ROOT_BUFFER = sky130_fd_sc_hd__buf_16
+export CTS_TREE_BUFFER = sky130_fd_sc_hd__buf_16
+export CTS_SRAM_BUFFER = sky130_fd_sc_hd__buf_16
+export CLOCK_TRUNK_RULE = clock_trunk
+export SETUP_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
+
+# global route and antennas
+export DIODE_CELL = sky130_fd_sc_hd__diode_2
+export ANTENNA_RATIO_MARGIN = 30
+
+# detailed route and fill
+# the routed layout is reported with the rules that sign-off extracts with at the slow corner; the
+# repairs extract with the platform's rules, since repairs on the slow rules left 0.7 ns of clock skew
+export ROUTED_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ROUTED_SETUP_MARGIN = 0.05
+export ROUTED_HOLD_MARGIN = 0.05
+export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

@@ -1,0 +1,216 @@
+source flow/read_corners.tcl
+read_db $::env(INPUT_ODB)
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# clock gate copies
+# the registers behind one gate are spread over up to 2.9 mm, which put six to eight levels of tree below
+# each gate and the whole tree near 4 ns; a copy of the gate for each cluster of its registers lets the
+# gates sit low in one balanced tree
+proc split_cluster {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [ord::microns_to_dbu $::env(CTS_GATE_CLUSTER_SPAN)]
+  if {[llength $sinks] <= $::env(CTS_GATE_CLUSTER_SINKS) && $width <= $span && $height <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_cluster [lrange $sorted 0 $half-1]] [split_cluster [lrange $sorted $half end]]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(CTS_CLOCK_GATE_CELL) [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set copies 0
+foreach gate $gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [split_cluster $sinks]]
+  set index 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr index
+    set name "[$gate getName]_copy$index"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    [$copy findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach sink $cluster {
+      lassign $sink iterm sink_x sink_y
+      $iterm disconnect
+      $iterm connect $net
+      incr x $sink_x
+      incr y $sink_y
+    }
+    $copy setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  puts "clock gate [$gate getName]: [llength $sinks] registers in [llength $clusters] clusters"
+}
+puts "clock gates: $copies copies added"
+global_connect
+
+# sram clock pins
+# they come off the net while the tree is built and go onto the register tree afterwards, so that the
+# macros are balanced with the registers and not on a tree of their own
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {clk0 clk1}} {
+        lappend sram_pins [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+
+# legal places for the copies
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# trees
+estimate_parasitics -placement
+clock_tree_synthesis -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none \
+  -root_buf $::env(CTS_ROOT_BUFFER) -tree_buf $::env(CTS_TREE_BUFFER)
+report_cts -out_file $::env(REPORT_DIR)/cts.txt
+
+# srams onto the register tree
+# each clock pin gets a buffer of its own beside the nearest leaf buffer on the ungated path, fed from the
+# same net, so that the macro is clocked with the registers without loading the leaf with a long wire
+source flow/clock_nets.tcl
+set leaves {}
+foreach clock_net [lsort -unique [lmap pin $sram_pins {lindex $pin 1}]] {
+  foreach net [clock_nets [$block findNet $clock_net] 0] {
+    if {[drives_sinks $net]} {
+      set driver [[$net getFirstOutput] getInst]
+      lassign [$driver getLocation] x y
+      lappend leaves [list $driver $x $y]
+    }
+  }
+}
+set index 0
+foreach pin $sram_pins {
+  set iterm [lindex $pin 0]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf driver x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $driver $distance]
+    }
+  }
+  lassign $best driver distance
+  set name sram_clock_buffer_[incr index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] $name]
+  [$buffer findITerm A] connect [[$driver getFirstInput] getNet]
+  set net [odb::dbNet_create $block ${name}_clk]
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$driver getName],\
+    [format %.0f [ord::dbu_to_microns $distance]] um away"
+}
+global_connect
+detailed_placement
+
+# constraints against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# repair
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# leaf slew
+# the tree builder sizes every leaf to just meet its aim, and repair and legalising push some over;
+# those leaves get the next size of their own family, since sign-off reads clock-pin slew at 150 ps
+proc larger_cell {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
+    return ""
+  }
+  set sizes [lsort -integer [lmap cell [get_lib_cells -quiet */${family}*] {
+    expr {[regexp "^${family}(\\d+)\$" [get_name $cell] -> found] ? $found : 0}
+  }]]
+  foreach next $sizes {
+    if {$next > $size} {
+      return $family$next
+    }
+  }
+  return ""
+}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach clock [all_clocks] {
+    set source [get_full_name [lindex [get_property $clock sources] 0]]
+    foreach net [clock_nets [[$block findBTerm $source] getNet] 1] {
+      if {![drives_sinks $net] || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+        }
+      }
+      set driver [[$net getFirstOutput] getInst]
+      set larger [larger_cell [[$driver getMaster] getName]]
+      if {$worst > $::env(CTS_LEAF_SLEW) && $larger ne ""} {
+        replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]
+        incr resized
+      }
+    }
+  }
+  puts "leaf slew round $round: $resized leaf drivers made larger"
+  if {!$resized} {
+    break
+  }
+}
+detailed_placement
+check_placement -verbose
+global_connect
+
+# trunk rule
+# every tree net above the leaves gets double width and spacing, and the clock layer range keeps it on met3 and met4
+create_ndr -name $::env(CLOCK_TRUNK_RULE) -width *2 -spacing *2
+set trunks 0
+foreach clock [all_clocks] {
+  set source [get_full_name [lindex [get_property $clock sources] 0]]
+  foreach net [clock_nets [[$block findBTerm $source] getNet] 1] {
+    if {![drives_sinks $net]} {
+      assign_ndr -ndr $::env(CLOCK_TRUNK_RULE) -net [$net getName]
+      incr trunks
+    }
+  }
+}
+puts "clock trunks: $trunks nets on $::env(CLOCK_TRUNK_RULE)"
+
+write_db $::env(OUTPUT_ODB)
+
+set stage cts
+source flow/report_stage.tcl
