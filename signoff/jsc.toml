@@ -2,10 +2,13 @@ include = "signoff/jsc.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/jsc"
+
 [files]
-synth = "build/jsc/synth.v"
-def = "build/jsc/jsc_final.def"
-gds = "build/jsc/jsc_final.gds"
+synth = "$layout/synth.v"
+def = "$layout/jsc_final.def"
+gds = "$layout/jsc_final.gds"
 
 [[mode]]
 name = "func"
