@@ -15,7 +15,14 @@ module reset_synchronizer (
     end
   end
 
-  // the raw pin drives the reset net in test so that every reset pin is controllable
-  assign rst_n_out = test_mode ? rst_n_in : stage[1];
+  // the raw pin drives the reset net in test so that every reset pin is controllable;
+  // the select is a kit mux cell, because synthesis folds a described mux into the flops' own reset
+  // as rst_n_in AND (test_mode OR stage[1]), which leaves the raw pin on every reset pin in function mode
+  sky130_fd_sc_hd__mux2_1 u_test_mux (
+    .A0 (stage[1]),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule

@@ -216,9 +216,18 @@ module sample_input (
 
 
   // input register
+  // the lanes read it only at the edge after a beat's acceptance, so it loads on every edge that the
+  // port is ready, and the port's valid, which arrives 6.0 ns into the cycle, drives no 64-bit enable
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (sample_in_ready) begin
       beat_data <= sample_in_data;
+    end
+  end
+
+  // every accepted beat is loaded
+  always_ff @(posedge clk) begin
+    if (rst_n && take) begin
+      take_when_ready: assert (sample_in_ready);
     end
   end
 
