@@ -48,6 +48,7 @@ module jsc_tb;
   localparam int F_COND = 13;
   localparam int F_COND_EITHER = 14;
   localparam int F_TRACKED = 15;
+  localparam int F_CHASE = 16;
   // stall flags
   localparam int F_CHECK_FILL = 0;
 
@@ -224,6 +225,8 @@ module jsc_tb;
   bit host_write;
   bit host_active;
   int reads_checked;
+  int chase_reads;
+  int chase_old;
   bit req_prev;
   bit ack_prev;
   logic [31:0] rdata_prev;
@@ -423,6 +426,8 @@ module jsc_tb;
     host_write = 0;
     host_active = 0;
     reads_checked = 0;
+    chase_reads = 0;
+    chase_old = 0;
     req_prev = 0;
     ack_prev = 0;
     rdata_prev = '0;
@@ -689,6 +694,7 @@ module jsc_tb;
   task automatic register_transfer(input reg_request_t request);
     logic [159:0] op;
     bit tracked;
+    bit chase;
     bit abandoned;
     bit acked;
     logic [31:0] data;
@@ -699,6 +705,11 @@ module jsc_tb;
 
     op = (request.index != 0) ? ops[request.index] : '0;
     tracked = (request.index != 0) && op[128 + F_TRACKED];
+    chase = (request.index != 0) && op[128 + F_CHASE];
+    if (chase) begin
+      request.addr = chase_address(op);
+      if (request.write) request.wdata = ~bin_word(int'(op[95:64]), request.addr);
+    end
 
     reg_write = request.write;
     reg_addr = request.addr;
@@ -771,7 +782,8 @@ module jsc_tb;
     if (acked) begin
       last_read_data = data;
       if (request.index != 0 && op[128 + F_FIT_HOLD]) check_fit_hold(req_time, ack_time);
-      if (request.index != 0 && !request.write) check_read(op, data, tracked);
+      if (chase && !request.write) check_chase(op, request.addr, data);
+      else if (request.index != 0 && !request.write) check_read(op, data, tracked);
     end
   endtask
 
@@ -804,6 +816,34 @@ module jsc_tb;
     if (!good)
       fail($sformatf("read %04h gave %08h, expected %08h (other %08h, mask %08h, flags %06h)",
                      op[111:96], data, want, other, mask, flags));
+  endtask
+
+  // bins word a few bins ahead of the one on the ghost input, so that the access can meet that bin's write
+  function automatic logic [15:0] chase_address(input logic [159:0] op);
+    int position;
+    position = ghost_sent - int'(op[95:64]) + int'(op[111:96]);
+    if (position < 0) position = 0;
+    if (position > 255) position = 255;
+    return 16'h0200 + 16'(2 * position) + 16'(op[112]);
+  endfunction
+
+  function automatic logic [31:0] bin_word(input int first, input logic [15:0] addr);
+    logic [63:0] bin;
+    bin = ghost_bins[first + int'(addr[8:1])][63:0];
+    return addr[0] ? bin[63:32] : bin[31:0];
+  endfunction
+
+  task automatic check_chase(input logic [159:0] op, input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    old_word = bin_word(int'(op[63:32]), addr);
+    new_word = bin_word(int'(op[95:64]), addr);
+    reads_checked++;
+    chase_reads++;
+    if (data === old_word && data !== new_word) chase_old++;
+    if (data !== old_word && data !== new_word)
+      fail($sformatf("bins read %04h during arrival gave %08h, expected the old %08h or the new %08h",
+                     addr, data, old_word, new_word));
   endtask
 
   task automatic check_fit_hold(input real req_time, input real ack_time);
@@ -1072,6 +1112,8 @@ module jsc_tb;
              latency_checked, latency_worst, rate_windows, outstanding_peak);
     $display("register reads checked %0d, metrology pairs %0d, ghost bins %0d, core resets %0d, register resets %0d",
              reads_checked, metro_sent, ghost_sent, core_resets, reg_resets);
+    if (chase_reads != 0)
+      $display("bins reads during arrival %0d, of which %0d gave the old word", chase_reads, chase_old);
 
     if (test_name == "workload") begin
       if (delivered < 2 || last_delivery_edge == first_delivery_edge) begin

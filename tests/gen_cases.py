@@ -45,6 +45,7 @@ FIT_HOLD = 1 << 12
 COND = 1 << 13
 COND_EITHER = 1 << 14
 TRACKED = 1 << 15
+CHASE = 1 << 16
 CHECK_FILL = 1 << 0
 
 CORE = 1
@@ -697,6 +698,41 @@ def test_resets(case):
     final_reads(case)
 
 
+def chase_bins(case, rng, sets, accesses, leads):
+    """Full-rate sets while the bins words a few bins ahead of the input are accessed, so that accesses meet writes.
+
+    The testbench picks each address when it raises reg_req. A lead of 5 or 6 bins is about the time that a request
+    takes to reach the bins memory. The last set meets writes, which the read-only bins ignore.
+    """
+    case.mode(gap=0)
+    previous = len(case.bins)
+    case.ghost_set(random_bins(rng, 256))
+    for number in range(sets):
+        stored = [case.model.read(bins_word(word)) for word in range(512)]
+        if stored != [(case.bins[previous + word // 2][0] >> (32 * (word % 2))) & 0xFFFFFFFF for word in range(512)]:
+            raise RuntimeError("the bins memory does not hold the previous set")
+
+        writes = number == sets - 1
+        base = len(case.bins)
+        bins = random_bins(rng, 256)
+        case.ghost_go(bins)
+        for index in range(accesses):
+            lead = leads[(index + number) % len(leads)]
+            parity = (index // len(leads) + number) % 2
+            case.op(OP_WRITE if writes else OP_READ, BACKGROUND | CHASE, lead | (parity << 16), base,
+                    (previous << 32) | 0xFFFFFFFF)
+        case.op(OP_GHOST_WAIT)
+        case.sync()
+        case.model.ghost(bins)
+
+        if writes:
+            for word in range(512):
+                case.read(bins_word(word), background=True)
+            case.sync()
+        previous = base
+    case.mode()
+
+
 def test_ghost(case):
     rng = case.rng
     case.write(BASE_DELAY, 16)
@@ -838,6 +874,11 @@ def test_ghost(case):
     case.write(template(word), old)
     case.read(template(word))
     case.read(FIT_COUNT)
+
+    # bins accesses that meet the writes of arriving sets
+    case.write(CONTROL, 0)
+    chase_bins(case, rng, 6, 14, (5, 6))
+    case.read(GHOST_DISCARDS)
 
 
 def test_scanstart(case):
