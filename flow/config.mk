@@ -29,10 +29,12 @@ export MACRO_LEFS = $(foreach name,$(SRAM_NAMES),$(KIT_DIR)/$(name).lef)
 # cells kept out of synthesis and repair
 # latches and the plain clock gate have no scan twin, and the enable flops would become sedfxtp,
 # which costs a scan path 0.4 ns; probe, isolation, level-shifter and keep-alive cells serve other supplies
+# and2_0 breaks npc.2 against the cell on its left (o21ai_0, o21ai_1, decap_12): all 17 markers of run sf2
 export DONT_USE_CELLS = \
     sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr* sky130_fd_sc_hd__dlclkp_* \
     sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf* \
-    sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
+    sky130_fd_sc_hd__and2_0
 # synthesis maps to plain flops, which the flow swaps for their scan twins after the floorplan
 export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sky130_fd_sc_hd__sdf*
 
@@ -91,9 +93,9 @@ export CTS_CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_*
 export CTS_GATE_CLUSTER_SINKS = 150
 export CTS_GATE_CLUSTER_SPAN = 300
 # 150 ps at the typical corner, where sign-off reads clock-pin slew, is about 0.23 ns at the slow one;
-# the tree is built to that, and leaves over 0.21 ns after repair are sized up to leave room for routing
+# the tree is built to that, and leaves over 0.20 ns after repair are sized up to leave room for routing
 export CTS_MAX_SLEW = 0.23
-export CTS_LEAF_SLEW = 0.21
+export CTS_LEAF_SLEW = 0.20
 export CTS_MAX_SKEW = 0.4
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__buf_16
 export CTS_TREE_BUFFER = sky130_fd_sc_hd__buf_16

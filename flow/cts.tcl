@@ -90,14 +90,20 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # trees
+# with the extraction rules the builder prices the wires as routing will: a tree built on the plain estimates
+# read 3.70 ns of insertion on the rule-based ones at ss, and one built on them 3.44 ns
+if {[info exists ::env(ESTIMATE_TCL)]} {
+  source $::env(ESTIMATE_TCL)
+}
 estimate_parasitics -placement
 clock_tree_synthesis -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none \
   -root_buf $::env(CTS_ROOT_BUFFER) -tree_buf $::env(CTS_TREE_BUFFER)
 report_cts -out_file $::env(REPORT_DIR)/cts.txt
 
 # srams onto the register tree
-# each clock pin gets a buffer of its own beside the nearest leaf buffer on the ungated path, fed from the
-# same net, so that the macro is clocked with the registers without loading the leaf with a long wire
+# each clock pin gets a buffer of its own at the pin, fed from the net of the nearest leaf buffer on the
+# ungated path, so that the macro is clocked with the registers; a buffer beside the leaf drove up to 470 um
+# to its pin and made the macros the latest sinks (run r3)
 source flow/clock_nets.tcl
 set leaves {}
 foreach clock_net [lsort -unique [lmap pin $sram_pins {lindex $pin 1}]] {
@@ -128,9 +134,9 @@ foreach pin $sram_pins {
   set net [odb::dbNet_create $block ${name}_clk]
   [$buffer findITerm X] connect $net
   $iterm connect $net
-  $buffer setLocation {*}[$driver getLocation]
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] beside [$driver getName],\
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] fed from [$driver getName],\
     [format %.0f [ord::dbu_to_microns $distance]] um away"
 }
 global_connect

@@ -8,6 +8,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ports and limits
 # the scan ports take part from here on, so their buffers come after stitching
 buffer_ports
+
+# the port buffers stay, since later repairs removed nine of them in run r2
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE" && [string match "*buf*" [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
