@@ -7,6 +7,7 @@ module farrow_lane (
   input  logic        scan_en,
 
   input  logic        lane_take,
+  input  logic        lane_open,
   input  logic [1:0]  take_group,
   input  logic [5:0]  take_frame,
   input  logic [63:0] beat_data,
@@ -31,8 +32,11 @@ module farrow_lane (
   logic [8:0]  valid_line;
 
   // lane clock gate
+  // the gate opens for every edge at which the input may hand this lane a beat, so that sample_in_valid,
+  // which arrives 6.0 ns into the cycle, never reaches a gate enable; the extra edges load only stage
+  // registers that valid_line marks empty
   assign pos_take = lane_take | (slot != 2'd0);
-  assign gate_enable = pos_take | (|valid_line) | lane_out_valid;
+  assign gate_enable = lane_open | (slot != 2'd0) | (|valid_line) | lane_out_valid;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -54,10 +58,11 @@ module farrow_lane (
     end
   end
 
-  // the input must leave four edges between two beats of one lane
+  // the input must leave four edges between two beats of one lane, and open the gate for each
   always_ff @(posedge clk) begin
     if (rst_n && lane_take) begin
       take_while_busy: assert (slot == 2'd0);
+      take_while_open: assert (lane_open);
     end
   end
 

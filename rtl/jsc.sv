@@ -118,6 +118,7 @@ module jsc (
 
   // beats and positions
   logic [2:0]        lane_take;
+  logic [2:0]        lane_open;
   logic [63:0]       beat_data;
   logic [1:0]        take_group;
   logic [5:0]        take_frame;
@@ -154,6 +155,7 @@ module jsc (
     .lane_done             (lane_out_valid),
     .pos_ready             (pos_ready),
     .lane_take             (lane_take),
+    .lane_open             (lane_open),
     .take_group            (take_group),
     .take_frame            (take_frame),
     .beat_data             (beat_data),
@@ -229,6 +231,7 @@ module jsc (
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .lane_take            (lane_take[0]),
+    .lane_open            (lane_open[0]),
     .take_group           (take_group),
     .take_frame           (take_frame),
     .beat_data            (beat_data),
@@ -250,6 +253,7 @@ module jsc (
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .lane_take            (lane_take[1]),
+    .lane_open            (lane_open[1]),
     .take_group           (take_group),
     .take_frame           (take_frame),
     .beat_data            (beat_data),
@@ -271,6 +275,7 @@ module jsc (
     .rst_n                (core_rst_n),
     .scan_en              (scan_en),
     .lane_take            (lane_take[2]),
+    .lane_open            (lane_open[2]),
     .take_group           (take_group),
     .take_frame           (take_frame),
     .beat_data            (beat_data),

@@ -15,6 +15,7 @@ module sample_input (
   input  logic [2:0]  pos_ready,
 
   output logic [2:0]  lane_take,
+  output logic [2:0]  lane_open,
   output logic [1:0]  take_group,
   output logic [5:0]  take_frame,
   output logic [63:0] beat_data,
@@ -58,6 +59,9 @@ module sample_input (
   assign lane_take[0] = sample_in_valid & (sample_in_frame_start ? start_open : beat_open[0]);
   assign lane_take[1] = sample_in_valid & !sample_in_frame_start & beat_open[1];
   assign lane_take[2] = sample_in_valid & !sample_in_frame_start & beat_open[2];
+
+  // lanes that can take a beat at the next edge, from registers alone, for the lanes' clock gates
+  assign lane_open = {beat_open[2], beat_open[1], beat_open[0] | start_open};
 
   // group and frame of a beat being taken, from registers alone, so a lane can load its slot 0 write at the
   // acceptance edge; start_open and beat_open are never both set
