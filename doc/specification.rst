@@ -416,7 +416,11 @@ global placement, and none ends on the first stage of a synchronizer. Scan ports
 
 Clock gates use ``sdlclkp`` with SCE on ``scan_en``. There is a gate for each lane's pipeline, one for each
 coefficient bank, one on the ghost fit's datapath and one on the metrology pipeline. Each enable covers every cycle in
-which its registers must load.
+which its registers must load. A lane's gate opens on the sample input's registered lane selects, not on an accepted
+beat, because the gates are clocked earlier than the registers and the sample inputs arrive 6.0 ns into the cycle.
+
+The reset synchronizers select the raw reset pin in test mode through a kit mux cell, so that synthesis cannot merge
+the select into the flops' own reset and bring the raw pin onto the reset net in function mode.
 
 The registers that drive SRAM select and write-enable pins take a synchronous reset, so that a reset never moves them
 between clock edges.

@@ -90,11 +90,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # trees
-# with the extraction rules the builder prices the wires as routing will: a tree built on the plain estimates
-# read 3.70 ns of insertion on the rule-based ones at ss, and one built on them 3.44 ns
-if {[info exists ::env(ESTIMATE_TCL)]} {
-  source $::env(ESTIMATE_TCL)
-}
+# on the plain estimates; a tree built on the rule-based ones routed to 4.59 ns of insertion and 0.90 ns
+# of skew at ss (run r3), against 4.11 and 0.54 ns (run r2)
 estimate_parasitics -placement
 clock_tree_synthesis -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none \
   -root_buf $::env(CTS_ROOT_BUFFER) -tree_buf $::env(CTS_TREE_BUFFER)
@@ -153,8 +150,10 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # leaf slew
-# the tree builder sizes every leaf to just meet its aim, and repair and legalising push some over;
-# those leaves get the next size of their own family, since sign-off reads clock-pin slew at 150 ps
+# the tree builder sizes every leaf to just meet its aim, and repair and legalising push some over, so
+# a leaf over its aim gets the next size of its own family, and one at the largest size gets a twin that
+# takes the far half of its registers, since sign-off reads clock-pin slew at 150 ps at tt; sizing and
+# twins higher up unbalanced the tree (0.91 ns of skew at ss on placement estimates)
 proc larger_cell {master} {
   if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
     return ""
@@ -169,9 +168,44 @@ proc larger_cell {master} {
   }
   return ""
 }
-for {set round 0} {$round < 3} {incr round} {
+
+proc split_loads {net driver} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  set name "[$driver getName]_twin[incr ::twins]"
+  set twin [odb::dbInst_create $::block [$driver getMaster] $name]
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  set twin_net [odb::dbNet_create $::block ${name}_clk]
+  $twin_net setSigType CLOCK
+  [$twin findITerm X] connect $twin_net
+  set x 0
+  set y 0
+  foreach load $moved {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $twin_net
+    incr x [lindex $load 1]
+    incr y [lindex $load 2]
+  }
+  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $twin setPlacementStatus PLACED
+}
+
+set twins 0
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set resized 0
+  set split 0
   foreach clock [all_clocks] {
     set source [get_full_name [lindex [get_property $clock sources] 0]]
     foreach net [clock_nets [[$block findBTerm $source] getNet] 1] {
@@ -179,23 +213,33 @@ for {set round 0} {$round < 3} {incr round} {
         continue
       }
       set worst 0.0
+      set loads 0
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
           set worst [expr {max($worst, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+          incr loads
         }
+      }
+      if {$worst <= $::env(CTS_LEAF_SLEW)} {
+        continue
       }
       set driver [[$net getFirstOutput] getInst]
       set larger [larger_cell [[$driver getMaster] getName]]
-      if {$worst > $::env(CTS_LEAF_SLEW) && $larger ne ""} {
+      if {$larger ne ""} {
         replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]
         incr resized
+      } elseif {$loads > 1 && [$driver findITerm A] ne "NULL"} {
+        split_loads $net $driver
+        incr split
       }
     }
   }
-  puts "leaf slew round $round: $resized leaf drivers made larger"
-  if {!$resized} {
+  puts "leaf slew round $round: $resized leaf drivers made larger, $split split"
+  if {!$resized && !$split} {
     break
   }
+  global_connect
+  detailed_placement
 }
 detailed_placement
 check_placement -verbose

@@ -7,9 +7,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # ports and limits
 # the scan ports take part from here on, so their buffers come after stitching
-buffer_ports
-
-# the port buffers stay, since later repairs removed nine of them in run r2
+# the port buffers are sized here and then stay, since later repairs removed nine of them in run r2;
+# inputs drive long wires to the logic, outputs only the pin's load
+buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_6
+buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
