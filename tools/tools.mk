@@ -21,6 +21,9 @@ simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) -nos
 # estimates that follow the extraction rules, for timing on global routes
 export ESTIMATE_TCL = tools/estimate.tcl
 
+# clock trunks held to their layers and length, sourced by the global and detailed route stages
+export TRUNK_ROUTING_TCL = tools/trunk_routing.tcl
+
 # the router's own repairs on the extracted layout, run by the detailed route stage
 export POST_DETAIL_ROUTE_TCL = tools/post_route.tcl
 
