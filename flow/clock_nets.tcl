@@ -33,3 +33,9 @@ proc drives_sinks {net} {
   }
   return 0
 }
+
+# whether a clock gate drives a net
+proc driven_by_gate {net} {
+  set driver [$net getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match $::env(CTS_CLOCK_GATE_CELL) [[[$driver getInst] getMaster] getName]]}]
+}

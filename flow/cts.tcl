@@ -153,7 +153,9 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # the tree builder sizes every leaf to just meet its aim, and repair and legalising push some over, so
 # a leaf over its aim gets the next size of its own family, and one at the largest size gets a twin that
 # takes the far half of its registers, since sign-off reads clock-pin slew at 150 ps at tt; sizing and
-# twins higher up unbalanced the tree (0.91 ns of skew at ss on placement estimates)
+# twins higher up unbalanced the tree (0.91 ns of skew at ss on placement estimates, and 0.95 ns routed in
+# run c1, where buffers feeding gate copies got twins); a clock gate over the aim at its output is sized
+# up too, without a twin, since gate copies of the smallest size drove their buffers at 0.53 ns (run r5)
 proc larger_cell {master} {
   if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
     return ""
@@ -209,7 +211,7 @@ for {set round 0} {$round < 4} {incr round} {
   foreach clock [all_clocks] {
     set source [get_full_name [lindex [get_property $clock sources] 0]]
     foreach net [clock_nets [[$block findBTerm $source] getNet] 1] {
-      if {![drives_sinks $net] || [$net getFirstOutput] eq "NULL"} {
+      if {[$net getFirstOutput] eq "NULL" || !([drives_sinks $net] || [driven_by_gate $net])} {
         continue
       }
       set worst 0.0

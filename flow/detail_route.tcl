@@ -6,6 +6,11 @@ source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# clock trunks to their layers and length, before routing
+if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
+  source $::env(TRUNK_ROUTING_TCL)
+}
+
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
 if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {

@@ -38,6 +38,11 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# clock trunks to their layers and length, before routing
+if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
+  source $::env(TRUNK_ROUTING_TCL)
+}
+
 global_route -congestion_report_file $::env(REPORT_DIR)/groute_congestion.rpt
 
 # antennas
