@@ -5,5 +5,8 @@
 # trunk and took clk insertion at ss from 4.13 ns on placement estimates to 5.38 ns routed (run r4)
 
 # setup, hold and limits
-repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args "-ext_model_file $::env(RCX_RULES)"
+# sign-off's timer read the sample-input paths 0.10 ns later than this repair's extraction did (run r6),
+# so setup aims that much further; -all_gains lets a narrow miss be closed by shortening nets that go
+# round and by moving the clocks of late registers
+repair_routed_timing -setup_margin [expr {$::env(ROUTED_SETUP_MARGIN) + 0.10}] -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -all_gains -extract_args "-ext_model_file $::env(ROUTED_RC_RULES)"
