@@ -14,19 +14,24 @@ repair_routed_timing -setup_margin [expr {$::env(ROUTED_SETUP_MARGIN) + 0.10}] -
 # useful skew at late port paths
 # sign-off refers the ports' delays to the clock's mean sink arrival, and a register that captures a port
 # path on a leaf that comes early loses the difference (0.78 ns at u_sample_input.sample_in_ready, run r6),
-# which the repair cannot win back on a path that crosses the die. Where such a register's setup slack is
-# under the aim and it is the only load of its leaf, the leaf buffer becomes a clock delay buffer, if the
-# register's launch and hold slack leave room for it; only that cell moves, and its two nets are routed
-# again. Moving the register to a later leaf instead gave it 154 ps of clock slew at tt, over the 150 ps
-# of clock pins (run r8), and no later leaf had a load within 30 um of it (run r9).
+# which the repair cannot win back on a path that crosses the die; sign-off also read these paths 0.15 to
+# 0.19 ns later than this extraction (runs r7 and sf5). Where such a register's setup slack is under
+# 0.25 ns and it is the only load of its leaf, a clock delay buffer goes ahead of the leaf buffer, if the
+# register's launch and hold slack leave room for it; only that cell moves, the net between the two gets the
+# trunk rule, and the touched nets are routed again. Moving the register to a later leaf instead gave it
+# 154 ps of clock slew at tt, over the 150 ps of clock pins (run r8), and no later leaf had a load within
+# 30 um of it (run r9); the delay cell in place of a leaf buffer (run r10) cannot drive a leaf with a long
+# wire, as that of u_lane_1.a_write_enable. The longer delay cell goes where the room allows it, else a
+# size 1 clock buffer.
 extract_parasitics -ext_model_file $::env(ROUTED_RC_RULES) -for_timing
 source flow/clock_nets.tcl
-set skew_aim [expr {$::env(ROUTED_SETUP_MARGIN) + 0.10}]
-set skew_cell sky130_fd_sc_hd__clkdlybuf4s15_1
-set skew_extra 0.18
+set skew_aim 0.25
+# delay cells, longest first, with the room each needs: about 0.41 and 0.23 ns at ss before a leaf buffer
+set skew_cells {sky130_fd_sc_hd__clkdlybuf4s15_1 0.45 sky130_fd_sc_hd__clkbuf_1 0.25}
 set skew_block [ord::get_db_block]
 set skew_ungated [clock_nets [[$skew_block findBTerm clk] getNet] 0]
-set skew_swapped {}
+set skew_added {}
+set skew_nets {}
 foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $skew_aim] {
   set end_name [get_full_name [get_property $path endpoint]]
@@ -42,25 +47,47 @@ foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_c
       incr loads
     }
   }
-  set driver [[$leaf getFirstOutput] getInst]
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
   set clock_pin [sta::find_pin [$clock_iterm getName]]
-  set need [expr {$skew_aim - [get_property $path slack]}]
+  set slack [get_property $path slack]
   set room [expr {min([get_property $clock_pin slack_max], [get_property [sta::find_pin $end_name] slack_min]) - 0.15}]
-  if {$leaf ni $skew_ungated || $loads != 1 || [$driver findITerm A] eq "NULL" || $need > $skew_extra ||
-      $room < $skew_extra} {
-    puts "useful skew: [$inst getName] needs [format %.3f $need] ns later, has [format %.3f $room] ns and\
-      shares its leaf with [expr {$loads - 1}] others: left as it is"
+  set skew_cell ""
+  foreach {cell needed} $skew_cells {
+    if {$room >= $needed} {
+      set skew_cell $cell
+      break
+    }
+  }
+  if {$leaf ni $skew_ungated || $loads != 1 || [$leaf_buffer findITerm A] eq "NULL" || $skew_cell eq ""} {
+    puts "useful skew: [$inst getName] at [format %.3f $slack] ns, with [format %.3f $room] ns of room and\
+      [expr {$loads - 1}] others on its leaf: left as it is"
     continue
   }
-  puts "useful skew: [$driver getName] ([[$driver getMaster] getName]) becomes $skew_cell for [$inst getName],\
-    which needs [format %.3f $need] ns later"
-  replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$skew_cell] 0]
-  lappend skew_swapped $driver
+  set input [$leaf_buffer findITerm A]
+  set upper [$input getNet]
+  set name useful_skew_[expr {[llength $skew_added] + 1}]
+  set delay [odb::dbInst_create $skew_block [[ord::get_db] findMaster $skew_cell] $name]
+  set middle [odb::dbNet_create $skew_block ${name}_clk]
+  $middle setSigType CLOCK
+  [$delay findITerm A] connect $upper
+  $input disconnect
+  $input connect $middle
+  [$delay findITerm X] connect $middle
+  lassign [$leaf_buffer getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  puts "useful skew: $name ($skew_cell) ahead of [$leaf_buffer getName] for [$inst getName] at [format %.3f $slack] ns"
+  lappend skew_added $delay
+  lappend skew_nets $upper $middle
 }
-if {[llength $skew_swapped]} {
+if {[llength $skew_added]} {
+  global_connect
   global_route -start_incremental
+  # the trunks' layers and lengths again, since the incremental routes below reroute neighbouring trunks too
+  # and left 47 um of met1 on clknet_6_7__f_clk without them (run r10)
+  source $::env(TRUNK_ROUTING_TCL)
   foreach inst [$skew_block getInsts] {
-    if {$inst ni $skew_swapped && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$inst ni $skew_added && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -70,17 +97,19 @@ if {[llength $skew_swapped]} {
       $inst setPlacementStatus PLACED
     }
   }
-  foreach inst $skew_swapped {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  foreach net [lsort -unique $skew_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+  }
+  foreach delay $skew_added {
+    set middle [[$delay findITerm X] getNet]
+    assign_ndr -ndr $::env(CLOCK_TRUNK_RULE) -net [$middle getName]
+    set_net_routing -layers $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER) [get_nets [$middle getName]]
   }
   global_route -end_incremental
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORT_DIR)/route_skew_drc.rpt -verbose 1
   extract_parasitics -ext_model_file $::env(ROUTED_RC_RULES) -for_timing
 }
-puts "useful skew: [llength $skew_swapped] leaf buffers made delay buffers"
+puts "useful skew: [llength $skew_added] clock delay buffers added"
