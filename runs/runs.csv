@@ -9,3 +9,27 @@ r1,c3bd723,detailed route,-0.321,-7.264,0.108,0,0,685590,"larger post-route marg
 sf1,c3bd723,sign-off,-0.239,-9.376,0.115,0,17,685860,"on r1: SIGNOFF FAIL, 24 checks passed; 103 slew pins over"
 r2,d9600a5,detailed route,-0.065,-0.936,0.106,0,0,686478,"flow as committed; final DEF, netlist and GDS"
 sf2,d9600a5,sign-off,-0.113,-2.940,0.111,0,17,686746,"on r2: SIGNOFF OPEN, 24 checks passed, every failure pending"
+r3,cb58449,detailed route,-1.665,,0.023,,,,"tree on rule-based estimates, port buffers fixed at the smallest size; clk insertion 4.59 ns, skew 0.90 ns at ss; flow before 610a601"
+r4,610a601,detailed route,-0.227,,0.112,,,,"tree evened out after routing: delay buffers in the trunk, clk insertion 5.38 ns at ss; taken back in 75a12dd"
+r5,75a12dd,detailed route,-0.127,-0.185,0.091,0,0,724114,"flow as committed; clk insertion 4.53 ns, skew 0.66 ns at ss (flow report); 9.0 mm of trunk wiring on met1 and met2"
+sf3,75a12dd,sign-off,0.061,0.000,0.120,0,0,724340,"on r5: SIGNOFF FAIL only on two pending rows whose items now pass; every check passed, DRC clean"
+c1,75a12dd,detailed route,-0.860,-10.845,0.131,,,728093,"work tree on 75a12dd: twins for buffers that feed gate copies: clk skew 0.95 ns at ss; rejected"
+c2,75a12dd,detailed route,-0.124,-0.124,0.116,0,0,725388,"work tree on 75a12dd: trunk nets held to met3-met4 with a length bound: trunk report clean, clk skew 0.58 ns"
+c4,adf4b38,global route,-1.177,-12.239,,,,724296,"work tree on adf4b38: tree buffers at most 500 um apart; clk insertion 4.73 ns, skew 0.62 ns, tree slew 0.45 ns at ss on global routes; stopped"
+c5,adf4b38,detailed route,-0.065,-0.065,0.114,0,,723973,"work tree on adf4b38: post-route repair aimed 0.10 ns further with late-register clock moves, on the platform rules: it read +0.18 ns where the final extraction read -0.065 ns; rejected"
+r6,adf4b38,detailed route,-0.036,-0.091,0.114,0,0,723951,"trunk hook and gate sizing as committed: trunk report clean, clk skew 0.55 ns at ss (flow report), insertion 4.46 ns"
+sf4,adf4b38,sign-off,-0.113,-0.218,,0,,724166,"on r6: setup missed at 2 endpoints behind sample_in_valid; stopped in drc once r7 was ready; 26 other checks passed"
+c6,adf4b38,detailed route,0.045,0.000,0.129,0,0,724795,"work tree on adf4b38: post-route repair on the max extraction rules, 0.10 ns further, with late-register clock moves; same layout as r7"
+r7,119c0b8,detailed route,0.045,0.000,0.129,0,0,724795,"flow as committed; final DEF, netlist and GDS; clk skew 0.55 ns, insertion 4.46 ns at ss (flow report)"
+sf5,119c0b8,sign-off,-0.054,-0.080,0.122,0,0,725010,"on r7: SIGNOFF FAIL on setup alone, sample_in_valid to sample_in_ready and a lane write enable; 28 checks passed, DRC and LVS clean"
+c7,119c0b8,clock tree,,,,,,,"work tree on 119c0b8: the tree builder allowed to delay registers for late inputs; it saw none on placement estimates and built the same tree; stopped"
+c8,119c0b8,detailed route,0.137,0.000,0.110,0,0,724795,"work tree on 119c0b8: useful skew moved sample_in_ready to a later leaf, but left that leaf's buffer driving nothing"
+c9,119c0b8,detailed route,0.138,0.000,0.114,0,0,724791,"work tree on 119c0b8: as c8 with the empty leaf removed; the new leaf, a size 1 buffer 139 um away, gave 0.39 ns of clock slew at ss"
+c10,119c0b8,detailed route,0.138,0.000,0.129,0,0,724791,"work tree on 119c0b8: only leaves of size 8 and more; it took an SRAM clock buffer's net, which the committed rule leaves out"
+r8,ced47a0,detailed route,0.137,0.000,0.129,0,0,724791,"useful skew as committed: sample_in_ready moved to a leaf whose driver was 257 um away; its clock pin read 154 ps at tt (own script), over 150 ps"
+r9,ced47a0,detailed route,0.045,0.000,0.129,0,0,724795,"work tree on ced47a0: only leaves with a load within 30 um; none was late enough, so nothing moved and the layout equals r7"
+r10,a54f325,detailed route,0.138,0.000,0.129,0,0,724801,"clock delay buffer as sample_in_ready's leaf buffer; the incremental route left 47 um of met1 on clknet_6_7__f_clk (own trunk report), skew 0.599 ns at ss with derates"
+sf6,a54f325,sign-off,-0.036,-0.036,,0,,725017,"on r10: setup missed at u_lane_1.a_write_enable alone, whose leaf was left as it was; stopped in lvs and drc once r10 was found wanting; 25 checks passed"
+r11,56764a9,detailed route,0.138,0.000,0.129,0,0,724805,"work tree on 56764a9: delay buffer ahead of the leaf buffer, 0.25 ns aim; a_write_enable lacked room for it; trunk flags as r10"
+r12,2ad00cb,detailed route,0.147,0.000,0.129,0,0,724809,"flow as committed; final DEF, netlist and GDS; delay cells ahead of the leaf buffers of sample_in_ready and a_write_enable; 47 um of met1 on clknet_6_7__f_clk"
+sf7,2ad00cb,sign-off,0.016,0.000,0.122,0,0,725024,"on r12: SIGNOFF PASS, 29 checks passed in both modes at every corner; own scripts miss clock insertion, tree slew and one trunk net"
