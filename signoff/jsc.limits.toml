@@ -74,3 +74,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_lane_samples_per_kcycle"
 min = 990
+
+# outline at RTL freeze: the L's bounding box when standard cells take 46% of the core that the macros
+# leave free, from the 0.527 mm2 that the frozen RTL synthesizes to
+[[goal]]
+figure = "die_area_um2"
+max = 4557000

@@ -67,7 +67,7 @@ The test command, which CI runs, is:
 bash .ci/run
 ```
 
-It runs `signoff run signoff/jsc.toml --only lock,design,bench,mutants`, the flow through global placement with its checks,
+It runs `signoff run signoff/jsc.toml --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks,
 the equivalence of the synthesized and the placed netlist with the RTL, `signoff run --early` on the placed DEF, the
 floorplan and scan target check, and the model's tests. `make dplace` builds to detailed placement in `build/`, and
 `make picture` draws the placed layout. `make gds` builds to the routed DEF, netlist and GDS.
