@@ -3,6 +3,12 @@ read_db $::env(INPUT_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
+# cut resistances of the kit's nominal technology LEF, as sign-off extracts with; the platform's setRC.tcl
+# leaves via3 and via4 at 0.38 and 0.006 ohm
+set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+foreach {layer ohms} $cut_resistances {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -13,6 +19,12 @@ if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
 
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORT_DIR)/route_drc.rpt -verbose 1
+
+# port delays refer to the register nearest the mean clock arrival, which is read again on the routed wires;
+# the choice made before routing was 0.09 ns early at ss against sign-off's own (run sf7)
+extract_parasitics -ext_model_file $::env(ROUTED_RC_RULES) -for_timing
+read_sdc $::env(SDC_FILE)
+
 if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
   source $::env(POST_DETAIL_ROUTE_TCL)
 }
@@ -37,6 +49,24 @@ write_def $::env(OUTPUT_DEF)
 write_verilog $::env(OUTPUT_NETLIST)
 
 # timing on the extracted wires, after the DEF is written
-extract_parasitics -ext_model_file $::env(ROUTED_RC_RULES) -for_timing
+# the DEF is extracted as sign-off does it, by OpenROAD's extractor with the same rules and cuts, because the
+# router's own extraction reads long met4 nets lighter and read port paths up to 0.10 ns early (run sf7)
+set spef [file rootname $::env(OUTPUT_DEF)].spef
+file delete $spef
+set extraction [list "read_lef $::env(TECH_LEF)" "read_lef $::env(SC_LEF)"]
+foreach lef $::env(MACRO_LEFS) {
+  lappend extraction "read_lef $lef"
+}
+lappend extraction "read_def $::env(OUTPUT_DEF)"
+foreach {layer ohms} $cut_resistances {
+  lappend extraction "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+}
+lappend extraction "define_process_corner -ext_model_index 0 X" \
+  "extract_parasitics -ext_model_file $::env(ROUTED_RC_RULES)" "write_spef $spef"
+puts [exec openroad -no_splash -threads $::env(THREADS) << [join $extraction \n] 2>@1]
+read_spef $spef
+
+# the reference pins once more, on these wires
+read_sdc $::env(SDC_FILE)
 set stage route
 source flow/report_stage.tcl
