@@ -5,17 +5,18 @@
 # trunk and took clk insertion at ss from 4.13 ns on placement estimates to 5.38 ns routed (run r4)
 
 # setup, hold and limits
-# sign-off's timer read the sample-input paths 0.10 ns later than this repair's extraction did (run r6),
-# so setup aims that much further; -all_gains lets a narrow miss be closed by shortening nets that go
-# round and by moving the clocks of late registers
-repair_routed_timing -setup_margin [expr {$::env(ROUTED_SETUP_MARGIN) + 0.10}] -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+# with the reference pins chosen on routed wires and the kit's cut resistances, this repair's extraction
+# still read the worst port paths up to 0.08 ns earlier than sign-off's (run sf7), so setup aims that much
+# further; -all_gains lets a narrow miss be closed by shortening nets that go round and by moving the
+# clocks of late registers
+repair_routed_timing -setup_margin [expr {$::env(ROUTED_SETUP_MARGIN) + 0.08}] -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -all_gains -extract_args "-ext_model_file $::env(ROUTED_RC_RULES)"
 
 # useful skew at late port paths
 # sign-off refers the ports' delays to the clock's mean sink arrival, and a register that captures a port
 # path on a leaf that comes early loses the difference (0.78 ns at u_sample_input.sample_in_ready, run r6),
-# which the repair cannot win back on a path that crosses the die; sign-off also read these paths 0.15 to
-# 0.19 ns later than this extraction (runs r7 and sf5). Where such a register's setup slack is under
+# which the repair cannot win back on a path that crosses the die; sign-off also read these paths up to
+# 0.08 ns later than this extraction (run sf7). Where such a register's setup slack is under
 # 0.25 ns and it is the only load of its leaf, a clock delay buffer goes ahead of the leaf buffer, if the
 # register's launch and hold slack leave room for it; only that cell moves, the net between the two gets the
 # trunk rule, and the touched nets are routed again. Moving the register to a later leaf instead gave it
