@@ -1,3 +1,129 @@
+package sram_collisions;
+  int count [string];
+endpackage
+
+// sram macro models
+// These stand in for the kit's models, which answer a read of the word being written at the same edge with the
+// old word. The macro leaves that read undefined, so this model gives random bits that match neither word.
+module sram_1rw1r_model #(
+  parameter int ADDR_WIDTH = 9
+) (
+  input  logic                  clk0,
+  input  logic                  csb0,
+  input  logic                  web0,
+  input  logic [3:0]            wmask0,
+  input  logic [ADDR_WIDTH-1:0] addr0,
+  input  logic [31:0]           din0,
+  output logic [31:0]           dout0,
+  input  logic                  clk1,
+  input  logic                  csb1,
+  input  logic [ADDR_WIDTH-1:0] addr1,
+  output logic [31:0]           dout1
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int READ_DELAY = 3;
+  localparam int HOLD_DELAY = 1;
+
+  logic [31:0] memory [1 << ADDR_WIDTH];
+  logic csb0_reg;
+  logic web0_reg;
+  logic [3:0] wmask0_reg;
+  logic [ADDR_WIDTH-1:0] addr0_reg;
+  logic [31:0] din0_reg;
+  logic csb1_reg;
+  logic [ADDR_WIDTH-1:0] addr1_reg;
+  bit collision;
+  logic [31:0] old_word;
+  logic [31:0] new_word;
+  string name;
+
+  function automatic logic [31:0] noise(input logic [31:0] first, input logic [31:0] second);
+    logic [31:0] word;
+    do word = $urandom; while (word == first || word == second);
+    return word;
+  endfunction
+
+  // counted under the macro instance, one level up
+  initial begin
+    name = $sformatf("%m");
+    name = name.substr(0, name.len() - 9);
+    sram_collisions::count[name] = 0;
+  end
+
+  // inputs are registered at the rising edge
+  always @(posedge clk0) begin
+    csb0_reg = csb0;
+    web0_reg = web0;
+    wmask0_reg = wmask0;
+    addr0_reg = addr0;
+    din0_reg = din0;
+    #(HOLD_DELAY) dout0 = 'x;
+  end
+
+  always @(posedge clk1) begin
+    csb1_reg = csb1;
+    addr1_reg = addr1;
+    collision = !csb1 && !csb0 && !web0 && addr1 == addr0;
+    if (collision) begin
+      sram_collisions::count[name]++;
+      old_word = memory[addr1];
+      new_word = din0;
+    end
+    #(HOLD_DELAY) dout1 = 'x;
+  end
+
+  // write and reads after the falling edge
+  always @(negedge clk0) begin
+    if (!csb0_reg && !web0_reg) begin
+      for (int byte_index = 0; byte_index < 4; byte_index++)
+        if (wmask0_reg[byte_index]) memory[addr0_reg][8 * byte_index +: 8] = din0_reg[8 * byte_index +: 8];
+    end
+  end
+
+  always @(negedge clk0) begin
+    if (!csb0_reg && web0_reg) dout0 <= #(READ_DELAY) memory[addr0_reg];
+  end
+
+  always @(negedge clk1) begin
+    if (!csb1_reg) dout1 <= #(READ_DELAY) (collision ? noise(old_word, new_word) : memory[addr1_reg]);
+  end
+
+endmodule
+
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [3:0]  wmask0,
+  input  logic [8:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [8:0]  addr1,
+  output logic [31:0] dout1
+);
+  sram_1rw1r_model #(.ADDR_WIDTH(9)) u_model (.*);
+endmodule
+
+module sky130_sram_1kbyte_1rw1r_32x256_8 (
+  input  logic        clk0,
+  input  logic        csb0,
+  input  logic        web0,
+  input  logic [3:0]  wmask0,
+  input  logic [7:0]  addr0,
+  input  logic [31:0] din0,
+  output logic [31:0] dout0,
+  input  logic        clk1,
+  input  logic        csb1,
+  input  logic [7:0]  addr1,
+  output logic [31:0] dout1
+);
+  sram_1rw1r_model #(.ADDR_WIDTH(8)) u_model (.*);
+endmodule
+
 module jsc_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -1114,6 +1240,8 @@ module jsc_tb;
              reads_checked, metro_sent, ghost_sent, core_resets, reg_resets);
     if (chase_reads != 0)
       $display("bins reads during arrival %0d, of which %0d gave the old word", chase_reads, chase_old);
+    foreach (sram_collisions::count[name])
+      $display("%s: %0d reads of a word written at the same edge", name, sram_collisions::count[name]);
 
     if (test_name == "workload") begin
       if (delivered < 2 || last_delivery_edge == first_delivery_edge) begin
