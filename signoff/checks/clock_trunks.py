@@ -231,9 +231,11 @@ def main():
 
     # trunk nets load only tree cells
     trunks = {net: value for net, value in nets.items() if value[1] and not value[2]}
+    layer_names = sorted(layers, key=lambda name: int(re.sub(r"\D", "", name) or 0))
+    wired = [name for name in layer_names if name.startswith("met")]
     rows, flags = [], []
     totals = defaultdict(float)
-    for net in sorted(trunks):
+    for net in sorted(trunks, key=lambda name: (trunks[name][0], name)):
         clock, tree, _ = trunks[net]
         connections, properties = design["nets"][net]
         rule = re.search(r"\+\s+NONDEFAULTRULE\s+(\S+)", properties)
@@ -241,7 +243,7 @@ def main():
         routed, shapes = segments(design, vias, layers, properties)
         lengths = defaultdict(float)
         access = 0.0
-        stray = []
+        stray, stray_length = [], 0.0
         boxes = [box for owner, pin in connections for box in pin_box(design, pins, sizes, owner, pin)]
         for shape in shapes:
             length = (abs(shape[3] - shape[1]) + abs(shape[4] - shape[2])) / units
@@ -251,10 +253,12 @@ def main():
             if near(shape, boxes, reach):
                 access += length
             else:
+                stray_length += length
                 stray.append(f"{shape[0]} ({shape[1] / units:.2f} {shape[2] / units:.2f}) to ({shape[3] / units:.2f} {shape[4] / units:.2f})")
         for layer in lengths:
             totals[layer] += lengths[layer]
         totals["pin access"] += access
+        totals["off met3/met4"] += stray_length
 
         widths = []
         if rule is None:
@@ -265,7 +269,7 @@ def main():
             for layer in TRUNK_LAYERS:
                 width, spacing = (value / units for value in design["rules"][rule].get(layer, (0, 0)))
                 default_width, default_spacing = layers[layer]
-                widths.append(f"{layer} {width:.2f}/{spacing:.2f} (default {default_width:.2f}/{default_spacing:.2f})")
+                widths.append(f"{width:.2f}/{spacing:.2f}")
                 if width < 2 * default_width - 1e-6 or spacing < 2 * default_spacing - 1e-6:
                     flags.append(f"{net}: rule {rule} gives {layer} {width:.2f} um wide and {spacing:.2f} um apart, "
                                  f"not double {default_width:.2f} and {default_spacing:.2f}")
@@ -273,17 +277,31 @@ def main():
             flags.append(f"{net}: not routed")
         for item in stray:
             flags.append(f"{net}: wire on {item}, beyond {args.pin_reach:g} um of a pin")
-        used = ", ".join(f"{layer} {lengths[layer]:.1f}" for layer in sorted(lengths))
-        rows.append(f"{clock:8s} {len(tree):3d} loads  rule {rule or '-':14s} {'; '.join(widths) or '-'}  "
-                    f"wires {used or '-'} um, pin access {access:.1f} um  {net}")
+        widths = widths or ["-", "-"]
+        rows.append(f"{clock:8s} {net:52s} {len(tree):5d} {rule or '-':12s} {widths[0]:>9s} {widths[1]:>9s} "
+                    + " ".join(f"{lengths[layer]:8.1f}" for layer in wired) + f" {access:7.1f} {stray_length:7.1f}")
 
     if not trunks:
         flags.append("no trunk net found above the leaf buffers")
-    Path(args.report).write_text("\n".join(rows + [f"FLAG {flag}" for flag in flags]) + "\n")
+    default = " ".join(f"{layer} {layers[layer][0]:.2f}/{layers[layer][1]:.2f}" for layer in TRUNK_LAYERS)
+    head = [f"clock trunks of {args.def_file}: nets above the leaf buffers, with their rule's width/spacing on "
+            f"met3 and met4 in um (default {default}) and wiring by layer in um; pin access is wiring off met3 and "
+            f"met4 within {args.pin_reach:g} um of a pin",
+            f"{'clock':8s} {'net':52s} {'loads':>5s} {'rule':12s} {'met3 w/s':>9s} {'met4 w/s':>9s} "
+            + " ".join(f"{layer:>8s}" for layer in wired) + f" {'access':>7s} {'off':>7s}"]
+    wiring = ", ".join(f"{layer} {totals[layer]:.1f} um" for layer in wired)
+    leaves = sum(1 for value in nets.values() if value[2])
+    by_clock = ", ".join(f"{clock} {sum(1 for value in trunks.values() if value[0] == clock)}" for clock in args.clocks)
+    ruled = sum(1 for net in trunks if re.search(r"\+\s+NONDEFAULTRULE\s", design["nets"][net][1]))
+    tail = ["totals:",
+            f"  trunk nets: {len(trunks)} ({by_clock}) above {leaves} leaf nets, {ruled} on a non-default rule",
+            f"  wiring: {wiring}",
+            f"  off met3 and met4: {totals['pin access']:.1f} um of pin access, {totals['off met3/met4']:.1f} um beyond it",
+            f"  flags: {len(flags)}"]
+    Path(args.report).write_text("\n".join(head + rows + [f"FLAG {flag}" for flag in flags] + tail) + "\n")
     for flag in flags[:30]:
         print(f"FLAG {flag}")
     wiring = ", ".join(f"{layer} {length:.0f} um" for layer, length in sorted(totals.items()))
-    leaves = sum(1 for value in nets.values() if value[2])
     if flags:
         print(f"clock trunks: FAIL, {len(flags)} flags on {len(trunks)} trunk nets ({wiring}); see {args.report}")
         sys.exit(1)
