@@ -257,7 +257,7 @@ ROLE_$(FAST_CORNER) = fast
 OWN_CHECKS = check-clock-slew check-clock-skew check-clock-trunks check-scan check-reset check-utilization
 .PHONY: signoff signoff-scripts signoff-scripts-faults $(OWN_CHECKS)
 
-signoff: gds $(FINAL).def
+signoff: gds $(FINAL).def views
 	status=0; signoff run signoff/$(DESIGN_NAME).toml || status=$$?; \
 	$(MAKE) --no-print-directory signoff-scripts; exit $$status
 
@@ -358,3 +358,5 @@ signoff-scripts-faults: $(FINAL).def $(CHECKS)/parasitics/$(TYPICAL_CORNER).spef
 	$(call caught,utilization over the limit,MAX_UTILIZATION=30 $(PYTHON) signoff/checks/utilization.py \
 		--def $(FINAL).def --lef $(CHECK_LEFS) > $(CHECKS)/faults/utilization.txt)
 	grep '^FAIL utilization: .* is over the routable 30%' $(CHECKS)/faults/utilization.txt
+
+include flow/views.mk
