@@ -1,70 +1,232 @@
 JSC integration notes
 =====================
 
-JSC is delivered as a hard block for the processor's top level. The top places it with its notch around the spectral
-block, feeds its two clocks and resets, and joins its supply pins on met5.
+JSC is delivered as a hard block for the processor's top level. It is an L-shaped sky130hd block whose southeast
+quarter is left free for the spectral block, with eight SRAM macros inside, signals on met1 to met4 and a power grid
+on met4 and met5 whose met5 straps are the block's supply pins. The top places it with the spectral block in its
+notch, feeds its two clocks and resets, joins its supply pins with its own met5 grid and times it by its Liberty
+model. The figures below are those of run r12 (sign-off run sf7) and change with the layout.
 
 Views
 -----
 
+``make views`` writes the views into ``build/jsc/views`` from the final routed database, and ``make signoff`` builds
+them as well. Each view has a check, which ``make views`` runs, and ``make views-faults`` shows every check refusing a
+damaged copy of its view.
+
 .. list-table::
    :header-rows: 1
+   :widths: 12 26 32 30
 
    * - View
-     - Content
+     - Files
+     - Integration step
+     - Check
    * - GDS
-     - the routed block with the SRAM macros and the kit's cells
+     - ``jsc.gds``
+     - stream-in at the top, chip DRC and LVS
+     - sign-off's DRC and LVS of the block
    * - LEF
-     - an abstract with the L outline, the pins on met1 to met4 and the supply pins on met5
+     - ``jsc.lef``
+     - floorplan, macro placement, top routing and power grid
+     - pins, their layers and sides against the final DEF, no obstruction or pin in the notch, every routing layer
+       closed over the L
    * - Liberty
-     - a timing model for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a session of its own
+     - ``jsc_ss_100C_1v60.lib``, ``jsc_tt_025C_1v80.lib``, ``jsc_ff_n40C_1v95.lib``
+     - synthesis, repair and timing of the top in function mode
+     - setup and hold slack at every port with a port delay, model against flat timing of the layout
    * - netlist
-     - the final Verilog netlist with the scan chains
+     - ``jsc.v``, ``jsc_physical.v``
+     - simulation and equivalence at the top (``jsc.v``), LVS and power connections (``jsc_physical.v``)
+     - same logical instances and connections in both, no fill, decap or tap cell in ``jsc.v``
    * - SPEF
-     - parasitics for each corner
+     - ``jsc_ss_100C_1v60.spef`` (maximum RC), ``jsc_tt_025C_1v80.spef`` (nominal), ``jsc_ff_n40C_1v95.spef``
+       (minimum)
+     - flat timing of the top with the block's netlist
+     - read by the timer with no net of two pins or more left without parasitics
    * - SDC
-     - the constraints of the ``func`` and ``shift`` modes, with the derate and transition scripts they source
+     - ``jsc_func.sdc``, ``jsc_shift.sdc``
+     - port budgets of each mode, constraints of the block in a flat top run
+     - read on the layout with no object unmatched
+
+``jsc_physical.v`` holds every cell with its supply pins. ``jsc.v`` leaves out the fill, decap and tap cells and any
+antenna diode that is on no net; the 86 antenna diodes of r12 are all connected and stay in both. The SPEF views are
+extracted as sign-off extracts them, with the same rules and cut resistances, and the slow one equals sign-off's.
+
+The Liberty models are written in function mode, one corner a session, with the corner's end-of-life derates
+loaded. Their setup and hold checks carry the derates, but their delay arcs (clock to output and clock-tree paths)
+come out without them. The top therefore applies the derates to the block's instance as to its own cells, and the
+check times the model the same way.
+
+.. list-table:: Model against flat timing of the layout, largest difference over 670 port checks
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Tolerance
+   * - ss_100C_1v60
+     - 23.5 ps
+     - 12.8 ps
+     - 25 ps
+   * - tt_025C_1v80
+     - 17.0 ps
+     - 6.4 ps
+     - 25 ps
+   * - ff_n40C_1v95
+     - 13.9 ps
+     - 3.7 ps
+     - 25 ps
+
+The largest differences are on register-to-port paths, where the model is pessimistic, because the top's cell
+derate of 1.113 also falls on the block's nets inside a delay arc, which the layout derates by 1.05. Port-to-register
+paths agree within 13 ps at every corner. A model with one setup arc scaled by 1.2 fails the check by 405 ps.
 
 Outline and pins
 ----------------
 
-The block is an L whose bounding box is 2,999.2 x 1,876.8 um. Its southeast quarter is the notch, which the spectral
-block fills, and the block carries placement and routing blockages on every layer there. Sample and metrology inputs
-are on the west edge, the register port, clocks, resets and test ports on the north edge, the corrected output on the
-notch's north-facing edge and the ghost bins on the notch's west-facing edge. Both interfaces to the spectral block
-leave at the notch's inner corner, so the spectral block's pins for them belong at that corner.
+The bounding box is 2,999.2 x 1,876.8 um, and the notch spans (1,499.6, 0) to (2,999.2, 938.4) um, half of each side.
+The LEF's size is the bounding box. Its obstructions cover the L on every layer the block uses (nwell, pwell, li1 and
+met1 to met5), less a spacing's width around each pin, and nothing lies in the notch on any layer. The block's own
+placement and routing blockages in the notch stay in its layout and do not appear in the abstract. A placer that
+counts the bounding box sees the spectral block overlap JSC, so the two are placed as fixed instances, and the overlap
+check of the top's floorplan is expected to flag them.
 
-Signals use met1 to met4 inside the block. The top can route over it on met5 only where its own grid leaves room.
+.. list-table:: Signal pins
+   :header-rows: 1
 
-Clocks and resets
------------------
+   * - Edge
+     - Layer
+     - Pins
+     - Interfaces
+   * - west
+     - met3
+     - 101
+     - sample input, metrology
+   * - north
+     - met2
+     - 105
+     - register port, ``clk``, ``reg_clk``, resets, ``scan_en``, ``test_mode``, scan chains
+   * - notch's north edge (y = 938.4 um)
+     - met2
+     - 68
+     - corrected output
+   * - notch's west edge (x = 1,499.6 um)
+     - met3
+     - 67
+     - ghost bins
 
-``clk`` is the 83.3 MHz core clock and ``reg_clk`` the 20 MHz register clock, asynchronous to it. Both run at 25 MHz in
-scan shift. The ``clk`` pin sits on the north edge in the gap between the lane 1 and lane 2 macros. The block's tree
-has at most 3.5 ns of insertion delay, and the top balances its own registers on the block's ports to that latency.
-
-``rst_n`` and ``reg_rst_n`` are asynchronous, active low, and are synchronized inside. Each must be held low for at
-least 200 ns. Either may be asserted alone, with the results given in the specification, section Resets.
-
-``scan_en`` and ``test_mode`` are 0 in functional operation. In shift mode both are 1. Chains 0 to 6 are clocked by
-``clk`` and chain 7 by ``reg_clk``.
-
-Port timing
------------
-
-The block's budgets assume these delays outside it, counted from the mean clock arrival at the block's registers:
-6.0 ns on the sample input, 5.4 ns on metrology, 4.8 ns on ghost bins and on the corrected output, 22 ns on the
-register port, and 40% of the shift period on the scan ports. Every input is taken as driven by
-``sky130_fd_sc_hd__buf_2`` and every output as loading 10 fF.
-
-Latency through the block is fixed at 13 cycles without contention, from the acceptance of an input beat to a valid
-output beat. The spectral block aligns samples to the ZPD marker on that fixed delay, so it must keep
-``sample_out_ready`` high in normal operation. Output frames follow input frames by the base delay D (BASE_DELAY).
+The ports and their timing are given in JSC interface, section Ports. Both spectral-block interfaces leave at the
+notch's inner corner, so the spectral block's pins for them belong at that corner. ``clk`` is on the north edge at
+x = 1,774.9 um, in the gap between the lane 1 and lane 2 macros. Only met5 is free for top wiring over the block, and
+there only on the supply stripes.
 
 Power
 -----
 
-The supplies are ``vccd1`` and ``vssd1`` at 1.8 V, with block pins on met5. The static IR-drop limit of 2% a rail is
-shared between the levels, since their drops add, so the top's grid must keep its own drop at the block's pins within
-what is left. The SRAM macros have no power view, and the block's power figures take 5 mW for each of them on top of
-their Liberty clock energy, which makes them estimates.
+The supply pins are ``VDD`` and ``VSS`` at 1.8 V, and the SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside.
+Each pin is a set of 70 horizontal met5 stripes, 1.6 um wide. The regular stripes lie at a pitch of 27.2 um for each
+net, with VDD centred at y = 10.88 um + k x 27.2 um and VSS 13.6 um lower, in block coordinates. Over each of two
+turned SRAM pairs a further VDD and VSS pair, 3.4 um apart, lies at y = 604.18 and 600.78 um and at y = 1,107.38 and
+1,103.98 um. Stripes above the notch run from x = 10.12 to 2,989.08 um, and those beside it from x = 10.12 to
+1,498.0 um, 1.6 um short of the notch. No grid enters the notch.
+
+The LEF leaves a band free on met5 along every stripe, 1.6 um either side of it and on to the edges of the L. The
+top's met5 straps join the block over those bands. They must have the block's width, pitch and offset, so the block is
+placed at a y where its stripes fall on the top's strap positions, and each strap must run over its stripe's whole
+length. The top's met4 does not reach the block, since met4 is closed over the L.
+
+.. list-table:: Static IR drop, run r12
+   :header-rows: 1
+
+   * - Rail
+     - Block's drop
+     - Limit for the rail
+     - Left for the top
+   * - VDD
+     - 0.05% (0.9 mV)
+     - 2% (36 mV)
+     - 1.95%
+   * - VSS
+     - 0.04% (0.7 mV)
+     - 2% (36 mV)
+     - 1.96%
+
+The drops add, so the top's grid, package and pads must keep their own drop at the block's pins within what is left.
+The block's figures take ideal supplies over the whole length of all 70 stripes of each rail and the sign-off power
+of 139 mW (77 mA). A top that joins the stripes only at their ends raises the block's share, and that case has not
+been analysed. The SRAMs have no power view, and the power figure takes 5 mW for each of them on top of their Liberty
+clock energy, so it is an estimate.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Insertion at ss, tt, ff
+   * - ``clk``, core
+     - 12.0 ns
+     - 40.0 ns
+     - 4.49, 2.54, 1.67 ns
+   * - ``reg_clk``, register port, asynchronous to ``clk``
+     - 50.0 ns
+     - 40.0 ns
+     - 1.06, 0.60, 0.41 ns
+
+Insertion is the latest register or SRAM clock pin with the derates, from an input driven by
+``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.60 ns at ss, and its insertion misses the 3.5 ns goal of JSC
+specification, section Clock tree. The Liberty models give the latency as clock-tree path arcs by input slew, without
+the derates (3.30 to 3.85 ns for ``clk`` at ss from an ideal edge), and the top balances its own registers on the
+block's ports to them. Each clock must reach its pin within the clock-path transition limit of 0.40 ns.
+
+``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is synchronized inside in its own domain. Each
+must be held low for at least 200 ns (four ``reg_clk`` cycles), alone or with the other. Either may be asserted alone,
+with the results given in JSC specification, section Resets. In function mode ``scan_en`` and ``test_mode`` are 0.
+
+Scan
+----
+
+Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 40 ns. Every flip-flop is on one of eight
+chains, and no chain crosses a clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0, 1, 2, 4, 5
+     - ``clk``
+     - 1,547 each
+   * - 3, 6
+     - ``clk``
+     - 1,548 each
+   * - 7
+     - ``reg_clk``
+     - 99
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are those of the stitching, and a flush of every
+chain through the final netlist returned its pattern after exactly that many cycles. The longest chain sets the
+shift length at 1,548 cycles.
+
+Timing at the top
+-----------------
+
+The SDC views hold each mode's clocks, case analysis, exceptions, port delays and output loads. Their port delays
+count from the mean clock arrival at the block's registers, through ``-reference_pin`` on a register clock pin of the
+block, so they name the block's own ports and pins as a run of the block alone does. The budgets are those of JSC
+specification, section Timing constraints. The views leave out the driving cells, derates and
+transition limits, which the top sets for itself.
+
+The top sources ``constraints/transition.tcl`` and ``constraints/derate.tcl`` as the block's own mode constraints do,
+after setting ``SIGNOFF_ROLE`` to ``slow``, ``typical`` or ``fast`` for the corner, with
+``constraints/corner_ratio.tcl`` beside them. The derate script sets the late cell derate of 1.113 (5% on-chip
+variation and 6% end-of-life aging), an early one of 0.95 and nets at 1.05 and 0.95. These design-wide derates must
+also reach the block's instance, whose model delay arcs carry none, so no derate of 1 is set on it. Its setup and hold
+checks carry the derates already and take no cell-check derate at the top. The SRAM derates of the script select the
+kit's SRAM cells by name, so at the top they reach only SRAMs placed there. The transition script limits data paths to
+0.75 ns and clock paths to 0.40 ns.
