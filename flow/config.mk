@@ -44,11 +44,18 @@ export CORE_UTILIZATION = 46
 export MAX_UTILIZATION = 68
 export DIE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 10
-# 40 um channels (the write sides' least) overflowed global routing on 10% of the die, 60 on 5% and 70 on 4%;
-# 80 um is the narrowest that routed within the free tracks
-export MACRO_CHANNEL = 80
-export READ_CHANNEL = 80
-export CHANNEL_BLOCKAGE = mouths
+# the outline is built for this share of the free core, and grown until the macros fit
+export OUTLINE_UTILIZATION = 40
+# routing room beside each side of a macro, by the pins on that side: the read side's room holds the lane's
+# capture and interpolation logic, the write side's carries the data and mask buses, and the short sides
+# have ten pins or fewer
+export MACRO_HALO_READ = 80
+export MACRO_HALO_WRITE = 25
+export MACRO_HALO_SHORT = 24
+# share of the west wing's spare width that goes to the input strip west of lane 0
+export INPUT_STRIP_SHARE = 0.25
+# each region is sized so that its cells take this share of it at synthesis
+export REGION_DENSITY = 45
 export PLACE_SITE = unithd
 # rows stay this far from macros, so the rail beside a macro meets a met4 strap before the grid's halo ends it
 export MACRO_ROW_HALO = 4

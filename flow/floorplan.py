@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import math
+from fnmatch import fnmatchcase
 import os
 import re
 import sys
@@ -35,6 +36,20 @@ class Macro:
     role: str
 
 
+# each side of a macro in its own view carries one kind of pin: the read port's data on the north, the write
+# port's data and mask on the south, and addresses, selects and clocks on the two short sides
+OWN_SIDES = {"N": "read", "S": "write", "W": "short", "E": "short"}
+# the side in the layout that each side of the macro's own view turns to
+TURNS = {
+    "R0": {"N": "N", "S": "S", "W": "W", "E": "E"},
+    "MX": {"N": "S", "S": "N", "W": "W", "E": "E"},
+    "MY": {"N": "N", "S": "S", "W": "E", "E": "W"},
+    "R180": {"N": "S", "S": "N", "W": "E", "E": "W"},
+    "R90": {"N": "W", "W": "S", "S": "E", "E": "N"},
+    "R270": {"N": "E", "E": "S", "S": "W", "W": "N"},
+}
+
+
 @dataclass
 class Spot:
     x: float
@@ -42,10 +57,17 @@ class Spot:
     orient: str
     width: float
     height: float
+    halo: dict
 
     @property
     def box(self):
         return (self.x, self.y, self.x + self.width, self.y + self.height)
+
+    @property
+    def reach(self):
+        # the box with the routing room that each side's pins need
+        return (self.x - self.halo["W"], self.y - self.halo["S"], self.x + self.width + self.halo["E"],
+                self.y + self.height + self.halo["N"])
 
 
 SITE = (0.46, 2.72)
@@ -126,6 +148,23 @@ def find_macros(instances, sizes, blocks):
     return {(macro.unit, macro.role): macro for macro in macros}
 
 
+def matches(name, patterns):
+    # a name matches if it matches a pattern and none of those after a !
+    member = False
+    for pattern in patterns:
+        if pattern.startswith("!"):
+            if fnmatchcase(name, pattern[1:]):
+                return False
+        elif fnmatchcase(name, pattern):
+            member = True
+    return member
+
+
+def pattern_area(instances, sizes, blocks, patterns):
+    return sum(sizes[master][0] * sizes[master][1] for name, master in instances
+               if master in sizes and master not in blocks and matches(name, patterns))
+
+
 def cell_area(instances, sizes, blocks):
     return sum(sizes[master][0] * sizes[master][1] for _, master in instances
                if master in sizes and master not in blocks)
@@ -133,72 +172,69 @@ def cell_area(instances, sizes, blocks):
 
 # arrangements
 
-def spot(macro, x, y, orient):
+def spot(macro, x, y, orient, halos):
     width, height = (macro.height, macro.width) if orient in TURNED else (macro.width, macro.height)
-    return Spot(x, y, orient, width, height)
+    halo = {TURNS[orient][own]: halos[kind] for own, kind in OWN_SIDES.items()}
+    return Spot(x, y, orient, width, height, halo)
 
 
-def facing_pair(macros, unit, x, y, gap):
-    # read sides face each other across one channel that takes the lane's capture registers and coefficients
-    west = spot(macros[(unit, "a")], x, y, "R270")
-    east = spot(macros[(unit, "b")], x + west.width + gap, y, "R90")
+def facing_pair(macros, unit, x, y, halos):
+    # read sides face each other across one channel that takes the lane's capture registers
+    west = spot(macros[(unit, "a")], x, y, "R270", halos)
+    east = spot(macros[(unit, "b")], 0, y, "R90", halos)
+    east.x = west.x + west.width + west.halo["E"] + east.halo["W"]
     return {(unit, "a"): west, (unit, "b"): east}
+
+
+def pair_width(spots, unit):
+    return spots[(unit, "b")].reach[2] - spots[(unit, "a")].reach[0]
 
 
 # the ghost band in the south of the west wing, lane 0 turned above it, lane 1 unturned along the north
 # edge and lane 2 turned at the east end of the north wing
-def arrangement_architecture(macros, outline, channel, read_channel):
+def arrangement_architecture(macros, outline, halos):
     x0, y0, x1, y1 = outline.core
     xn, yn = outline.inner_corner
     spots = {}
-    templates = macros[("ghost", "templates")]
-    bins = macros[("ghost", "bins")]
-    spots[("ghost", "templates")] = spot(templates, x0 + channel, y0 + channel, "R0")
-    spots[("ghost", "bins")] = spot(bins, xn - channel - bins.width, y0 + channel, "R0")
-    band_top = y0 + channel + max(templates.height, bins.height)
-    lane_a = macros[("lane1", "a")]
-    lane1_y = y1 - channel - lane_a.height
-    spots[("lane1", "a")] = spot(lane_a, x0 + channel, lane1_y, "MX")
-    spots[("lane1", "b")] = spot(macros[("lane1", "b")], x0 + 2 * channel + lane_a.width, lane1_y, "MX")
-    pair_width = 2 * lane_a.height + read_channel
-    lane0_x = x0 + (xn - x0 - pair_width) / 2
-    lane0_y = band_top + channel + (lane1_y - channel - band_top - channel - lane_a.width) / 2
-    spots.update(facing_pair(macros, "lane0", lane0_x, lane0_y, read_channel))
-    spots.update(facing_pair(macros, "lane2", x1 - channel - pair_width, y1 - channel - lane_a.width, read_channel))
-    return spots
+    templates = spot(macros[("ghost", "templates")], 0, 0, "R0", halos)
+    templates.x, templates.y = x0 + templates.halo["W"], y0 + templates.halo["S"]
+    bins = spot(macros[("ghost", "bins")], 0, 0, "R0", halos)
+    bins.x, bins.y = xn - bins.halo["E"] - bins.width, y0 + bins.halo["S"]
+    spots[("ghost", "templates")], spots[("ghost", "bins")] = templates, bins
 
+    # lane 1 flipped, so that its read side faces the logic below it and its write side the edge
+    lane1_a = spot(macros[("lane1", "a")], 0, 0, "MX", halos)
+    lane1_a.x = x0 + lane1_a.halo["W"]
+    lane1_a.y = y1 - lane1_a.halo["N"] - lane1_a.height
+    lane1_b = spot(macros[("lane1", "b")], 0, lane1_a.y, "MX", halos)
+    lane1_b.x = lane1_a.x + lane1_a.width + lane1_a.halo["E"] + lane1_b.halo["W"]
+    spots[("lane1", "a")], spots[("lane1", "b")] = lane1_a, lane1_b
 
-# as the architecture's, but lane 0 unturned, its two macros stacked in the middle of the west wing
-def arrangement_stacked(macros, outline, channel, read_channel):
-    spots = arrangement_architecture(macros, outline, channel, read_channel)
-    x0, y0, x1, y1 = outline.core
-    xn, yn = outline.inner_corner
-    lane_a = macros[("lane0", "a")]
-    band_top = y0 + channel + max(macros[("ghost", "templates")].height, macros[("ghost", "bins")].height)
-    x = x0 + (xn - x0 - lane_a.width) / 2
-    spots[("lane0", "a")] = spot(lane_a, x, band_top + channel, "MX")
-    spots[("lane0", "b")] = spot(macros[("lane0", "b")], x, band_top + 2 * channel + lane_a.height, "R0")
-    return spots
+    # lane 0 between the ghost band and lane 1, with the input strip to its west
+    pair = facing_pair(macros, "lane0", 0, 0, halos)
+    low = max(templates.reach[3], bins.reach[3])
+    high = lane1_a.reach[1]
+    west = pair[("lane0", "a")]
+    room = xn - x0 - (pair[("lane0", "b")].reach[2] - west.reach[0])
+    shift = x0 + room * float(setting("INPUT_STRIP_SHARE")) + west.halo["W"] - west.x
+    for place in pair.values():
+        place.x += shift
+        place.y = low + west.halo["S"] + (high - low - west.halo["S"] - west.height - west.halo["N"]) / 2
+    spots.update(pair)
 
-
-# lanes 1 and 2 unturned in one row along the north edge, the ghost band and lane 0 as in the architecture's
-def arrangement_north_row(macros, outline, channel, read_channel):
-    spots = arrangement_architecture(macros, outline, channel, read_channel)
-    x0, y0, x1, y1 = outline.core
-    lane_a = macros[("lane1", "a")]
-    y = y1 - channel - lane_a.height
-    x = x0 + channel
-    for unit in ("lane1", "lane2"):
-        for role in ("a", "b"):
-            spots[(unit, role)] = spot(macros[(unit, role)], x, y, "MX")
-            x += lane_a.width + channel
+    # lane 2 against the east edge, midway between the north edge and the notch
+    pair = facing_pair(macros, "lane2", 0, 0, halos)
+    west = pair[("lane2", "a")]
+    shift = x1 - pair[("lane2", "b")].reach[2]
+    for place in pair.values():
+        place.x += shift
+        place.y = yn + west.halo["S"] + (y1 - yn - west.halo["S"] - west.height - west.halo["N"]) / 2
+    spots.update(pair)
     return spots
 
 
 ARRANGEMENTS = {
     "architecture": arrangement_architecture,
-    "stacked": arrangement_stacked,
-    "north_row": arrangement_north_row,
 }
 
 
@@ -214,7 +250,7 @@ def snap_spot(place, outline, site, pdn):
     else:
         top = snap(place.y + place.height, 6.9, 0.8, nearest=True)
         y = round(top - place.height, 3)
-    return Spot(round(x, 3), round(y, 3), place.orient, place.width, place.height)
+    return Spot(round(x, 3), round(y, 3), place.orient, place.width, place.height, place.halo)
 
 
 def overlap(a, b):
@@ -225,23 +261,23 @@ def grow(box, amount):
     return (box[0] - amount, box[1] - amount, box[2] + amount, box[3] + amount)
 
 
-# a placement's faults: outside the core L, or closer than a channel to an edge or to another macro
-def check(spots, outline, channel):
+# a placement's faults: a macro or its pins' routing room outside the core L, or overlapping another's
+def check(spots, outline):
     faults = []
     x0, y0, x1, y1 = outline.core
     xn, yn = outline.inner_corner
     notch_core = (xn, 0.0, outline.width, yn)
     for key, place in spots.items():
-        box = grow(place.box, channel - 1e-6)
+        box = grow(place.reach, -1e-6)
         if box[0] < x0 or box[1] < y0 or box[2] > x1 or box[3] > y1:
-            faults.append(f"{key[0]}.{key[1]} within {channel} um of the core edge")
+            faults.append(f"{key[0]}.{key[1]} leaves too little room to the core edge")
         if overlap(box, notch_core):
-            faults.append(f"{key[0]}.{key[1]} within {channel} um of the notch")
+            faults.append(f"{key[0]}.{key[1]} leaves too little room to the notch")
     keys = list(spots)
     for index, first in enumerate(keys):
         for second in keys[index + 1:]:
-            if overlap(grow(spots[first].box, channel - 1e-6), spots[second].box):
-                faults.append(f"{first[0]}.{first[1]} and {second[0]}.{second[1]} closer than {channel} um")
+            if overlap(grow(spots[first].reach, -1e-6), spots[second].reach):
+                faults.append(f"{first[0]}.{first[1]} and {second[0]}.{second[1]} leave too little room between them")
     return faults
 
 
@@ -269,10 +305,14 @@ def channels(spots, outline):
     return min(gaps) if gaps else 0.0
 
 
-def place_macros(arrange, macros, outline, channel, read_channel, site, pdn):
+def place_macros(arrange, macros, outline, halos, site, pdn):
     # room for the snap, which moves a macro by up to half a step of its grid
-    spots = arrange(macros, outline, channel + 7.0, max(read_channel, channel) + 7.0)
-    return {key: snap_spot(place, outline, site, pdn) for key, place in spots.items()}
+    padded = {kind: width + 7.0 for kind, width in halos.items()}
+    spots = arrange(macros, outline, padded)
+    snapped = {key: snap_spot(place, outline, site, pdn) for key, place in spots.items()}
+    for place in snapped.values():
+        place.halo = {side: width - 7.0 for side, width in place.halo.items()}
+    return snapped
 
 
 def outline_for(area, macro_area, utilization, aspect, margin):
@@ -289,28 +329,16 @@ def outline_for(area, macro_area, utilization, aspect, margin):
     return Outline(round(high, 2), round(high / aspect, 2), margin)
 
 
-def smallest_legal(arrange, macros, start, aspect, channel, read_channel, site, pdn):
+def smallest_legal(arrange, macros, start, aspect, halos, site, pdn):
     width = start.width
     while width < 3 * start.width:
         outline = Outline(snap(width, site[0] * 2, up=True), 0, start.margin)
         outline.height = snap(outline.width / aspect, site[1], up=True)
-        spots = place_macros(arrange, macros, outline, channel, read_channel, site, pdn)
-        if not check(spots, outline, channel):
+        spots = place_macros(arrange, macros, outline, halos, site, pdn)
+        if not check(spots, outline):
             return outline, spots
         width += 2.0
     return None, None
-
-
-def widest_channel(arrange, macros, outline, read_channel, site, pdn):
-    low, high = 0.0, 80.0
-    for _ in range(30):
-        middle = (low + high) / 2
-        spots = arrange(macros, outline, middle, read_channel)
-        if check(spots, outline, middle):
-            high = middle
-        else:
-            low = middle
-    return low
 
 
 # pins
@@ -342,24 +370,30 @@ def pin_plan(outline, spots):
     for name, y in spread(west[::-1], middle_low, middle_high, horizontal["pitch"] * 2, horizontal["origin"]):
         pins.append((name, horizontal, (horizontal["size"][0] / 2, y)))
 
-    # north edge, in the gap between lanes 1 and 2, with clk in its middle
+    # north edge: the register port, resets and test ports in the gap between lanes 1 and 2
     gap_low = spots[("lane1", "b")].box[2]
     gap_high = min(spots[("lane2", role)].box[0] for role in ("a", "b"))
     register = ["reg_req", "reg_write"] + bus("reg_addr", 16) + bus("reg_wdata", 32) + bus("reg_rdata", 32) + ["reg_ack"]
     test = ["reg_clk", "reg_rst_n", "rst_n", "scan_en", "test_mode"] + bus("scan_in", 8) + bus("scan_out", 8)
-    half = len(register) // 2
-    north = test + register[:half] + ["clk"] + register[half:]
+    north = test + register
     centre = (gap_low + gap_high) / 2
     width_needed = len(north) * vertical["pitch"] * 2
     for name, x in spread(north, centre - width_needed / 2, centre + width_needed / 2, vertical["pitch"] * 2,
                           vertical["origin"]):
         pins.append((name, vertical, (x, outline.height - vertical["size"][1] / 2)))
 
-    # the notch's north-facing edge, under the output register
+    # clk in the gap between lane 1's two macros, the point of the north edge from which the farthest clock
+    # sink is nearest round the macros (about 2.5 mm, against 3.4 mm from the gap between lanes 1 and 2)
+    x = snap((spots[("lane1", "a")].box[2] + spots[("lane1", "b")].box[0]) / 2, vertical["pitch"], vertical["origin"])
+    pins.append(("clk", vertical, (x, outline.height - vertical["size"][1] / 2)))
+
+    # the notch's north-facing edge, at its inner corner, under the output register; spread along the
+    # whole edge they drew the output logic into a thin band under lane 2 (run a2)
     output = ["sample_out_valid", "sample_out_ready", "sample_out_frame_start", "sample_out_scan_start"]
     output += bus("sample_out_data", 64)
-    for name, x in spread(output, notch[0] + 2 * outline.margin, notch[2] - 2 * outline.margin,
-                          vertical["pitch"] * 2, vertical["origin"]):
+    start = notch[0] + 2 * outline.margin
+    for name, x in spread(output, start, start + (len(output) + 1) * vertical["pitch"] * 4,
+                          vertical["pitch"] * 4, vertical["origin"]):
         pins.append((name, vertical, (x, notch[3] + vertical["size"][1] / 2)))
 
     # the notch's west-facing edge, beside the bins macro
@@ -370,42 +404,92 @@ def pin_plan(outline, spots):
     return pins
 
 
-# channels
+# placement regions
+# a region is closed to every cell outside its units, so each is sized to the cells it holds: it starts at
+# its anchor (pins or a macro's read side) and reaches into the free space only as far as they need
 
-def turned_pair(spots, unit):
-    return all(place.orient in TURNED for key, place in spots.items() if key[0] == unit)
+def strip(base, side, area, offset=0.0):
+    # offset: the part next to the anchor that has no rows, such as the rows' halo around a macro
+    x0, y0, x1, y1 = base
+    if side in ("W", "E"):
+        depth = min(x1 - x0, offset + max(6.0, area / (y1 - y0)))
+        return (x0, y0, x0 + depth, y1) if side == "W" else (x1 - depth, y0, x1, y1)
+    depth = min(y1 - y0, offset + max(3 * SITE[1], area / (x1 - x0)))
+    return (x0, y0, x1, y0 + depth) if side == "S" else (x0, y1 - depth, x1, y1)
 
 
-def channel_blockages(spots, outline, channel, read_channel, whole):
-    # soft blockages over the write-side channels, between macros and between a macro and the core's edge,
-    # where the placer would crowd the tracks that the channel has; the read channels between a lane's
-    # two macros stay open for the capture registers. Without whole, only the mouths are covered
+def read_strip(place, width):
+    # the free strip along a macro's read side, as wide as given
+    x0, y0, x1, y1 = place.box
+    side = TURNS[place.orient]["N"]
+    return {"N": ((x0, y1, x1, y1 + width), "S"), "S": ((x0, y0 - width, x1, y0), "N"),
+            "E": ((x1, y0, x1 + width, y1), "W"), "W": ((x0 - width, y0, x0, y1), "E")}[side]
+
+
+def region_table(spots, outline, pins, area_of, density):
     x0, y0, x1, y1 = outline.core
     xn, yn = outline.inner_corner
-    walls = [(x0 - 1, y0, x0, y1), (x1, y0, x1 + 1, y1), (x0, y0 - 1, x1, y0), (x0, y1, x1, y1 + 1),
-             (xn, y0, xn + 1, yn), (xn, yn - 1, x1, yn)]
-    widest = 2 * channel
-    keys = list(spots)
+    west_pins = [y for name, style, (x, y) in pins if name.startswith("sample_in")]
+    regions = []
+
+    # input by its west pins
+    base = (x0, min(west_pins) - 20, spots[("lane0", "a")].reach[0], max(west_pins) + 20)
+    regions.append(("input", strip(base, "W", area_of(["u_sample_input.*"]) / density), ["u_sample_input.*"]))
+
+    # read registers along each macro's read side
+    for (unit, role), place in sorted(spots.items()):
+        prefix = {"lane0": "u_lane_0", "lane1": "u_lane_1", "lane2": "u_lane_2", "ghost": "u_ghost"}[unit]
+        name = f"{prefix}.u_{'macro_' + role if unit != 'ghost' else role}"
+        area = area_of([f"{name}.*"]) / density
+        base, side = read_strip(place, place.halo[TURNS[place.orient]["N"]] / 2)
+        regions.append((f"{unit}_{role}_read", strip(base, side, area, float(setting("MACRO_ROW_HALO"))), [f"{name}.*"]))
+
+    # output register above its pins; the output queue stays free, between the lanes and the register
+    output_pins = [x for name, style, (x, y) in pins if name.startswith("sample_out")]
+    registers = area_of(["u_output.sample_out_*"])
+    base = (min(output_pins) - 10, yn, max(output_pins) + 10, spots[("lane2", "a")].reach[1])
+    regions.append(("output", strip(base, "S", registers / density), ["u_output.sample_out_*"]))
+
+    # register port under the north edge, beside its pins; the register file stays free, since its fields
+    # fan out to every unit
+    port = area_of(["u_registers.*", "!u_registers.u_file.*"])
+    base = (spots[("lane1", "b")].reach[2], yn, spots[("lane2", "a")].reach[0], y1)
+    regions.append(("registers", strip(base, "N", port / density), ["u_registers.*", "!u_registers.u_file.*"]))
+    return [(name, tuple(round(value, 3) for value in box), patterns) for name, box, patterns in regions]
+
+
+def region_fill(regions, area_of, spots):
+    # the share of each region's free area that its cells take at synthesis
+    filled = []
+    for name, box, patterns in regions:
+        area = (box[2] - box[0]) * (box[3] - box[1])
+        for place in spots.values():
+            if overlap(box, place.box):
+                area -= (min(box[2], place.box[2]) - max(box[0], place.box[0])) * \
+                    (min(box[3], place.box[3]) - max(box[1], place.box[1]))
+        cells = area_of(patterns)
+        filled.append((name, box, patterns, cells, area))
+    return filled
+
+
+# channels
+
+def channel_blockages(spots, outline):
+    # soft blockages over the routing room beside the write and short sides, where the placer would crowd
+    # the tracks that the pins need; the read sides face their lanes' capture registers and stay open
+    x0, y0, x1, y1 = outline.core
     boxes = []
-    for index, key in enumerate(keys):
-        a = spots[key].box
-        others = [spots[other].box for other in keys[index + 1:] if other[0] != key[0] or not turned_pair(spots, key[0])]
-        for b in others + walls:
-            if a[1] < b[3] and b[1] < a[3]:
-                low, high = sorted([a, b], key=lambda box: box[0])
-                gap = high[0] - low[2]
-                bottom, top = max(a[1], b[1], y0), min(a[3], b[3], y1)
-                if 0 < gap < widest:
-                    spans = [(bottom, top)] if whole else [(top - gap, top), (bottom, bottom + gap)]
-                    boxes += [(low[2], start, high[0], end) for start, end in spans]
-            elif a[0] < b[2] and b[0] < a[2]:
-                low, high = sorted([a, b], key=lambda box: box[1])
-                gap = high[1] - low[3]
-                left, right = max(a[0], b[0], x0), min(a[2], b[2], x1)
-                if 0 < gap < widest:
-                    spans = [(left, right)] if whole else [(left, left + gap), (right - gap, right)]
-                    boxes += [(start, low[3], end, high[1]) for start, end in spans]
+    for place in spots.values():
+        mx0, my0, mx1, my1 = place.box
+        rx0, ry0, rx1, ry1 = place.reach
+        sides = {"W": (rx0, my0, mx0, my1), "E": (mx1, my0, rx1, my1), "S": (mx0, ry0, mx1, my0), "N": (mx0, my1, mx1, ry1)}
+        for side, box in sides.items():
+            if place.halo[side] > 0 and TURNS_BACK[place.orient][side] != "N":
+                boxes.append(tuple(round(value, 3) for value in box))
     return boxes
+
+
+TURNS_BACK = {orient: {world: own for own, world in turns.items()} for orient, turns in TURNS.items()}
 
 
 # output
@@ -414,7 +498,7 @@ def fmt(value):
     return f"{value:.3f}".rstrip("0").rstrip(".")
 
 
-def write_plan(path, outline, macros, spots, pins, blockages):
+def write_plan(path, outline, macros, spots, pins, blockages, regions):
     x0, y0, x1, y1 = outline.core
     notch = outline.notch
     xn, yn = outline.inner_corner
@@ -435,6 +519,9 @@ def write_plan(path, outline, macros, spots, pins, blockages):
     lines += ["", "# channels"]
     for box in blockages:
         lines.append(f"create_blockage -soft -region {{{' '.join(fmt(value) for value in box)}}}")
+    lines += ["", "# regions"]
+    for name, box, patterns in regions:
+        lines.append(f"place_region {name} {{{' '.join(fmt(value) for value in box)}}} {{{' '.join(patterns)}}}")
     lines += ["", "# pins"]
     for name, style, (x, y) in pins:
         lines.append(f"place_pin -pin_name {{{name}}} -layer {style['layer']} -location {{{fmt(x)} {fmt(y)}}} "
@@ -459,50 +546,65 @@ def main():
     macro_area = sum(macro.width * macro.height for macro in macros.values())
 
     utilization = float(setting("CORE_UTILIZATION")) / 100
+    built_for = float(setting("OUTLINE_UTILIZATION")) / 100
+    density = float(setting("REGION_DENSITY")) / 100
     aspect = float(setting("DIE_ASPECT_RATIO"))
     margin = float(setting("CORE_MARGIN"))
-    channel = float(setting("MACRO_CHANNEL"))
-    read_channel = float(setting("READ_CHANNEL"))
+    halos = {"read": float(setting("MACRO_HALO_READ")), "write": float(setting("MACRO_HALO_WRITE")),
+             "short": float(setting("MACRO_HALO_SHORT"))}
     pdn = {"met5_first": float(setting("PDN_MET5_OFFSET")), "met5_pitch": float(setting("PDN_MET5_PITCH")),
            "turned_offset": float(setting("PDN_TURNED_OFFSET"))}
 
     target = outline_for(area, macro_area, utilization, aspect, margin)
+    start = outline_for(area, macro_area, built_for, aspect, margin)
     record = [
         f"standard cells {len(instances) - len(macros)}, area {area:.0f} um2; macros {len(macros)}, area {macro_area:.0f} um2",
         f"outline at {utilization:.0%}: {target.width:.1f} x {target.height:.1f} um, "
-        f"core L {target.core_area() / 1e6:.3f} mm2",
+        f"core L {target.core_area() / 1e6:.3f} mm2, bounding box {target.width * target.height / 1e6:.3f} mm2",
+        f"outline built for {built_for:.0%}: {start.width:.1f} x {start.height:.1f} um",
+        f"routing room beside the macros' sides: read {halos['read']:g} um, write {halos['write']:g} um, "
+        f"short {halos['short']:g} um",
         "",
-        "arrangement     at target   widest channel   smallest legal outline   bounding box   utilization",
+        "arrangement     at target   smallest legal outline   bounding box   utilization",
     ]
     results = []
     for name, arrange in ARRANGEMENTS.items():
-        target_faults = check(place_macros(arrange, macros, target, channel, read_channel, site, pdn), target, channel)
-        widest = widest_channel(arrange, macros, target, read_channel, site, pdn)
-        outline, spots = smallest_legal(arrange, macros, target, aspect, channel, read_channel, site, pdn)
+        target_faults = check(place_macros(arrange, macros, target, halos, site, pdn), target)
+        outline, spots = smallest_legal(arrange, macros, start, aspect, halos, site, pdn)
         if outline is None:
-            record.append(f"{name:15} {'illegal':11} {widest:10.1f} um   none")
+            record.append(f"{name:15} {'illegal':11} none")
             continue
         free = outline.core_area() - macro_area
         results.append((outline.width * outline.height, name, outline, spots))
-        record.append(f"{name:15} {'legal' if not target_faults else 'illegal':11} {widest:10.1f} um   "
+        record.append(f"{name:15} {'legal' if not target_faults else 'illegal':11} "
                       f"{outline.width:8.1f} x {outline.height:7.1f} um   {outline.width * outline.height / 1e6:8.3f} mm2"
                       f"   {area / free:6.1%}")
     if not results:
         sys.exit("floorplan.py: no arrangement places the macros legally")
     _, name, outline, spots = min(results, key=lambda result: result[0])
     free = outline.core_area() - macro_area
+    pins = pin_plan(outline, spots)
+    def area_of(patterns):
+        return pattern_area(instances, sizes, blocks, patterns)
+
+    regions = region_fill(region_table(spots, outline, pins, area_of, density), area_of, spots)
     record += [
         "",
         f"chosen: {name}, die {outline.width:.2f} x {outline.height:.2f} um, core L {outline.core_area() / 1e6:.3f} mm2, "
         f"free {free / 1e6:.3f} mm2, utilization {area / free:.1%} (target {utilization:.0%}), "
-        f"bounding box {outline.width * outline.height / target.width / target.height - 1:+.1%} over the target's",
+        f"bounding box {outline.width * outline.height / 1e6:.3f} mm2, "
+        f"{outline.width * outline.height / target.width / target.height - 1:+.1%} over the target's",
         f"narrowest channel {channels(spots, outline):.1f} um",
     ]
     for key in sorted(spots):
         place = spots[key]
         record.append(f"  {macros[key].name:32} {place.orient:5} at {place.x:8.2f} {place.y:8.2f}")
-    write_plan(args.plan, outline, macros, spots, pin_plan(outline, spots), channel_blockages(spots, outline, channel, read_channel,
-                                                                                  setting("CHANNEL_BLOCKAGE") == "whole"))
+    record += ["", "region      box                                      cells um2   free um2   fill"]
+    placed = []
+    for region, box, patterns, cells, room in regions:
+        record.append(f"{region:11} {' '.join(f'{value:8.1f}' for value in box)}   {cells:9.0f}  {room:9.0f}  {cells / room:5.1%}")
+        placed.append((region, box, patterns))
+    write_plan(args.plan, outline, macros, spots, pins, channel_blockages(spots, outline), placed)
     Path(args.record).write_text("\n".join(record) + "\n")
     print("\n".join(record))
 

@@ -4,6 +4,36 @@ link_design $::env(DESIGN_NAME)
 read_sdc $::env(SDC_FILE)
 source $::env(SET_RC_TCL)
 
+# placement regions, each holding the cells whose names match its patterns and none of those after a !
+proc place_region {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set member 0
+    foreach pattern $patterns {
+      if {[string index $pattern 0] eq "!"} {
+        if {[string match [string range $pattern 1 end] [$inst getName]]} {
+          set member 0
+          break
+        }
+      } elseif {[string match $pattern [$inst getName]]} {
+        set member 1
+      }
+    }
+    if {$member} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "region $name: $members cells"
+}
+
 source $::env(FLOORPLAN_PLAN)
 
 # notch

@@ -11,6 +11,20 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement -timing_driven -virtual_cts {*}$routability -density $::env(PLACE_DENSITY)
 
+# regions off
+# they have placed their units; from here on the repairs and the tree add cells that belong to no region,
+# and a region is closed to those, so legalising would push them out of it
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
