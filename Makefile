@@ -142,7 +142,7 @@ clock_reports = $(foreach corner,slow typical fast,INPUT_ODB=$(1) CLOCK_CORNER=$
 	cat $(foreach corner,slow typical fast,$(REPORTS)/$(3)_clock_$(corner).txt) > $(REPORTS)/$(3)_clock.txt
 
 # clock tree, with the repairs that follow it
-$(eval $(call inputs,cts,$(OUT)/6_dplace.odb flow/cts.tcl flow/clock_nets.tcl flow/clock_report.tcl $(ROUTE_INPUTS)))
+$(eval $(call inputs,cts,$(OUT)/6_dplace.odb flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_nets.tcl flow/clock_report.tcl $(ROUTE_INPUTS)))
 $(OUT)/7_cts.odb: export INPUT_ODB = $(OUT)/6_dplace.odb
 $(OUT)/7_cts.odb: export OUTPUT_ODB = $@
 $(OUT)/7_cts.odb: $(STAMPS)/cts.hash

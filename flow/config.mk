@@ -95,10 +95,12 @@ export SCAN_BAND = 50
 # clock tree
 export MAX_CLK_ROUTING_LAYER = met4
 export CTS_CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_*
-# a copy of the clock gate for every 150 registers within 300 um; one gate for a lane's registers put six
-# to eight levels of tree below it, and copies for a dozen registers spread each enable over 850 gates
-export CTS_GATE_CLUSTER_SINKS = 150
-export CTS_GATE_CLUSTER_SPAN = 300
+# a copy of the clock gate for every 64 registers within 150 um, which it drives through up to three leaf
+# buffers; one gate for a lane's registers put six to eight levels of tree below it, copies for a dozen
+# registers spread each enable over 850 gates, and copies for 150 registers within 300 um drove their
+# leaves at 0.54 ns of slew at ss (run t9)
+export CTS_GATE_CLUSTER_SINKS = 64
+export CTS_GATE_CLUSTER_SPAN = 150
 # 150 ps at the typical corner, where sign-off reads clock-pin slew, is about 0.23 ns at the slow one;
 # the tree is built to that, and leaves over 0.20 ns after repair are sized up to leave room for routing
 export CTS_MAX_SLEW = 0.23

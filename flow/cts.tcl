@@ -42,6 +42,16 @@ foreach gate $gates {
     }
   }
   set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [split_cluster $sinks]]
+
+  # the gate itself moves to the middle of the registers it keeps, since it drives their leaf buffers
+  set x 0
+  set y 0
+  foreach sink [lindex $clusters 0] {
+    incr x [lindex $sink 1]
+    incr y [lindex $sink 2]
+  }
+  $gate setLocation [expr {$x / [llength [lindex $clusters 0]]}] [expr {$y / [llength [lindex $clusters 0]]}]
+  $gate setPlacementStatus PLACED
   set index 0
   foreach cluster [lrange $clusters 1 end] {
     incr index
@@ -89,12 +99,13 @@ foreach inst [$block getInsts] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
-# trees
-# on the plain estimates; a tree built on the rule-based ones routed to 4.59 ns of insertion and 0.90 ns
-# of skew at ss (run r3), against 4.11 and 0.54 ns (run r2)
+# clk tree, down to the leaves
+source flow/clock_trunk.tcl
+
+# reg_clk's tree, by the tree builder, on the plain estimates
 estimate_parasitics -placement
 clock_tree_synthesis -max_slew $::env(CTS_MAX_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none \
-  -root_buf $::env(CTS_ROOT_BUFFER) -tree_buf $::env(CTS_TREE_BUFFER)
+  -root_buf $::env(CTS_ROOT_BUFFER) -tree_buf $::env(CTS_TREE_BUFFER) -clk_nets [[[$block findBTerm reg_clk] getNet] getName]
 report_cts -out_file $::env(REPORT_DIR)/cts.txt
 
 # srams onto the register tree
@@ -140,22 +151,17 @@ global_connect
 detailed_placement
 
 # constraints against the built tree
+# the port delays refer to the register nearest the mean clock arrival, so the wires are estimated first
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-
-# repair
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+read_sdc $::env(SDC_FILE)
 
 # leaf slew
-# the tree builder sizes every leaf to just meet its aim, and repair and legalising push some over, so
-# a leaf over its aim gets the next size of its own family, and one at the largest size gets a twin that
-# takes the far half of its registers, since sign-off reads clock-pin slew at 150 ps at tt; sizing and
-# twins higher up unbalanced the tree (0.91 ns of skew at ss on placement estimates, and 0.95 ns routed in
-# run c1, where buffers feeding gate copies got twins); a clock gate over the aim at its output is sized
-# up too, without a twin, since gate copies of the smallest size drove their buffers at 0.53 ns (run r5)
+# legalising moves some leaves and registers apart, so a leaf over its aim gets the next size of its own
+# family, and one at the largest size gets a twin that takes the far half of its registers, since sign-off
+# reads clock-pin slew at 150 ps at tt; a clock gate over the aim at its output is sized up too, without a
+# twin, since gate copies of the smallest size drove their buffers at 0.53 ns (run r5); this comes before
+# the tree is evened out, since a slow leaf makes its branch late
 proc larger_cell {master} {
   if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
     return ""
@@ -243,6 +249,17 @@ for {set round 0} {$round < 4} {incr round} {
   global_connect
   detailed_placement
 }
+detailed_placement
+check_placement -verbose
+global_connect
+
+# taps and gates close to the pin evened out with the far ones
+source flow/clock_balance.tcl
+
+# repair
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -54,6 +54,8 @@ if {[info exists ::env(ESTIMATE_TCL)]} {
   source $::env(ESTIMATE_TCL)
 }
 estimate_parasitics -global_routing
+# the port delays' reference register, chosen again on the routed estimates
+read_sdc $::env(SDC_FILE)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
