@@ -1,6 +1,6 @@
 # clk tree evened out: delay cells go in at the highest point of the trunk below which every register is early,
-# until each branch's latest register is within 0.1 ns of the latest in the tree; sourced by flow/cts.tcl once
-# the tree is built
+# until each branch's latest register is close to the latest in the tree; sourced by flow/cts.tcl once the
+# tree is built, and by the post-route step
 source flow/clock_nets.tcl
 set balance_block [ord::get_db_block]
 # delay cells with their delay at ss before a large buffer or a gate, longest first
@@ -58,7 +58,7 @@ proc even_out {net target} {
     set gap [expr {$target - [branch_latency $iterm] - 0.05}]
     set cell ""
     foreach {name delay} $::balance_cells {
-      if {$gap >= 2 * $delay} {
+      if {$gap >= $::balance_factor * $delay} {
         set cell $name
         break
       }
@@ -73,20 +73,43 @@ proc even_out {net target} {
   return $added
 }
 
-# the aim is the latest register of the tree as built; each delay cell loads the trunk a little, which made
-# the latest register 0.1 ns later in each round when the aim followed it (run t21)
-set pads 0
-set root_net [[[$balance_block findInst clk_trunk_root] findITerm X] getNet]
-estimate_parasitics -placement
-set target [branch_latency [[$balance_block findInst clk_trunk_root] findITerm A]]
-for {set round 0} {$round < 6} {incr round} {
-  estimate_parasitics -placement
-  set added [even_out $root_net $target]
-  puts "clock balance round $round: aim [format %.3f $target] ns, latest register at\
-    [format %.3f [branch_latency [[$balance_block findInst clk_trunk_root] findITerm A]]] ns, $added delay cells added"
-  if {!$added} {
-    break
+# rounds of evening out toward the latest register of the tree as it stands; each delay cell loads the trunk
+# a little, which made the latest register 0.1 ns later in each round when the aim followed it (run t21);
+# the parasitics are estimated from placement in the tree stage, and the caller extracts them after routing
+proc even_out_tree {rounds {estimate 1}} {
+  set root [$::balance_block findInst clk_trunk_root]
+  if {$estimate} {
+    estimate_parasitics -placement
   }
-  global_connect
-  detailed_placement
+  set target [branch_latency [$root findITerm A]]
+  set added_cells {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+    set first [expr {$::pads + 1}]
+    set added [even_out [[$root findITerm X] getNet] $target]
+    puts "clock balance round $round: aim [format %.3f $target] ns, latest register at\
+      [format %.3f [branch_latency [$root findITerm A]]] ns, $added delay cells added"
+    for {set index $first} {$index <= $::pads} {incr index} {
+      lappend added_cells [$::balance_block findInst clk_pad_$index]
+    }
+    if {!$added || !$estimate} {
+      break
+    }
+    global_connect
+    detailed_placement
+  }
+  return $added_cells
+}
+
+# a branch gets a cell when it is this many times the cell's delay early
+set balance_factor 2.0
+
+# the pads of a routed tree carry on from the highest number there
+set pads 0
+foreach inst [$balance_block getInsts] {
+  if {[regexp {^clk_pad_(\d+)$} [$inst getName] -> number]} {
+    set pads [expr {max($pads, $number)}]
+  }
 }

@@ -255,6 +255,7 @@ global_connect
 
 # taps and gates close to the pin evened out with the far ones
 source flow/clock_balance.tcl
+even_out_tree 6
 
 # repair
 repair_design
