@@ -401,6 +401,37 @@ while {[llength $drivers]} {
       $load connect $net
     }
   }
+
+  # and the net as a whole kept under 900 um of branches, the longest halved first, since a head buffer
+  # with four loads 450 um away each drove them at 0.54 ns of slew at ss (run r14)
+  while {1} {
+    set total 0
+    set longest ""
+    set longest_steps 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set target [point_square $x $y]
+      if {![info exists ::trunk_from_driver($target)]} {
+        continue
+      }
+      incr total $::trunk_from_driver($target)
+      if {$::trunk_from_driver($target) > $longest_steps} {
+        set longest $iterm
+        set longest_steps $::trunk_from_driver($target)
+        set longest_target $target
+      }
+    }
+    if {$total * [ord::dbu_to_microns $trunk_step] <= 900 || $longest_steps < 10} {
+      break
+    }
+    lassign [split [path_square ::trunk_from_driver [expr {$longest_steps / 2}] $longest_target] ,] column row
+    set repeater [trunk_buffer clk_trunk_repeater_[incr repeaters] [expr {int(($column + 0.5) * $trunk_step)}] \
+      [expr {int(($row + 0.5) * $trunk_step)}] [list $longest]]
+    [$repeater findITerm A] connect $net
+  }
 }
 puts "clock trunk: $repeaters repeaters"
 
