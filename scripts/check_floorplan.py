@@ -239,12 +239,12 @@ def check_pins(design, sizes, roles, notch, faults, notes):
             faults.append(f"pins: {name} is on the {side} side, not the {wanted[0]}")
         if pin["layer"] not in layers or layers.index(pin["layer"]) > top:
             faults.append(f"pins: {name} is on {pin['layer']}, above the signal layers")
-    if "clk" in design["pins"] and ("lane1", "b") in roles and ("lane2", "a") in roles:
-        low = footprint(design["components"][roles[("lane1", "b")]], sizes)[2]
-        high = min(footprint(design["components"][roles[("lane2", role)]], sizes)[0] for role in ("a", "b"))
+    if "clk" in design["pins"] and ("lane1", "a") in roles and ("lane1", "b") in roles:
+        low = footprint(design["components"][roles[("lane1", "a")]], sizes)[2]
+        high = footprint(design["components"][roles[("lane1", "b")]], sizes)[0]
         x = design["pins"]["clk"]["centre"][0]
         if not low < x < high:
-            faults.append(f"pins: clk at x = {x:.1f} um is not in the gap between lanes 1 and 2 ({low:.1f} to {high:.1f} um)")
+            faults.append(f"pins: clk at x = {x:.1f} um is not in the gap between lane 1's macros ({low:.1f} to {high:.1f} um)")
     notes.append(f"pins: {placed} signal pins on their sides")
 
 
