@@ -173,3 +173,140 @@ Second review
      - medium
      - At each input scan start the unwrapped phase is loaded from ZPD_START, and the marker is its sign change.
      - ``test=metrology``
+
+Floorplan and clock review
+--------------------------
+
+The floorplan with routing room by macro side and the scripted clock tree were reviewed against the requirements and
+the specification alone, before their first full run. The findings that hold, and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A register six cells from the port cannot reach 3.5 ns of insertion at ss with the 1.113 derate: the kit's
+       Liberty gives at least 0.24 ns for the port with its driving cell, 0.48 ns for a clock gate and 0.46 ns for
+       a leaf with 24 registers, 3.58 ns in all with no wire.
+     - high
+     - The specification now derives the insertion delay from the Liberty bound and the trunk's wire, states
+       that the limit cannot be met at ss with the end-of-life derate on this die, and builds the tree for slew
+       and skew first. The insertion target stays open in the pending list with its figure.
+     - own clock skew and insertion script at every corner
+   * - 2
+     - ``clkbuf_8`` leaves with 24 registers over about 200 um of wire give 0.17 to 0.19 ns of clock-pin slew at
+       typical, over the 150 ps that sign-off allows.
+     - high
+     - Leaves are ``clkbuf_16``, and a register more than 120 um from its group gets a leaf of its own.
+     - sign-off clocks check, own clock slew script
+   * - 3
+     - A trunk net with 1 mm of wire and six ``buf_16`` loads is at the 0.40 ns slew limit at ss.
+     - high
+     - Branches longer than 600 um get repeaters, buffers are split over 800 um of spread, and the root drives
+       two loads.
+     - own clock slew script at every corner and mode
+   * - 4
+     - The chosen outline leaves the cells at 31% of the free core against the 46% of the requirements.
+     - high
+     - Not fixed: no arrangement tried routes at a smaller outline. The die-area goal stays pending with the
+       attempts recorded.
+     - runs a1 to a7, *Floorplan, clock tree and closure*
+   * - 5
+     - The derivation of the smallest legal outline did not state the core margin or the snapping of macros to
+       their supply and routing grids, which takes up to 7 um a macro.
+     - medium
+     - Both are stated in the specification (Routing room by macro side).
+     - floorplan record of each run
+   * - 6
+     - The routing-room table put six address pins on the write side and none of the read address there, and left
+       out the template macro's ``clk0`` on its write side.
+     - low
+     - Table corrected.
+     -
+   * - 7
+     - The farthest clock sink from the pin between lane 1's macros is 2.8 to 3.0 mm away along the channels (the
+       east end of lane 2), not 2.5 mm.
+     - low
+     - Corrected to 2.5 to 3.0 mm.
+     -
+   * - 8
+     - Skew had no definition of corner and derate.
+     - medium
+     - Skew is the spread of the latest arrivals at ss with the derates, and at the other corners, with the SRAM
+       clock pins counted.
+     - own clock skew script
+   * - 9
+     - The root buffer's place was not given, and the ``clk`` port's weak driving cell needs it at the pin.
+     - medium
+     - The root stands within 20 um of the pin.
+     - ``flow/clock_trunk.tcl``, own clock slew script at the root's input
+   * - 10
+     - Evening out by delay cells could overshoot, since a cell's delay grows with the slew at its input.
+     - medium
+     - A branch gets a cell only when it is early by twice the cell's nominal delay, over up to six rounds.
+     - run t25, own clock skew script
+
+Findings that were checked and do not hold: the track count of run a3 scaled to the 104 um channels of run a4
+(664 tracks for 758 nets) does not predict a4's result, because a4's placement put fewer nets across the west wing's
+edge; global routing of runs a4 and a7 closes. The ghost pins facing the bins macro's short side, and the IR basis
+of 9.6 mW a macro (above the 5 mW of the requirements), were noted and left as they are.
+
+Closure findings
+----------------
+
+Reading the layout of run r12 and its records gave the findings below, each with its fix and the run that shows
+the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Every channel was 80 um whatever its sides carried, and the 40 um trials were judged only for legality; the
+       overflow was never traced to its nets.
+     - medium
+     - Routing room by macro side (read 80, write 25, short 24 um), and overflow sorted by unit for every
+       attempt; the horizontal channels of the west wing carry the traffic that set the outline.
+     - runs a1 to a7
+   * - 2
+     - The input unit's control logic sat 1.5 mm from its west pins, and two port paths were closed by clock delay
+       cells after routing.
+     - high
+     - Placement regions found by name hold the input register at its pins, the capture registers at the read
+       sides, the output register at its pins and the register port at the north edge; the clock delay cells are
+       taken out.
+     - run a7 (sample-input paths 0.34 ns to spare), run r14
+   * - 3
+     - The clock tree was the tree builder's: 4.49 ns of insertion at ss, 47 tree pins over 0.40 ns, and one trunk
+       net put on met1 by the post-route step.
+     - high
+     - The ``clk`` tree is built by script down to the leaves, with its buffers off the macros and evened out
+       before and after routing; no post-route step reroutes a clock net without the trunk rule and layers.
+       Insertion stays over 3.5 ns (floorplan and clock review, case 1).
+     - runs t1 to t25, r13, r14; own clock scripts
+   * - 4
+     - Sign-off read the port paths 0.10 to 0.19 ns later than the flow, and the repair aimed 0.10 ns further.
+     - high
+     - The port delays' reference register is chosen on extracted wires, and the routed report uses sign-off's
+       extractor, rules and cut resistances.
+     - route stage on r12's global route (0.102 against 0.105 ns), *Floorplan, clock tree and closure*
+   * - 5
+     - The setup margin at ss was 0.016 ns and rested on clock delay cells.
+     - high
+     - The margin now comes from placement: no clock delay cell on a port path.
+     - runs r15 and sf9 (setup +0.047 ns at ss)
+   * - 6
+     - Mutant 22 survived because the bench's SRAM model answered a colliding read with the old word.
+     - medium
+     - The bench models the macros with random read data on a collision.
+     - ``test=ghost`` (11 errors on the mutant), sign-off mutants check (27 of 30)

@@ -511,25 +511,47 @@ Standard cells take 46% of the core area that the macros leave free. The planned
      - half of each side
      - 1,320 x 825 um
 
-The outline is corrected to the cell area that synthesis measures. With the 0.518 mm2 of the first synthesis the 46%
-outline is 2,692.5 x 1,682.8 um, with a free core area of 1.13 mm2. The macros fill two thirds of the L, and the
-quarter is narrower than two 512x32 macros in either direction. The west wing stacks the ghost macros and the two
-turned lane 0 macros, 1,516 um of macro in all, which needs a core of at least 1,676 um with 40 um channels against
-the 1,651 um that the 46% outline gives. The floorplan is first tried at that outline. If the macros cannot be placed
-with the channels that the router needs, the smallest outline that routes is used, the die-area target is listed as
-missed with its figure, and three different arrangements are tried before that outline stands.
+The outline is corrected to the cell area that synthesis measures. The frozen RTL synthesizes to 0.527 mm2, so
+the 46% outline is 2,701.2 x 1,688.2 um, a bounding box of 4.557 mm2 with a core L of 3.331 mm2. The macros fill
+two thirds of that L, and the quarter is narrower than two 512x32 macros in either direction.
 
-At 46% no arrangement is legal. The arrangement below leaves channels of 36.4 um at most there, and stacking lane 0
-unturned or putting lanes 1 and 2 in one north row leaves none. With 40 um channels the smallest legal outlines are
-2,738.8 x 1,713.6 um (this arrangement), 3,069.1 x 1,920.3 um and 2,980.8 x 1,863.2 um. All signal wiring between the
-macros runs in the channels, because the macros block met1 to met3 and most of met4, and global routing overflowed
-10% of the die at 40 um, 5% at 60 um and 4% at 70 um. Channels of 80 um route, so the outline is 2,999.2 x 1,876.8 um
-(a bounding box of 5.63 mm2, 24% over the 4.53 mm2 that 46% gives), with a core L of 4.12 mm2 and 1.94 mm2 left
-free by the macros. The die-area target is missed by that margin, and the standard cells take 27% of the free area
-after synthesis and 34% after scan, repair and buffering.
+Routing room by macro side
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Macro arrangement
-~~~~~~~~~~~~~~~~~
+Each side of a 512x32 macro carries mainly one kind of pin, and the room left beside it follows from that kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side, in the macro's own view
+     - Pins
+     - Room
+   * - north (read side)
+     - ``dout1`` (32), two read address bits, ``clk1``
+     - 80 um, which holds the capture registers and carries the read data to the lane
+   * - south (write side)
+     - ``din0`` (32), ``wmask0`` (4), two write and two read address bits (``dout0`` is unused)
+     - 25 um
+   * - west and east (short sides)
+     - seven write address bits, ``csb0``, ``web0`` and ``clk0``, or five read address bits and ``csb1``
+     - 24 um
+
+The 256x32 template macro has the same sides, except that its ``clk0`` is on the write side. Two facing sides leave
+the sum of their rooms between them, so two short sides are 48 um apart and a lane's two read sides 160 um, and a
+side against the core edge keeps its own room. The core stands 10 um inside the die, and each macro is then moved
+onto the grid that its supply pins and routing need (turned macros to the met5 strap pairs, unturned ones to a 6.9 um
+grid at their top edge), by up to 7 um, which the outline search allows for.
+
+The west wing stacks three rows of macros (the ghost band, lane 0 and lane 1), so every signal between the west
+wing and the rest of the L runs in the two horizontal channels between those rows. With 70 um of read room and
+12 um of short room those channels were 82 and 88 um high, and global routing counted 758 nets across the west
+wing's edge against 543 tracks (run a3). At 80 and 24 um they are 104 um high each, and global routing closes
+(run a4). The smallest legal outline for these rooms is 2,913.6 x 1,822.4 um, a bounding box of 5.310 mm2 that is
+16.5% over the 46% outline, with a core L of 3.884 mm2 and 1.701 mm2 left free. The cells of synthesis take 31.0%
+of that free area. The run record *Floorplan, clock tree and closure* gives every outline that was tried.
+
+Macro arrangement and regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -537,32 +559,74 @@ Macro arrangement
    * - Region
      - Content
    * - south band of the west wing
-     - ghost fit: template macro in the southwest corner, bins macro east of it against the notch's west-facing edge
-       and the ghost pins
+     - ghost fit: template macro in the southwest corner, bins macro against the notch's west-facing edge
    * - west strip
-     - input register, beat routing and metrology front end, beside their pins
+     - input register and beat routing beside their pins, in a placement region
    * - middle of the west wing
-     - lane 0: its two macros turned 90 degrees, side by side
+     - lane 0: its two macros turned 90 degrees, read sides facing across 160 um
    * - north edge, west and centre
-     - lane 1: its two macros unturned, along the edge
+     - lane 1: its two macros unturned and flipped, read sides facing south
    * - east end of the north wing
-     - lane 2: its two macros turned 90 degrees
-   * - around the notch's inner corner
-     - timing model, Horner chains of lanes 1 and 2, output register beside its pins
+     - lane 2: its two macros turned 90 degrees, read sides facing across 160 um
+   * - beside each read side
+     - the macro's capture registers, in a placement region along the read pins
+   * - notch's north-facing edge, at its inner corner
+     - output register, in a placement region at its pins
    * - under the north edge between lanes 1 and 2
-     - register port
+     - register port, in a placement region at its pins
 
-Each macro's read side (``dout1``, the north edge of the macro's own view) faces the region where its lane's capture
-registers sit, and each write side faces a channel of at least 40 um. Every macro side carries used pins, so no macro
-sits flush with the core edge. The notch carries hard placement and routing blockages on every layer, and the mouths
-of the channels between macros carry soft placement blockages.
+The macros stand as follows in the chosen outline (lower left corner of the placed macro, DEF orientation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Orientation
+     - x, y (um)
+   * - ``u_ghost.u_templates.u_macro`` (256x32)
+     - R0
+     - 40.94, 44.90
+   * - ``u_ghost.u_bins.u_macro``
+     - R0
+     - 732.78, 39.66
+   * - ``u_lane_0.u_macro_a.u_macro``
+     - R270
+     - 133.40, 571.35
+   * - ``u_lane_0.u_macro_b.u_macro``
+     - R90
+     - 724.04, 571.35
+   * - ``u_lane_1.u_macro_a.u_macro``
+     - MX
+     - 40.94, 1,364.46
+   * - ``u_lane_1.u_macro_b.u_macro``
+     - MX
+     - 786.14, 1,364.46
+   * - ``u_lane_2.u_macro_a.u_macro``
+     - R270
+     - 1,864.38, 1,020.15
+   * - ``u_lane_2.u_macro_b.u_macro``
+     - R90
+     - 2,455.02, 1,020.15
+
+A placement region is closed to every cell that it does not hold, so each is sized to its cells at 45% of its rows
+and anchored at its pins. The regions hold the cells during global placement and are removed before the repairs
+and the clock tree, whose new cells belong to no region. The lanes' interpolation logic, the timing model, the
+output queue, the register file and the metrology front end have no region, and the placer puts them between the
+units they connect. A region for a whole lane filled its channel and overflowed 42% of the die (run a6), and a
+region for the whole register port under the north edge drew the register file's fields through the gap between
+lanes 1 and 2 (run a1).
+
+The notch carries hard placement and routing blockages on every layer, and the routing room beside each write and
+short side carries a soft placement blockage.
 
 Pins
 ~~~~
 
 Sample and metrology inputs are on the west edge, the register port, clocks, resets and test ports on the north edge,
-the corrected output on the notch's north-facing edge and the ghost bins on the notch's west-facing edge. The ``clk``
-pin sits on the north edge in the gap between lanes 1 and 2, the gap nearest to the L's centroid (0.42 W, 0.58 H).
+the corrected output on the notch's north-facing edge at its inner corner and the ghost bins on the notch's
+west-facing edge. The ``clk`` pin sits in the 62 um gap between lane 1's two macros, where the farthest clock sinks
+(the template macro in the southwest corner and the east end of lane 2) are 2.5 to 3.0 mm away along the channels,
+against 3.4 mm from the gap between lanes 1 and 2.
 
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -579,12 +643,91 @@ about 4.6 mW at full rate) and adds the 5 mW of the requirements, so the straps 
 Clock tree
 ----------
 
-The tree of ``clk`` is built for a clock-pin slew of about 0.23 ns at the slow corner, which keeps the 150 ps that
-sign-off allows at the typical corner, and not only for the 0.40 ns limit. At about 0.43 ns a stage at ss, eight
-stages fit in the 3.5 ns insertion limit for a farthest sink about 2.9 mm from the pin, so the trunk buffers are large
-and evenly spaced. Skew is at most 0.6 ns with the macros' clock pins counted. The trunk and branch nets above the
-leaf buffers use a rule of double width and double spacing on met3 and met4. ``reg_clk`` has its own small tree near
-the register port.
+The ``clk`` tree is built by the flow's own script from the root buffer at the pin down to the leaf buffers, and
+``reg_clk`` has a small tree of its own near the register port, built by the tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Place and loads
+   * - root
+     - ``buf_16``
+     - within 20 um of the ``clk`` pin, driving the two halves
+   * - first halving
+     - ``buf_16``
+     - at each half's centre; one buffer ahead of the parts when a half is split by load count
+   * - second and third halvings
+     - ``buf_16``
+     - at each part's centre, split so that no buffer drives more than six loads or loads over 800 um apart
+   * - repeaters
+     - ``buf_16``
+     - in equal steps along any trunk branch longer than 600 um
+   * - tap, or clock gate
+     - ``buf_16``, or ``sdlclkp_4``
+     - one tap for each of the 64 clusters of the sixth halving, split over 300 um; gates copied for every 64
+       registers within 150 um, each at its registers' centre and hung where the taps are
+   * - leaf
+     - ``clkbuf_16``
+     - up to 24 registers within 120 um
+   * - delay cells
+     - ``clkdlybuf4s*_1``, ``clkbuf_1``, ``clkbuf_2``
+     - at the highest point of the tree below which every register is early
+
+The sinks are halved by their distance along the channels, every buffer position is the free point nearest to
+its loads' centre, and distances are measured round the macros, so that no macro lies between a driver and its
+loads. Each SRAM clock pin gets a buffer at the pin, fed from the nearest tap. The trunk nets above the leaf buffers
+use a rule of double width and double spacing on met3 and met4.
+
+The clock-pin slew at the typical corner is held to 150 ps by sign-off, which is about 0.23 ns at the slow corner.
+A ``clkbuf_8`` leaf with 24 registers and 200 um of wire gives 0.17 to 0.19 ns at typical, so the leaves are
+``clkbuf_16`` and a register more than 120 um from its group gets a leaf of its own. Every other pin of the tree is
+held to 0.40 ns at every corner. A ``buf_16`` driving 1 mm of wire and six loads is near that limit at ss, so no
+trunk net carries more than about 600 um of branch, and the root drives two loads.
+
+Insertion delay at the slow corner follows from the number of cells from the port to a register and their delay at
+ss_100C_1v60 with the 1.113 late derate. From the kit's Liberty with no wire, the ``clk`` port with its
+``buf_2`` driving cell takes at least 0.24 ns, a ``buf_16`` stage 0.31 ns, a ``clkbuf_16`` leaf with 24 registers
+0.40 ns and a clock gate 0.48 ns. A register is eight to ten cells from the port (root, first-halving buffer and
+head, one or two repeaters, second and third halvings, a tap or gate, a leaf), so the insertion delay cannot be
+under about 3.0 ns even with no wire, and with the trunk's wire each ``buf_16`` stage takes 0.4 to 0.6 ns. A tree
+with six cells to every register has a bound of 3.58 ns with no wire, so the 3.5 ns limit cannot be met at ss with
+the end-of-life derate on a die of this size, and the tree is built for slew and skew first. The clock pin sits in
+the gap between lane 1's macros, 2.5 to 3.0 mm along the channels from the farthest sinks, against 3.4 mm from the
+gap between lanes 1 and 2.
+
+Skew is at most 0.6 ns with the macros' clock pins counted, measured as the spread of the latest arrivals at ss with
+the derates and at the other corners without aging. Taps and gates that come early are evened out with delay cells:
+a branch whose latest register is early by more than twice a cell's delay gets that cell, and the rest of the gap
+is left to the next of up to six rounds, since a cell's delay grows with the slew at its input.
+
+Figures as built
+----------------
+
+The release run (flow run r15 and sign-off run sf9, with the figures recorded by sign-off run sf10) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells
+     - 50,416 at synthesis, 70,502 placed with scan, clock tree and repair
+   * - outline
+     - 2,913.6 x 1,822.4 um, bounding box 5.310 mm2; cells at 44.0% of the free core
+   * - setup at ss_100C_1v60 with the end-of-life derate
+     - +0.047 ns in function mode, +0.599 ns in shift mode
+   * - hold at ff_n40C_1v95
+     - +0.047 ns
+   * - ``clk`` insertion at ss, tt, ff
+     - 5.79 ns (5.21 ns without derates), 3.25 ns, 2.17 ns
+   * - ``clk`` skew at ss, tt, ff
+     - 0.468 ns, 0.314 ns, 0.256 ns
+   * - clock-tree slew at ss
+     - at most 0.419 ns, 12 pins over 0.40 ns a mode; clock pins at most 0.168 ns (0.108 ns at tt)
+   * - static IR drop
+     - 0.048% a rail
 
 Order of events
 ---------------

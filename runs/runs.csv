@@ -33,3 +33,22 @@ sf6,a54f325,sign-off,-0.036,-0.036,,0,,725017,"on r10: setup missed at u_lane_1.
 r11,56764a9,detailed route,0.138,0.000,0.129,0,0,724805,"work tree on 56764a9: delay buffer ahead of the leaf buffer, 0.25 ns aim; a_write_enable lacked room for it; trunk flags as r10"
 r12,2ad00cb,detailed route,0.147,0.000,0.129,0,0,724809,"flow as committed; final DEF, netlist and GDS; delay cells ahead of the leaf buffers of sample_in_ready and a_write_enable; 47 um of met1 on clknet_6_7__f_clk"
 sf7,2ad00cb,sign-off,0.016,0.000,0.122,0,0,725024,"on r12: SIGNOFF PASS, 29 checks passed in both modes at every corner; own scripts miss clock insertion, tree slew and one trunk net"
+a1,c99661f,detailed placement,,,,16% of die,,4980985,"work tree: room by side read 70, write 25, short 12 um; regions for read registers and the whole register port under the north edge; 2422% at (1794, 1628), u_registers and u_output nets"
+a2,c99661f,global route,,,,11% of die,,4980985,"work tree: register file left free; placed setup +0.854 ns; 1691 nets across lane 2's south edge, u_output nets"
+a3,c99661f,global route,,,,4% of die,,4980985,"work tree: output pins packed at the notch's inner corner; placed setup +0.401 ns; 758 nets across the west wing's edge against 543 tracks"
+a4,c99661f,global route,-0.794,,0.139,0,,5309818,"work tree: room read 80, short 24 um; global route closes; tree of run t4 type, skew 2.41 ns"
+a5,c99661f,global route,,,,8% of die,,5500490,"work tree: room read 90, write 30, short 30 um; 1114 nets across the west wing's edge against 775 tracks"
+a6,c99661f,detailed placement,,,,42% of die,,5465642,"work tree: regions for whole units; 3522% at (856, 1228); rejected"
+a7,c99661f,detailed route,-0.036,-0.036,0.102,0,0,5309818,"work tree: a4 with the clk pin between lane 1's macros and the first scripted tree; clk insertion 4.69 ns, skew 0.67 ns, tree slew 0.92 ns at ss (flow report)"
+t4,c99661f,clock tree,,,,,,,"work tree on a4's placement: halving tree with buffers at three halvings, gate taps, evened out: insertion 4.81 ns, skew 0.36 ns at ss on placement estimates"
+t6,c99661f,clock tree,,,,,,,"work tree on a4's placement: own leaves of 24 registers, no tree builder: insertion 5.43 ns; original gates far from their registers at 0.99 ns of slew"
+t9,c99661f,clock tree,,,,,,,"work tree on a4's placement: branches' latest registers 3.00 to 4.41 ns before evening out; the first-halving nets at 0.5 to 0.6 ns of slew"
+t10,c99661f,clock tree,,,,,,,"work tree on a4's placement: repeaters every 450 um: branches up to 4.90 ns, later than without (t9)"
+t23,c99661f,clock tree,,,,,,,"work tree on a7's placement: evened out at the highest early point: insertion 4.18 ns, skew 0.60 ns, root net at 0.73 ns of slew, clock pins 0.21 ns at tt"
+t25,d4a6f3a,clock tree,,,,,,,"work tree on a7's placement, the tree committed in 135ae9e: insertion 5.09 ns, skew 0.38 ns, tree slew 0.46 ns, clock pins 0.11 ns at tt, at ss on placement estimates"
+r13,135ae9e,detailed route,0.041,0.000,0.107,0,0,,"flow as committed; own script at ss func: clk insertion 5.70 ns, skew 0.655 ns, 28 tree pins over 0.40 ns (largest 0.536)"
+r14,d729c63,detailed route,-0.076,-0.371,0.033,0,0,5309818,"flow as committed; the flow report's misses are scan_en paths that the sign-off modes hold constant; routed tree evened out with 79 delay cells; own scripts: clk insertion 5.74 ns, skew 0.497 ns, 28 tree pins over 0.40 ns a mode (largest 0.535), trunk report clean"
+sf8,d729c63,sign-off,0.054,0.000,0.041,0,0,5309818,"on r14: SIGNOFF OPEN, 28 checks passed, only the die-area goal open"
+r15,f1d0661,detailed route,-0.312,-10.785,0.042,0,0,5309818,"release run: make signoff from a clean checkout; the flow report's misses are scan_en paths that the sign-off modes hold constant; trunk nets held under 900 um of branches; own scripts: clk insertion 5.79 ns, skew 0.468 ns, 12 tree pins over 0.40 ns (largest 0.419)"
+sf9,f1d0661,sign-off,0.047,0.000,0.047,0,0,5309818,"release run on r15: SIGNOFF FAIL on the record check alone (runs/signoff.csv held r12's figures), every other check passed, die-area goal open"
+sf10,f1d0661,sign-off,,,,,,5309818,"on r15 with --record: the release layout's figures written to runs/signoff.csv"

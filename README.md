@@ -6,40 +6,46 @@ scan harmonics and a per-channel shear term, and refines the harmonic coefficien
 the spectral block returns. It is one flat level, `jsc`, in sky130 (sky130hd cells and eight of the kit's SRAM
 macros) at 83.3 MHz, closed to a long-life grade with an end-of-life derate in every setup check.
 
-![routed layout, run r12](runs/r12_routed.png)
+![routed layout, run r15](runs/r15_routed.png)
 
-The block is routed to GDS (run r12, commit 2ad00cb), and the whole sign-off run on it (sf7), both modes at every
-corner, ended in SIGNOFF PASS with all 29 checks passed. Four targets that the sign-off command does not measure are
-missed and stand in `signoff/pending` with their figures and causes: the die area, the clock insertion delay, the
-slew inside the clock tree at ss, and 47 um of met1 on one clock trunk net. RTL freeze is declared at commit cb58449
-(run record *RTL freeze and runs r3 to r12*, section RTL changes and freeze).
+Release 1.0 is the commit that carries this README. Its design and flow are those of commit f1d0661, from which the
+release run (flow run r15 and sign-off run sf9) ran `make signoff` on a clean checkout with an empty `build/`: it
+rebuilt the block to GDS and the hand-off views, ran the whole sign-off and the own scripts. Every check of the
+sign-off command passed but one, the record check, which compared the run's figures with those of run r12 still
+in `runs/signoff.csv`; sign-off run sf10 on the same layout then recorded the release figures, and the die-area
+goal is open in both. The later commits change only records, documents and the floorplan check, and a `make gds`
+at the release commit in the release checkout rebuilt no stage. The block is not signed off on the die area, the
+clock insertion delay at ss and the slew at 12 clock-tree pins, which stand in `signoff/pending` with their figures
+and causes. The floorplan, the clock tree and the closure are recorded in *Floorplan, clock tree and closure*.
 
 ## Targets
 
 | Target | Requirement | Measured | Commit, run | State |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, OCV and 6% aging | 12.0 ns | WNS +0.016 ns (sample_in_valid to u_timing.lanes[2].u_lane.prepared[1]); shift mode +0.127 ns | 2ad00cb, sf7 | met |
-| hold at ff_n40C_1v95 | >= 0 | +0.122 ns, both modes | 2ad00cb, sf7 | met |
-| register clock, scan shift | 50 ns, 40 ns | both modes timed at every corner; shift setup met | 2ad00cb, sf7 | met |
-| latency without contention | <= 13 cycles | 13, asserted on every beat in every bench run | 2ad00cb, sf7 | met |
-| throughput | >= 990 samples a lane per 1000 cycles | 1000 | 2ad00cb, sf7 `test=workload` | met |
-| cells | 37,000 planned | 50,416 at synthesis, 69,010 placed with scan, tree and repair | 2ad00cb, r12 | size corrected |
-| outline | L, 1.6:1, 46% of free core | 2,999.2 x 1,876.8 um, box 24.2% over the 46% outline; cells fill 37.4% of the free core (own script) | 37bb8fd, f1; 2ad00cb, r12 | missed |
-| pins | by side | all 341 signal pins on their sides | f082971, p2 | met |
-| layers | signals met1 to met4, grid met4 and met5 | as set; sign-off routing check passed | 2ad00cb, sf7 | met |
-| max transition, data | 0.75 ns | no pin over, every corner | 2ad00cb, sf7 | met |
-| max transition, clock tree | 0.40 ns | 47 tree pins over at ss in each mode, largest 0.584 ns; at most 0.368 ns at tt and 0.265 ns at ff (own script) | 2ad00cb, r12 | missed |
-| clock-pin slew at typical | <= 150 ps | at most 143.7 ps at 10,847 register and 16 SRAM clock pins | 2ad00cb, sf7 and r12 | met |
-| clock insertion | <= 3.5 ns | 4.49 ns at ss with derates, SRAM clock pins counted (own script) | 2ad00cb, r12 | missed |
-| clock skew | <= 0.6 ns | 0.599 ns at ss with derates, SRAM clock pins counted (own script) | 2ad00cb, r12 | met |
-| clock trunks | met3/met4, double width and spacing | rule on all 308 trunk nets; 47 um of met1 on one net, clknet_6_7__f_clk, more than 5 um from a pin (own script) | 2ad00cb, r12 | missed |
-| reset crossing, scan chains | reset bypass only in test mode; 8 chains | crossings passed; every chain returns its pattern (own script) | 2ad00cb, sf7 and r12 | met |
-| static IR drop | <= 2% a rail | 0.05% on VDD, 0.04% on VSS, fed over the 70 met5 pin shapes of each rail (SRAM power an estimate) | 2ad00cb, sf7 | met |
-| DRC, LVS | clean | DRC clean on the merged GDS, LVS clean | 2ad00cb, sf7 | met |
-| coverage, mutants | 90% lines and branches; mutants at the bars | passed; 4 survivors answered in *RTL freeze and runs r3 to r12* | cb58449, sf7 | met |
+| core clock at ss_100C_1v60, OCV and 6% aging | 12.0 ns | WNS +0.047 ns in function mode, +0.599 ns in shift mode; no clock delay cell on any port path | f1d0661, sf9 | met |
+| hold at ff_n40C_1v95 | >= 0 | +0.047 ns, both modes | f1d0661, sf9 | met |
+| register clock, scan shift | 50 ns, 40 ns | both modes timed at every corner | f1d0661, sf9 | met |
+| latency without contention | <= 13 cycles | 13, asserted on every beat in every bench run | f1d0661, sf9 | met |
+| throughput | >= 990 samples a lane per 1000 cycles | 1000 | f1d0661, sf9 `test=workload` | met |
+| cells | 37,000 planned | 50,416 at synthesis, 70,502 placed with scan, tree and repair | f1d0661, sf9 | size corrected |
+| outline | L, 1.6:1, box at most 4.557 mm2 (46% of the free core) | 2,913.6 x 1,822.4 um, 5.310 mm2, 16.5% over; cells fill 44.0% of the free core (own script) | f1d0661, r15 and sf9 | missed |
+| pins | by side | all 341 signal pins on their sides, `clk` between lane 1's macros | 0eb3547, CI | met |
+| layers | signals met1 to met4, grid met4 and met5 | as set; sign-off routing check passed | f1d0661, sf9 | met |
+| max transition, data | 0.75 ns | no pin over, every corner | f1d0661, sf9 | met |
+| max transition, clock tree | 0.40 ns | 12 pins over 0.40 ns at ss in each mode, largest 0.419 ns; at most 0.248 ns at tt and 0.186 ns at ff (own script) | f1d0661, r15 | missed |
+| clock-pin slew at typical | <= 150 ps | at most 108 ps at tt (0.168 ns at ss) at 10,847 register and 16 SRAM clock pins (own script); sign-off clocks check passed | f1d0661, r15 and sf9 | met |
+| clock insertion | <= 3.5 ns | 5.79 ns at ss with derates (5.21 ns without), 3.25 ns at tt, 2.17 ns at ff (own script) | f1d0661, r15 | missed |
+| clock skew | <= 0.6 ns | 0.468 ns at ss with derates, 0.314 ns at tt, 0.256 ns at ff, SRAM clock pins counted (own script) | f1d0661, r15 | met |
+| clock trunks | met3/met4, double width and spacing | all 933 trunk nets on the double rule; no wiring off met3/met4 beyond 874 um of pin access (own script) | f1d0661, r15 | met |
+| reset crossing, scan chains | reset bypass only in test mode; 8 chains | crossings passed; every chain returns its pattern (own script) | f1d0661, sf9 and r15 | met |
+| static IR drop | <= 2% a rail | 0.048% on VDD, fed over the 70 met5 pin shapes of each rail (SRAM power an estimate) | f1d0661, sf9 | met |
+| DRC, LVS | clean | DRC clean on the merged GDS, LVS clean | f1d0661, sf9 | met |
+| coverage, mutants | 90% lines and branches; mutants at the bars | 99.9% lines, 99.6% branches; 27 of 30 mutants, 20 of 20 in control logic | f1d0661, sf9 | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | all built by `make views` and each check passed | f1d0661, r15 | met |
 
 Figures from "own script" come from `make signoff-scripts` on the layout of the run named; the rest from the sign-off
-command's report of the run named, excerpted in the run record *RTL freeze and runs r3 to r12* (section Sign-off runs).
+command's report of the run named, excerpted in the run record *Floorplan, clock tree and closure* (section Release
+run). Runs r15 and sf9 are the release run: `make signoff` from a clean checkout of f1d0661 with an empty `build/`.
 
 ## Layout of the repository
 
@@ -72,31 +78,34 @@ the equivalence of the synthesized and the placed netlist with the RTL, `signoff
 floorplan and scan target check, and the model's tests. `make dplace` builds to detailed placement in `build/`, and
 `make picture` draws the placed layout. `make gds` builds to the routed DEF, netlist and GDS.
 
-`make signoff` rebuilds to GDS and runs the sign-off command and the project's own scripts (`make signoff-scripts`:
-clock slew, skew and insertion, trunk report, scan flush, four-state reset simulation, utilization). The sign-off of
-record was run as `signoff run signoff/jsc.toml -j 11 -D layout=<folder> --record` on a copy of the layout outputs
-of `make gds`.
+`make signoff` rebuilds to GDS and the hand-off views (`make views`, each view with its own check; document
+*JSC integration notes*), runs the sign-off command, and then the project's own scripts (`make signoff-scripts`:
+clock slew, skew and insertion, trunk report, scan flush, four-state reset simulation, utilization, and the
+end-of-life setup report on sign-off's parasitics). `make views-faults` shows each view check failing on a damaged
+copy, and `make signoff-scripts-faults` does the same for the own scripts. The sign-off figures in
+`runs/signoff.csv` were recorded with `signoff run signoff/jsc.toml -j 10 -D layout=<folder> --record` on a copy of
+the release run's layout outputs (run sf10).
 
 ## Open items
 
-- Die area: the bounding box is 24.2% over the 46% outline, because 40 to 70 um channels between the SRAMs overflow
-  global routing (run f1); the cells fill 37.4% of the free core.
-- Clock insertion delay at ss: 4.49 ns against 3.5 ns. The tree has nine to ten buffer levels across the 3 mm die,
-  with the clock-gate copies one level above the leaves; no builder setting tried took it under 3.9 ns (*RTL freeze and runs r3 to r12*, Clock tree experiments).
-- Clock trunks: `clknet_6_7__f_clk` carries 47 um of met1 along the west edge of `u_lane_1.u_macro_a`, left by the
-  incremental route of the post-route useful-skew step; holding the trunk layers again before that route did not
-  prevent it. The other 307 trunk nets keep to met3/met4 away from their pins.
-- Clock skew at ss is 0.599 ns with derates, within the 0.6 ns limit by 1 ps.
-- Slew inside the clock tree at ss: 47 pins over 0.40 ns in each mode, largest 0.584 ns. Tree nets whose pins lie on
-  both sides of an SRAM route round it (1.2 to 1.7 mm for spans of 0.4 to 0.8 mm), since the tree builder places its
-  buffers without regard to the macros.
-- Setup at ss is met by 0.016 ns only, on paths from `sample_in_valid` across the die; two registers that capture
-  it are clocked late on purpose by clock delay cells ahead of their leaf buffers (*RTL freeze and runs r3 to r12*, Port paths and useful
-  skew).
-- The SRAMs have a typical timing view only; sign-off scales it by the kit cells' slow-to-typical ratio (a derate
-  over 2 at ss), so paths through the macros are estimates, as are their power and IR drop.
+- Die area: the bounding box is 5.310 mm2, 16.5% over the 4.557 mm2 goal. The west wing stacks three rows of
+  macros, and the two horizontal channels between them carry all of the west wing's traffic; below 104 um each
+  they overflowed global routing. Seven outlines were tried (*Floorplan, clock tree and closure*, Outlines).
+- Clock insertion delay at ss: 5.79 ns with derates (5.21 ns without) against 3.5 ns; 3.25 ns at tt and 2.17 ns
+  at ff. A register is eight to ten cells from the `clk` port, and the kit's Liberty puts even a six-cell path at
+  3.58 ns at ss with the end-of-life derate. The scripted tree was built
+  for slew and skew first; the tree builder's tree of run r12 reached 4.49 ns with 47 tree pins over 0.40 ns.
+- Slew inside the clock tree at ss: 12 pins over 0.40 ns in each mode, largest 0.419 ns, at the outputs and leaf
+  inputs of the two copies of the `u_timing.u_staged_gate` clock gate, each of which drives five leaf buffers.
+- Setup at ss is met by 0.047 ns, hold at ff by 0.047 ns. Paths through the SRAMs rest on their typical timing view,
+  which sign-off scales by the kit cells' slow-to-typical ratio (a derate over 2 at ss), so they are estimates, as
+  are the macros' power and IR drop.
+- The flow's own routed report counts paths from `scan_en` into the register port, which the sign-off modes hold
+  constant; they read up to -0.31 ns there and are not repaired away.
 - Sign-off's equivalence compares the final netlist with scan held off (`scan_en` = 0); the chains are checked by the
   own scan flush.
 - A SHEAR write during streaming pauses the sample input for up to 8 cycles (JSC interface, Sample streams).
-- Mutants 10, 11, 22 and 26 survive; why no bench catches them is written in *RTL freeze and runs r3 to r12* (RTL changes and
-  freeze).
+- Mutants 10, 11 and 26 survive; why no bench catches them is written in *RTL freeze and runs r3 to r12* (RTL changes
+  and freeze).
+- The release run's sign-off (sf9) failed its record check only, because `runs/signoff.csv` still held the figures of
+  run r12; sf10 recorded the release layout's figures.
