@@ -67,13 +67,16 @@ the cells on each net (a net between repair buffers only counts as "port and rep
      - closes; routed with 0 violations, setup -0.036 ns
      -
 
+The placements of runs a2 to a7 are drawn in ``runs/a2_units.png`` to ``runs/a7_units.png``; run a1's database was
+rebuilt for a2 before its picture was drawn, so a1 has none. Runs a3 and a7:
+
 .. image:: a3_units.png
    :width: 480
 
 .. image:: a7_units.png
    :width: 480
 
-Runs a2 and a3 (left) show the cause of the misses at 4.98 mm2. The west wing stacks three rows of macros, so all
+Runs a2 and a3 show the cause of the misses at 4.98 mm2. The west wing stacks three rows of macros, so all
 traffic between its units and the rest of the L runs in two horizontal channels, 82 and 88 um high, and the lanes'
 and ghost fit's buses fill them. Widening them to 104 um (runs a4, a7) closes global routing; widening further
 (a5) let the placer scatter the register file into a lane's read channel and made it worse, and regions that hold
