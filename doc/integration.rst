@@ -5,14 +5,15 @@ JSC is delivered as a hard block for the processor's top level. It is an L-shape
 quarter is left free for the spectral block, with eight SRAM macros inside, signals on met1 to met4 and a power grid
 on met4 and met5 whose met5 straps are the block's supply pins. The top places it with the spectral block in its
 notch, feeds its two clocks and resets, joins its supply pins with its own met5 grid and times it by its Liberty
-model. The figures below are those of run r12 (sign-off run sf7) and change with the layout.
+model. The figures below are those of the release run, flow run r15 at commit f1d0661 with sign-off run sf9, and
+change with the layout.
 
 Views
 -----
 
 ``make views`` writes the views into ``build/jsc/views`` from the final routed database, and ``make signoff`` builds
-them as well. Each view has a check, which ``make views`` runs, and ``make views-faults`` shows every check refusing a
-damaged copy of its view.
+them as well. Each view has a check, which ``make views`` runs, and ``make views-faults`` hands every check a damaged
+copy of its view, which the check must refuse.
 
 .. list-table::
    :header-rows: 1
@@ -49,9 +50,11 @@ damaged copy of its view.
      - port budgets of each mode, constraints of the block in a flat top run
      - read on the layout with no object unmatched
 
-``jsc_physical.v`` holds every cell with its supply pins. ``jsc.v`` leaves out the fill, decap and tap cells and any
-antenna diode that is on no net; the 86 antenna diodes of r12 are all connected and stay in both. The SPEF views are
-extracted as sign-off extracts them, with the same rules and cut resistances, and the slow one equals sign-off's.
+``jsc_physical.v`` holds every cell with its supply pins, 196,254 instances in r15. ``jsc.v`` leaves out the fill,
+decap and tap cells (125,744 of them) and any antenna diode that is on no net, which leaves 70,510 instances. The 95
+antenna diodes of r15 are all connected and stay in both. The SPEF views are extracted as sign-off extracts them, with
+the same rules and cut resistances, and each equals sign-off's but for its date line. All 74,067 nets of two pins or
+more are annotated in each.
 
 The Liberty models are written in function mode, one corner a session, with the corner's end-of-life derates
 loaded. Their setup and hold checks carry the derates, but their delay arcs (clock to output and clock-tree paths)
@@ -66,31 +69,37 @@ check times the model the same way.
      - Hold
      - Tolerance
    * - ss_100C_1v60
-     - 23.5 ps
-     - 12.8 ps
+     - 20.2 ps
+     - 12.7 ps
      - 25 ps
    * - tt_025C_1v80
-     - 17.0 ps
+     - 14.6 ps
      - 6.4 ps
      - 25 ps
    * - ff_n40C_1v95
-     - 13.9 ps
-     - 3.7 ps
+     - 12.3 ps
+     - 3.0 ps
      - 25 ps
 
 The largest differences are on register-to-port paths, where the model is pessimistic, because the top's cell
 derate of 1.113 also falls on the block's nets inside a delay arc, which the layout derates by 1.05. Port-to-register
-paths agree within 13 ps at every corner. A model with one setup arc scaled by 1.2 fails the check by 405 ps.
+paths agree within 13 ps at every corner.
+
+On the r15 views the LEF, netlist, SPEF and SDC checks refuse their damaged copies, but the Liberty check does not.
+Its damage scales the first setup arc of an input (``ghost_in_last``) by 1.2, and in r15 that arc's values are near
+0.1 ns, so the damaged model differs from the layout by only 19.6 ps, within the tolerance. ``make views-faults``
+therefore stops at that step with these views. On r12, whose arc was larger, the same damage failed the check by
+405 ps.
 
 Outline and pins
 ----------------
 
-The bounding box is 2,999.2 x 1,876.8 um, and the notch spans (1,499.6, 0) to (2,999.2, 938.4) um, half of each side.
-The LEF's size is the bounding box. Its obstructions cover the L on every layer the block uses (nwell, pwell, li1 and
-met1 to met5), less a spacing's width around each pin, and nothing lies in the notch on any layer. The block's own
-placement and routing blockages in the notch stay in its layout and do not appear in the abstract. A placer that
-counts the bounding box sees the spectral block overlap JSC, so the two are placed as fixed instances, and the overlap
-check of the top's floorplan is expected to flag them.
+The bounding box is 2,913.64 x 1,822.40 um (5.310 mm2), and the notch spans (1,456.82, 0) to (2,913.64, 911.20) um,
+half of each side. The LEF's size is the bounding box. Its obstructions cover the L on every layer the block uses
+(nwell, pwell, li1 and met1 to met5), less a spacing's width around each pin, and nothing lies in the notch on any
+layer. The block's own placement and routing blockages in the notch stay in its layout and do not appear in the
+abstract. A placer that counts the bounding box sees the spectral block overlap JSC, so the two are placed as fixed
+instances, and the overlap check of the top's floorplan is expected to flag them.
 
 .. list-table:: Signal pins
    :header-rows: 1
@@ -107,36 +116,43 @@ check of the top's floorplan is expected to flag them.
      - met2
      - 105
      - register port, ``clk``, ``reg_clk``, resets, ``scan_en``, ``test_mode``, scan chains
-   * - notch's north edge (y = 938.4 um)
+   * - notch's north edge (y = 911.2 um)
      - met2
      - 68
      - corrected output
-   * - notch's west edge (x = 1,499.6 um)
+   * - notch's west edge (x = 1,456.82 um)
      - met3
      - 67
      - ghost bins
 
-The ports and their timing are given in JSC interface, section Ports. Both spectral-block interfaces leave at the
-notch's inner corner, so the spectral block's pins for them belong at that corner. ``clk`` is on the north edge at
-x = 1,774.9 um, in the gap between the lane 1 and lane 2 macros. Only met5 is free for top wiring over the block, and
-there only on the supply stripes.
+The ports and their timing are given in JSC interface, section Ports. The corrected output leaves at the notch's
+inner corner, from x = 1,477.75 to 1,601.03 um, and the ghost-bin pins run along the notch's west edge from
+y = 50.66 to 858.50 um. The spectral block's pins for them therefore belong on its north edge near its northwest
+corner and along its west edge. ``clk`` is on the north edge at x = 755.09 um, in the 62 um gap between lane 1's two
+macros, and its only load is the tree's root buffer (``buf_16``) beside the pin. The other north pins lie from
+x = 1,619.43 to 1,714.19 um, between lanes 1 and 2. Only met5 is free for top wiring over the block, and there only
+on the supply stripes.
 
 Power
 -----
 
 The supply pins are ``VDD`` and ``VSS`` at 1.8 V, and the SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside.
-Each pin is a set of 70 horizontal met5 stripes, 1.6 um wide. The regular stripes lie at a pitch of 27.2 um for each
-net, with VDD centred at y = 10.88 um + k x 27.2 um and VSS 13.6 um lower, in block coordinates. Over each of two
-turned SRAM pairs a further VDD and VSS pair, 3.4 um apart, lies at y = 604.18 and 600.78 um and at y = 1,107.38 and
-1,103.98 um. Stripes above the notch run from x = 10.12 to 2,989.08 um, and those beside it from x = 10.12 to
-1,498.0 um, 1.6 um short of the notch. No grid enters the notch.
+Each pin is a set of horizontal met5 stripes, 1.6 um wide, 70 for VDD and 68 for VSS. The regular stripes, 66 of each
+net, lie at a pitch of 27.2 um, with VDD centred at y = 38.08 um + k x 27.2 um and VSS 13.6 um lower, in block
+coordinates. Over each of two turned SRAM pairs a further VDD and VSS pair, 3.4 um apart, lies at y = 576.98 and
+573.58 um and at y = 1,025.78 and 1,022.38 um. VDD also has two short pieces at y = 18.70 um below the ghost-bin SRAM,
+from x = 877.80 to 1,042.24 um and from x = 1,122.06 to 1,205.08 um. Stripes above the notch run from x = 10.12 to
+2,903.52 um, and those beside it from x = 10.12 to 1,455.22 um, 1.6 um short of the notch. No grid enters the
+notch.
 
 The LEF leaves a band free on met5 along every stripe, 1.6 um either side of it and on to the edges of the L. The
 top's met5 straps join the block over those bands. They must have the block's width, pitch and offset, so the block is
-placed at a y where its stripes fall on the top's strap positions, and each strap must run over its stripe's whole
-length. The top's met4 does not reach the block, since met4 is closed over the L.
+placed at a y where its regular stripes fall on the top's strap positions, and each strap must run over its stripe's
+whole length. The turned SRAM pairs and the two short VDD pieces lie off that pitch. They are joined to the rest of
+the grid inside the block, but the IR figures below take them as fed as well. The top's met4 does not reach the block,
+since met4 is closed over the L.
 
-.. list-table:: Static IR drop, run r12
+.. list-table:: Static IR drop, run r15
    :header-rows: 1
 
    * - Rail
@@ -144,19 +160,19 @@ length. The top's met4 does not reach the block, since met4 is closed over the L
      - Limit for the rail
      - Left for the top
    * - VDD
-     - 0.05% (0.9 mV)
+     - 0.048% (0.86 mV)
      - 2% (36 mV)
      - 1.95%
    * - VSS
-     - 0.04% (0.7 mV)
+     - 0.043% (0.77 mV)
      - 2% (36 mV)
      - 1.96%
 
 The drops add, so the top's grid, package and pads must keep their own drop at the block's pins within what is left.
-The block's figures take ideal supplies over the whole length of all 70 stripes of each rail and the sign-off power
-of 139 mW (77 mA). A top that joins the stripes only at their ends raises the block's share, and that case has not
-been analysed. The SRAMs have no power view, and the power figure takes 5 mW for each of them on top of their Liberty
-clock energy, so it is an estimate.
+The block's figures take ideal supplies over the whole length of all 70 VDD and 68 VSS pin shapes and the sign-off
+power of 149.5 mW (83 mA). A top that joins the stripes only at their ends raises the block's share, and that case
+has not been analysed. The SRAMs have no power view, and the power figure takes 5 mW for each of them on top of their
+Liberty clock energy, so it is an estimate.
 
 Clocks and resets
 -----------------
@@ -171,17 +187,23 @@ Clocks and resets
    * - ``clk``, core
      - 12.0 ns
      - 40.0 ns
-     - 4.49, 2.54, 1.67 ns
+     - 5.790, 3.246, 2.168 ns
    * - ``reg_clk``, register port, asynchronous to ``clk``
      - 50.0 ns
      - 40.0 ns
-     - 1.06, 0.60, 0.41 ns
+     - 0.758, 0.431, 0.295 ns
 
 Insertion is the latest register or SRAM clock pin with the derates, from an input driven by
-``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.60 ns at ss, and its insertion misses the 3.5 ns goal of JSC
-specification, section Clock tree. The Liberty models give the latency as clock-tree path arcs by input slew, without
-the derates (3.30 to 3.85 ns for ``clk`` at ss from an ideal edge), and the top balances its own registers on the
-block's ports to them. Each clock must reach its pin within the clock-path transition limit of 0.40 ns.
+``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.468 ns at ss, 0.314 ns at tt and 0.256 ns at ff, and its
+insertion misses the 3.5 ns goal of JSC specification, section Clock tree (5.21 ns at ss without the derates). The
+Liberty models give the latency as clock-tree path arcs by input slew, without the derates (4.63 to 5.06 ns for
+``clk`` at ss from an ideal edge), and the top balances its own registers on the block's ports to them. Each clock
+must reach its pin within the clock-path transition limit of 0.40 ns.
+
+Inside the block, 12 pins of the ``clk`` tree exceed that limit at ss, up to 0.419 ns. They are the outputs of two
+clock gates in ``u_timing.u_staged_gate`` and the inputs of the five leaf buffers that each of them drives, so a flat
+run of the top with the block's netlist and the transition script reports them. The register and SRAM clock pins see
+at most 0.168 ns at ss.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is synchronized inside in its own domain. Each
 must be held low for at least 200 ns (four ``reg_clk`` cycles), alone or with the other. Either may be asserted alone,
