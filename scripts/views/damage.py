@@ -47,7 +47,7 @@ def lef_notch_obstruction(args):
 
 
 def liberty_scale_arc(args):
-    """the first setup arc of an input pin has its tables scaled"""
+    """the first setup arc of an input pin has its tables scaled and lengthened"""
     text = Path(args.input).read_text()
     for pin in re.finditer(r'pin\("?([^")]+)"?\)\s*\{', text):
         setup = re.compile(r"timing\(\)\s*\{[^{}]*timing_type\s*:\s*setup_rising;")
@@ -59,10 +59,10 @@ def liberty_scale_arc(args):
         group = text[found.start():end]
         scaled = re.sub(r'values\("([^)]*)"\)',
                         lambda table: "values(" + re.sub(r"-?\d+\.?\d*(?:e-?\d+)?",
-                                                         lambda number: f"{float(number.group(0)) * args.factor:.5f}",
+                                                         lambda number: f"{float(number.group(0)) * args.factor + args.shift:.5f}",
                                                          table.group(1)).join('""') + ")", group)
         Path(args.out).write_text(text[:found.start()] + scaled + text[end:])
-        print(f"damage: setup arc of pin {pin.group(1)} scaled by {args.factor}")
+        print(f"damage: setup arc of pin {pin.group(1)} scaled by {args.factor} and lengthened by {args.shift} ns")
         return
     sys.exit("damage: no setup arc found")
 
@@ -132,6 +132,8 @@ def main():
             command.add_argument("--notch", required=True)
         if name == "liberty-scale-arc":
             command.add_argument("--factor", type=float, default=1.2)
+            # a short arc scaled alone can stay within the check's tolerance (0.1 ns arc, 19.6 ps, run r15)
+            command.add_argument("--shift", type=float, default=0.1)
     args = parser.parse_args()
     args.run(args)
 
