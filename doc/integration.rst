@@ -85,11 +85,9 @@ The largest differences are on register-to-port paths, where the model is pessim
 derate of 1.113 also falls on the block's nets inside a delay arc, which the layout derates by 1.05. Port-to-register
 paths agree within 13 ps at every corner.
 
-On the r15 views the LEF, netlist, SPEF and SDC checks refuse their damaged copies, but the Liberty check does not.
-Its damage scales the first setup arc of an input (``ghost_in_last``) by 1.2, and in r15 that arc's values are near
-0.1 ns, so the damaged model differs from the layout by only 19.6 ps, within the tolerance. ``make views-faults``
-therefore stops at that step with these views. On r12, whose arc was larger, the same damage failed the check by
-405 ps.
+On the r15 views every check refuses its damaged copy (``make views-faults``). The Liberty check's damage scales
+the first setup arc of an input (``ghost_in_last``) by 1.2 and lengthens it by 0.1 ns, since that arc is about
+0.1 ns long in r15 and scaling alone moved the model by only 19.6 ps, within the tolerance.
 
 Outline and pins
 ----------------

@@ -38,7 +38,7 @@ and causes. The floorplan, the clock tree and the closure are recorded in *Floor
 | clock skew | <= 0.6 ns | 0.468 ns at ss with derates, 0.314 ns at tt, 0.256 ns at ff, SRAM clock pins counted (own script) | f1d0661, r15 | met |
 | clock trunks | met3/met4, double width and spacing | all 933 trunk nets on the double rule; no wiring off met3/met4 beyond 874 um of pin access (own script) | f1d0661, r15 | met |
 | reset crossing, scan chains | reset bypass only in test mode; 8 chains | crossings passed; every chain returns its pattern (own script) | f1d0661, sf9 and r15 | met |
-| static IR drop | <= 2% a rail | 0.048% on VDD, fed over the 70 met5 pin shapes of each rail (SRAM power an estimate) | f1d0661, sf9 | met |
+| static IR drop | <= 2% a rail | 0.048% on VDD and 0.043% on VSS, fed over the 70 met5 pin shapes of VDD and the 68 of VSS (SRAM power an estimate) | f1d0661, sf9 | met |
 | DRC, LVS | clean | DRC clean on the merged GDS, LVS clean | f1d0661, sf9 | met |
 | coverage, mutants | 90% lines and branches; mutants at the bars | 99.9% lines, 99.6% branches; 27 of 30 mutants, 20 of 20 in control logic | f1d0661, sf9 | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | all built by `make views` and each check passed | f1d0661, r15 | met |
