@@ -261,7 +261,15 @@ own scripts. The lock check had no locked folder beside the checkout to compare 
 
 The record check compared the run's figures with those of run r12, which ``runs/signoff.csv`` still held, so
 sign-off run sf10 on a copy of r15's layout (``signoff run signoff/jsc.toml -j 10 -D layout=build/release_r15
---record``) wrote the release figures there. Every other check of sf9 passed, and the die-area goal is open.
+--record``) wrote the release figures there and ended in SIGNOFF OPEN, with every check passed and only the die-area
+goal open:
+
+::
+
+    PASS  drc          3 of 3 items passed, 2118 s
+    OPEN  goals        1 of 2 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN jsc (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1

@@ -51,4 +51,4 @@ r14,d729c63,detailed route,-0.076,-0.371,0.033,0,0,5309818,"flow as committed; t
 sf8,d729c63,sign-off,0.054,0.000,0.041,0,0,5309818,"on r14: SIGNOFF OPEN, 28 checks passed, only the die-area goal open"
 r15,f1d0661,detailed route,-0.312,-10.785,0.042,0,0,5309818,"release run: make signoff from a clean checkout; the flow report's misses are scan_en paths that the sign-off modes hold constant; trunk nets held under 900 um of branches; own scripts: clk insertion 5.79 ns, skew 0.468 ns, 12 tree pins over 0.40 ns (largest 0.419)"
 sf9,f1d0661,sign-off,0.047,0.000,0.047,0,0,5309818,"release run on r15: SIGNOFF FAIL on the record check alone (runs/signoff.csv held r12's figures), every other check passed, die-area goal open"
-sf10,f1d0661,sign-off,,,,,,5309818,"on r15 with --record: the release layout's figures written to runs/signoff.csv"
+sf10,f1d0661,sign-off,0.047,0.000,0.047,0,0,5309818,"on r15 with --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; the release layout's figures written to runs/signoff.csv"

@@ -12,8 +12,8 @@ Release 1.0 is the commit that carries this README. Its design and flow are thos
 release run (flow run r15 and sign-off run sf9) ran `make signoff` on a clean checkout with an empty `build/`: it
 rebuilt the block to GDS and the hand-off views, ran the whole sign-off and the own scripts. Every check of the
 sign-off command passed but one, the record check, which compared the run's figures with those of run r12 still
-in `runs/signoff.csv`; sign-off run sf10 on the same layout then recorded the release figures, and the die-area
-goal is open in both. The later commits change only records, documents and the floorplan check, and a `make gds`
+in `runs/signoff.csv`; sign-off run sf10 on the same layout then recorded the release figures and ended in SIGNOFF
+OPEN, with only the die-area goal open. The later commits change only records, documents and the floorplan check, and a `make gds`
 at the release commit in the release checkout rebuilt no stage. The block is not signed off on the die area, the
 clock insertion delay at ss and the slew at 12 clock-tree pins, which stand in `signoff/pending` with their figures
 and causes. The floorplan, the clock tree and the closure are recorded in *Floorplan, clock tree and closure*.
