@@ -92,7 +92,7 @@ The tree of run r12 was the tree builder's, with gate copies: nine to ten levels
 the derates, skew 0.599 ns, 47 tree pins over 0.40 ns and one trunk net on met1. The ``clk`` tree is now built by
 ``flow/clock_trunk.tcl`` down to the leaf buffers and evened out by ``flow/clock_balance.tcl``, and the tree
 builder builds only ``reg_clk``. The trials below ran the tree stage alone on the placements of runs a3, a4 and a7
-and report the flow's clock report at ss on placement estimates.
+and report the flow's clock report at ss on placement estimates; ``runs/runs.csv`` has a row for every trial.
 
 .. list-table::
    :header-rows: 1
@@ -131,6 +131,10 @@ and report the flow's clock report at ss on placement estimates.
        repeaters over 600 um, delay cells at twice their delay (as committed)
      - 5.09 ns, 0.38 ns
      - clock pins 0.11 ns at tt; tree slew 0.46 ns at one gate leaf
+   * - t27
+     - as t25, each trunk net's branches held under 900 um (as committed in f1d0661)
+     - 5.20 ns, 0.41 ns
+     - the head and second-level nets that were over 0.40 ns after routing in r14 fall under the leaves' 0.46 ns
 
 The fastest trees drove their top nets at 0.7 to 0.9 ns of slew and left clock pins at 0.21 ns at typical, over the
 150 ps that sign-off allows, so the committed tree trades insertion delay for slew. Routing then spread the

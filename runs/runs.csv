@@ -40,12 +40,31 @@ a4,c99661f,global route,-0.794,,0.139,0,,5309818,"work tree: room read 80, short
 a5,c99661f,global route,,,,8% of die,,5500490,"work tree: room read 90, write 30, short 30 um; 1114 nets across the west wing's edge against 775 tracks"
 a6,c99661f,detailed placement,,,,42% of die,,5465642,"work tree: regions for whole units; 3522% at (856, 1228); rejected"
 a7,c99661f,detailed route,-0.036,-0.036,0.102,0,0,5309818,"work tree: a4 with the clk pin between lane 1's macros and the first scripted tree; clk insertion 4.69 ns, skew 0.67 ns, tree slew 0.92 ns at ss (flow report)"
+t1,c99661f,clock tree,,,,,,,"work tree on a3's placement: taps by nearest-centre clusters below the tree builder: insertion 4.65 ns, skew 1.78 ns at ss on placement estimates; rejected"
+t2,c99661f,clock tree,,,,,,,"work tree on a3's placement: fixed-depth halving with gate taps: insertion 5.31 ns, skew 2.48 ns, 1.5 ns of slew on a third-level net; rejected"
+t3,c99661f,clock tree,,,,,,,"work tree on a3's placement: shortest paths from the pin buffered by wire: insertion 6.19 ns, skew 4.79 ns; rejected"
 t4,c99661f,clock tree,,,,,,,"work tree on a4's placement: halving tree with buffers at three halvings, gate taps, evened out: insertion 4.81 ns, skew 0.36 ns at ss on placement estimates"
+t5,c99661f,clock tree,,,,,,,"work tree on a4's placement: as t4 with a fourth buffered halving: insertion 5.19 ns, skew 0.43 ns; rejected"
 t6,c99661f,clock tree,,,,,,,"work tree on a4's placement: own leaves of 24 registers, no tree builder: insertion 5.43 ns; original gates far from their registers at 0.99 ns of slew"
+t7,c99661f,clock tree,,,,,,,"work tree on a4's placement: gates moved to their registers' centre, buffer at the centre of all sinks: insertion 4.94 ns, skew 0.71 ns"
+t8,c99661f,clock tree,,,,,,,"work tree on a4's placement: as t7 without the centre buffer: insertion 4.61 ns, skew 0.73 ns; kept"
 t9,c99661f,clock tree,,,,,,,"work tree on a4's placement: branches' latest registers 3.00 to 4.41 ns before evening out; the first-halving nets at 0.5 to 0.6 ns of slew"
 t10,c99661f,clock tree,,,,,,,"work tree on a4's placement: repeaters every 450 um: branches up to 4.90 ns, later than without (t9)"
+t11,c99661f,clock tree,,,,,,,"work tree on a7's placement: first level left whole: latest branch 4.88 ns before evening out, 1.03 ns of slew on a first-level net; rejected"
+t12,c99661f,clock tree,,,,,,,"work tree on a7's placement: as t11 with gate copies for 64 registers: latest branch 4.92 ns; rejected"
+t13,c99661f,clock tree,,,,,,,"work tree on a7's placement: buffers at five halvings: insertion 5.78 ns, 1.10 ns of slew; rejected"
+t14,c99661f,clock tree,,,,,,,"work tree on a7's placement: centre buffer and three halvings: insertion 5.50 ns, 1.03 ns of slew; rejected"
+t15,c99661f,clock tree,,,,,,,"work tree on a7's placement: gates hung below the taps: evening out did not converge (8.45 ns); rejected"
+t16,c99661f,clock tree,,,,,,,"work tree on a7's placement: gate copies for 150 registers: insertion 5.15 ns, skew 0.74 ns; rejected"
+t21,c99661f,clock tree,,,,,,,"work tree on a7's placement: evened out at the highest early point, aim following the latest register: latest rose 0.1 ns a round to 4.62 ns"
+t22,c99661f,clock tree,,,,,,,"work tree on a7's placement: as t23 with gate copies for 150 registers: insertion 4.99 ns, skew 0.72 ns; rejected"
 t23,c99661f,clock tree,,,,,,,"work tree on a7's placement: evened out at the highest early point: insertion 4.18 ns, skew 0.60 ns, root net at 0.73 ns of slew, clock pins 0.21 ns at tt"
+t24,c99661f,clock tree,,,,,,,"work tree on a7's placement: head buffer, repeaters over 600 um: insertion 4.99 ns, skew 0.57 ns, tree slew 0.50 ns; one clock pin at 0.29 ns at ss from a register 450 um from its leaf"
 t25,d4a6f3a,clock tree,,,,,,,"work tree on a7's placement, the tree committed in 135ae9e: insertion 5.09 ns, skew 0.38 ns, tree slew 0.46 ns, clock pins 0.11 ns at tt, at ss on placement estimates"
+t26,d4a6f3a,clock tree,,,,,,,"work tree on a7's placement: as t25 with repeaters over 1 mm: insertion 5.03 ns, skew 0.39 ns, tree slew 0.63 ns on a repeater input; rejected"
+t27,f1d0661,clock tree,,,,,,,"work tree on a7's placement, the tree committed in f1d0661: trunk nets under 900 um of branches: insertion 5.20 ns, skew 0.41 ns, worst trunk pin under the leaves' 0.46 ns, on placement estimates"
+fA,d4a6f3a,global route,0.016,0.000,,0,,5309818,"work tree: head buffer, repeaters over 1 mm, first evening-out rule: insertion 5.36 ns, skew 0.59 ns, tree slew 0.65 ns at global route; stopped in detailed route"
+fB,d4a6f3a,global route,-0.618,-2.918,,0,,5309818,"work tree: as fA with repeaters over 600 um: insertion 5.37 ns, skew 0.53 ns, tree slew 0.41 ns at global route; stopped in detailed route, its placement carried on into r13"
 r13,135ae9e,detailed route,0.041,0.000,0.107,0,0,,"flow as committed; own script at ss func: clk insertion 5.70 ns, skew 0.655 ns, 28 tree pins over 0.40 ns (largest 0.536)"
 r14,d729c63,detailed route,-0.076,-0.371,0.033,0,0,5309818,"flow as committed; the flow report's misses are scan_en paths that the sign-off modes hold constant; routed tree evened out with 79 delay cells; own scripts: clk insertion 5.74 ns, skew 0.497 ns, 28 tree pins over 0.40 ns a mode (largest 0.535), trunk report clean"
 sf8,d729c63,sign-off,0.054,0.000,0.041,0,0,5309818,"on r14: SIGNOFF OPEN, 28 checks passed, only the die-area goal open"
