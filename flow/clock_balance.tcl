@@ -3,9 +3,13 @@
 # tree is built, and by the post-route step
 source flow/clock_nets.tcl
 set balance_block [ord::get_db_block]
-# delay cells with their delay at ss before a large buffer or a gate, longest first
-set balance_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 0.80 sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.41 sky130_fd_sc_hd__clkbuf_1 0.23 sky130_fd_sc_hd__clkbuf_2 0.17}
+# delay cells with their delay at ss ahead of an inverter of the trunk (about 0.045 pF with its wire), longest
+# first, and whether they may stand ahead of one; the single-strength cells drove that load at up to 0.84 ns
+# of slew (run t30), and clkbuf_2 at 0.39 ns, so those go only ahead of a gate, a leaf, a smaller inverter or
+# another delay cell, where they take about 0.23 ns; with clkbuf_2 kept from the inverting leaves too, early
+# registers stayed 0.3 ns early and port paths into them missed by 0.04 ns at ss (run r18)
+set balance_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 1.15 1 sky130_fd_sc_hd__clkdlybuf4s25_2 0.75 1
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.60 1 sky130_fd_sc_hd__clkbuf_4 0.40 1 sky130_fd_sc_hd__clkbuf_2 0.23 0}
 
 # the latest arrival at a register or macro clock pin behind an input
 proc branch_latency {iterm} {
@@ -23,6 +27,18 @@ proc branch_latency {iterm} {
     }
   }
   return $latest
+}
+
+# whether a branch holds a register that is to stay early
+proc holds_early {iterm} {
+  foreach net [clock_nets [[[$iterm getInst] getFirstOutput] getNet] 1] {
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && [string match $::env(CTS_EARLY_SINKS) [[$sink getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # a delay cell ahead of an input
@@ -51,14 +67,22 @@ proc even_out {net target} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    # registers and macros are not padded one by one, and antenna diodes pass nothing on
     if {[[$inst getMaster] isBlock] || ([[$inst getMaster] isSequential] &&
-        ![string match $::env(CTS_CLOCK_GATE_CELL) $master])} {
+        ![string match $::env(CTS_CLOCK_GATE_CELL) $master]) || [$inst getFirstOutput] eq "NULL"} {
       continue
     }
-    set gap [expr {$target - [branch_latency $iterm] - 0.05}]
+    # the core reset synchronizer's branch aims CTS_EARLY_MARGIN ns early: its output reaches the synchronous
+    # resets all over the die through about 9 ns of buffers, and with its branch evened out one such path
+    # missed by 0.04 ns at ss (run r20); left out of the evening-out entirely, it came 1.16 ns early, over the
+    # skew limit (run r21)
+    set aim [expr {[holds_early $iterm] ? $target - $::env(CTS_EARLY_MARGIN) : $target}]
+    set gap [expr {$aim - [branch_latency $iterm] - 0.05}]
     set cell ""
-    foreach {name delay} $::balance_cells {
-      if {$gap >= $::balance_factor * $delay} {
+    set refused [expr {[info exists ::balance_refused([$iterm getName])] ? $::balance_refused([$iterm getName]) : {}}]
+    set heavy [expr {$master eq $::env(CTS_TREE_INVERTER)}]
+    foreach {name delay strong} $::balance_cells {
+      if {$gap >= $::balance_factor * $delay && $name ni $refused && ($strong || !$heavy)} {
         set cell $name
         break
       }
@@ -66,11 +90,29 @@ proc even_out {net target} {
     if {$cell ne ""} {
       pad $iterm $cell
       incr added
-    } elseif {[regexp {^clk_(trunk|pad)_} [$inst getName]]} {
-      incr added [even_out [[$inst findITerm X] getNet] $target]
+    } elseif {[regexp {^clk_(trunk|pad|tap)_} [$inst getName]]} {
+      incr added [even_out [[$inst getFirstOutput] getNet] $target]
     }
   }
   return $added
+}
+
+# a delay cell taken out again, its loads back on the net ahead of it
+proc unpad {pad} {
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $pad
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  return $loads
 }
 
 # rounds of evening out toward the latest register of the tree as it stands; each delay cell loads the trunk
@@ -88,11 +130,34 @@ proc even_out_tree {rounds {estimate 1}} {
       estimate_parasitics -placement
     }
     set first [expr {$::pads + 1}]
-    set added [even_out [[$root findITerm X] getNet] $target]
+    set added [even_out [[$root getFirstOutput] getNet] $target]
     puts "clock balance round $round: aim [format %.3f $target] ns, latest register at\
       [format %.3f [branch_latency [$root findITerm A]]] ns, $added delay cells added"
+    set round_cells {}
     for {set index $first} {$index <= $::pads} {incr index} {
-      lappend added_cells [$::balance_block findInst clk_pad_$index]
+      lappend round_cells [$::balance_block findInst clk_pad_$index]
+    }
+    # a cell that made its branch later than the aim, or drives its load over 0.30 ns of slew, comes out, and
+    # its load is not given that cell again: ahead of an inverter of the trunk a clkbuf_2 drove 0.36 ns of
+    # slew and put its branch 0.43 ns past the aim, which became the tree's insertion (run t28)
+    if {$estimate && [llength $round_cells]} {
+      estimate_parasitics -placement
+      set removed 0
+      foreach cell $round_cells {
+        if {[branch_latency [$cell findITerm A]] > $target + 0.02 ||
+            [get_property [sta::find_pin [[$cell getFirstOutput] getName]] slew_max] > 0.30} {
+          set master [[$cell getMaster] getName]
+          foreach iterm [unpad $cell] {
+            lappend ::balance_refused([$iterm getName]) $master
+          }
+          incr removed
+        } else {
+          lappend added_cells $cell
+        }
+      }
+      puts "clock balance round $round: $removed delay cells taken out again, past the aim"
+    } else {
+      lappend added_cells {*}$round_cells
     }
     if {!$added || !$estimate} {
       break
@@ -104,7 +169,7 @@ proc even_out_tree {rounds {estimate 1}} {
 }
 
 # a branch gets a cell when it is this many times the cell's delay early
-set balance_factor 2.0
+set balance_factor 1.5
 
 # the pads of a routed tree carry on from the highest number there
 set pads 0

@@ -1,9 +1,12 @@
-# clk tree: a trunk of fixed depth from the pin to taps at the register clusters and leaf buffers below them,
-# with its buffers on free rows and every branch measured round the macros, so that no macro lies between a
-# driver and its loads; sourced by flow/cts.tcl once the gate copies are placed
+# clk tree: a trunk of fixed depth from the pin to taps at the register clusters and leaves below them, with
+# its cells on free rows and every branch measured round the macros, so that no macro lies between a driver
+# and its loads; sourced by flow/cts.tcl once the gate copies are placed
+# the trunk, repeaters and taps are inverters: at ss a clkinv_16 drives 0.2 pF in 0.27 ns where a buf_16
+# takes 0.43 ns, and a buffer tree of eight to thirteen cells a path put clk insertion at 5.74 ns with the
+# derates (run r15); the leaves and the clock gates set each register's clock upright again
 
 set trunk_block [ord::get_db_block]
-set trunk_master [[ord::get_db] findMaster $::env(CTS_TREE_BUFFER)]
+set trunk_master [[ord::get_db] findMaster $::env(CTS_TREE_INVERTER)]
 set trunk_step [ord::microns_to_dbu 20]
 set trunk_die [$trunk_block getDieArea]
 set trunk_columns [expr {[$trunk_die xMax] / $trunk_step + 1}]
@@ -90,6 +93,23 @@ proc walk {name square} {
   }
 }
 
+proc path_square {name from to} {
+  # the square on the shortest path from a walk's start to a square, at a given number of steps from the start
+  upvar #0 $name steps
+  set here $to
+  while {$steps($here) > $from} {
+    lassign [split $here ,] column row
+    foreach {dc dr} {0 1 0 -1 1 0 -1 0} {
+      set next "[expr {$column + $dc}],[expr {$row + $dr}]"
+      if {[info exists steps($next)] && $steps($next) == $steps($here) - 1} {
+        break
+      }
+    }
+    set here $next
+  }
+  return $here
+}
+
 # the square of a point, or the nearest free one
 proc point_square {x y} {
   set square [join [square_of $x $y] ,]
@@ -162,6 +182,53 @@ proc centre {points} {
   list [expr {int(($column + 0.5) * $::trunk_step)}] [expr {int(($row + 0.5) * $::trunk_step)}]
 }
 
+# the branch point of a cell: the free square that turns each path from the pin to one of its loads least
+# out of its way, give or take 60 um, and among those the one nearest to the farthest load; a buffer at the
+# mean of its loads stood 900 um south of them at the die's edge, where the nearest free square to a mean
+# inside a macro lay, and added two repeaters and 1.3 ns to the latest path (run r15)
+proc branch_point {points} {
+  array unset ::trunk_far
+  array unset ::trunk_detour
+  array unset ::trunk_reached
+  foreach point $points {
+    set square [lindex $point 4]
+    set direct [expr {[info exists ::trunk_root_steps($square)] ? $::trunk_root_steps($square) : 0}]
+    walk ::trunk_load [split $square ,]
+    foreach {here steps} [array get ::trunk_load] {
+      if {![info exists ::trunk_root_steps($here)]} {
+        continue
+      }
+      set detour [expr {$::trunk_root_steps($here) + $steps - $direct}]
+      if {![info exists ::trunk_far($here)]} {
+        set ::trunk_far($here) $steps
+        set ::trunk_detour($here) $detour
+        set ::trunk_reached($here) 1
+      } else {
+        set ::trunk_far($here) [expr {max($::trunk_far($here), $steps)}]
+        set ::trunk_detour($here) [expr {max($::trunk_detour($here), $detour)}]
+        incr ::trunk_reached($here)
+      }
+    }
+  }
+  set loads [llength $points]
+  set least 1e9
+  foreach {here detour} [array get ::trunk_detour] {
+    if {$::trunk_reached($here) == $loads} {
+      set least [expr {min($least, $detour)}]
+    }
+  }
+  set best ""
+  set best_far 1e9
+  foreach {here detour} [array get ::trunk_detour] {
+    if {$::trunk_reached($here) == $loads && $detour <= $least + 3 && $::trunk_far($here) < $best_far} {
+      set best $here
+      set best_far $::trunk_far($here)
+    }
+  }
+  lassign [split $best ,] column row
+  list [expr {int(($column + 0.5) * $::trunk_step)}] [expr {int(($row + 0.5) * $::trunk_step)}]
+}
+
 # the points split in halves, depth times over
 proc clusters {points depth} {
   if {$depth == 0 || [llength $points] < 2} {
@@ -181,7 +248,7 @@ proc trunk_buffer {name x y loads {master ""}} {
   set buffer [odb::dbInst_create $::trunk_block $master $name]
   set net [odb::dbNet_create $::trunk_block ${name}_clk]
   $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
+  [$buffer getFirstOutput] connect $net
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
@@ -204,12 +271,13 @@ foreach iterm [$trunk_root_net getITerms] {
 
 # levels
 # the sinks are halved six times into 64 clusters of about 170; each cluster's registers go in groups of up to
-# 24 onto leaf buffers, which a tap at the cluster's centre drives, and its clock gates hang on the level
-# above the taps, since a gate takes about as long as a tap; buffers stand at each of the first three
-# halvings, so that no trunk net spans more than half of its parent's cluster, and a
-# buffer with more than six loads is split by place, so that its clock gates do not crowd one net (22 loads
-# and 1.2 ns of slew, run a3); the tree builder's own trees below 64 taps of about 170 registers had three
-# and four levels (run t4)
+# 24 onto leaves, which a tap at their branch point drives, and its clock gates hang on the level above the
+# taps, since a gate takes about as long as a tap; inverters stand at each of the first three halvings, so
+# that no trunk net spans more than half of its parent's cluster, and one with more than six loads is split
+# by place, so that its clock gates do not crowd one net (22 loads and 1.2 ns of slew, run a3); the tree
+# builder's own trees below 64 taps of about 170 registers had three and four levels (run t4), and a trunk
+# grown from the pin toward the middle of each half, with the clusters at its ends, reached 4.2 to 6.3 ns
+# on placement estimates against 3.5 to 3.7 ns for these halvings (runs t33 to t41)
 set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 
 proc is_gate {point} {
@@ -241,14 +309,17 @@ proc buffered {name points loads {spread_split 1} {spread 800}} {
   set inputs {}
   set part 0
   foreach group $groups {
-    lassign [centre [expr {[llength $groups] > 1 ? $group : $points}]] x y
+    lassign [branch_point $group] x y
     set buffer [trunk_buffer ${name}[expr {[llength $groups] > 1 ? "_[incr part]" : ""}] $x $y [lmap point $group {lindex $point 0}]]
     lappend inputs [$buffer findITerm A]
   }
   # a first-halving buffer split by its loads gets one buffer ahead of the parts, so that the root drives
   # two loads (six drove it at 0.73 ns of slew, run t23)
   if {!$spread_split && [llength $inputs] > 1} {
-    lassign [centre $points] x y
+    lassign [branch_point [lmap input $inputs {
+      lassign [$input getAvgXY] found x y
+      list $input $x $y 1 [point_square $x $y]
+    }]] x y
     set inputs [list [[trunk_buffer ${name}_head $x $y $inputs] findITerm A]]
   }
   return $inputs
@@ -306,6 +377,11 @@ proc subtree {points depth} {
   return $loads
 }
 
+# steps from the pin's square, for the branch points
+set pin_box [$trunk_port getBBox]
+set trunk_pin_square [free_square [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - $trunk_step}]]
+walk ::trunk_root_steps $trunk_pin_square
+
 set trunk_taps 0
 foreach depth {1 2 3} {
   set trunk_level_$depth 0
@@ -313,8 +389,7 @@ foreach depth {1 2 3} {
 set root_loads [subtree $trunk_sinks 0]
 
 # root at the pin
-set pin_box [$trunk_port getBBox]
-lassign [free_square [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - $trunk_step}]] column row
+lassign $trunk_pin_square column row
 set root [trunk_buffer clk_trunk_root [expr {int(($column + 0.5) * $trunk_step)}] [expr {int(($row + 0.5) * $trunk_step)}] \
   $root_loads]
 [$root findITerm A] connect $trunk_root_net
@@ -345,36 +420,49 @@ foreach inst [$trunk_block getInsts] {
 puts "clock trunk: [llength $trunk_sinks] sinks, $trunk_taps taps, $gate_leaves clock gates with their own leaves"
 
 # repeaters
-# a trunk branch longer than 600 um of path round the macros gets repeaters in equal steps along that path;
-# a buffer drove 1.3 mm in about 0.5 ns at ss and 450 um in about 0.33 ns, so long steps take less time a
-# millimetre (runs t8 and t10), but a trunk net over about 1 mm in all passes the 0.40 ns slew limit at ss
-proc path_square {name from to} {
-  # the square on the shortest path from a walk's start to a square, at a given number of steps from the start
-  upvar #0 $name steps
-  set here $to
-  while {$steps($here) > $from} {
-    lassign [split $here ,] column row
-    foreach {dc dr} {0 1 0 -1 1 0 -1 0} {
-      set next "[expr {$column + $dc}],[expr {$row + $dr}]"
-      if {[info exists steps($next)] && $steps($next) == $steps($here) - 1} {
-        break
+# a trunk branch longer than CTS_TRUNK_BRANCH um of path round the macros gets repeaters in equal steps along
+# that path; long steps take less time a millimetre (runs t8 and t10), and an inverter drives 800 um in about
+# 0.25 ns at ss (run t30), but a trunk net over about 1 mm in all passes the 0.40 ns slew limit at ss
+
+# length of the shortest tree through some points, in straight lines
+proc tree_length {points} {
+  set joined [list [lindex $points 0]]
+  set left [lrange $points 1 end]
+  set length 0
+  while {[llength $left]} {
+    set best_index 0
+    set best 1e18
+    set index 0
+    foreach point $left {
+      lassign $point x y
+      foreach here $joined {
+        lassign $here hx hy
+        set distance [expr {abs($x - $hx) + abs($y - $hy)}]
+        if {$distance < $best} {
+          set best $distance
+          set best_index $index
+        }
       }
+      incr index
     }
-    set here $next
+    lappend joined [lindex $left $best_index]
+    set left [lreplace $left $best_index $best_index]
+    set length [expr {$length + $best}]
   }
-  return $here
+  return $length
 }
 
 set repeaters 0
-set repeat_steps [expr {int(600 / [ord::dbu_to_microns $trunk_step])}]
+set repeat_steps [expr {int($::env(CTS_TRUNK_BRANCH) / [ord::dbu_to_microns $trunk_step])}]
 set drivers [list $root]
 while {[llength $drivers]} {
   set driver [lindex $drivers 0]
   set drivers [lrange $drivers 1 end]
   lassign [$driver getLocation] x y
+  set driver_point [list $x $y]
   set start [point_square [expr {$x + [[$driver getMaster] getWidth] / 2}] $y]
   walk ::trunk_from_driver [split $start ,]
-  set net [[$driver findITerm X] getNet]
+  set net [[$driver getFirstOutput] getNet]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -402,29 +490,32 @@ while {[llength $drivers]} {
     }
   }
 
-  # and the net as a whole kept under 900 um of branches, the longest halved first, since a head buffer
-  # with four loads 450 um away each drove them at 0.54 ns of slew at ss (run r14)
+  # and the net's wire, taken as the shortest tree through its pins, kept under CTS_TRUNK_NET um, the longest
+  # branch halved first; a head buffer with four loads 450 um away each drove them at 0.54 ns of slew at ss
+  # (run r14); the limit taken as the sum of the branches from the driver to each load put six repeaters on a
+  # 2.6 mm path (run t30), and taken with the loads' input capacitance it put repeaters in series on one
+  # branch, which take no load off the net (run t44)
   while {1} {
-    set total 0
     set longest ""
     set longest_steps 0
+    set points [list $driver_point]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      lassign [$iterm getAvgXY] found x y
-      set target [point_square $x $y]
+      lassign [$iterm getAvgXY] found load_x load_y
+      lappend points [list $load_x $load_y]
+      set target [point_square $load_x $load_y]
       if {![info exists ::trunk_from_driver($target)]} {
         continue
       }
-      incr total $::trunk_from_driver($target)
       if {$::trunk_from_driver($target) > $longest_steps} {
         set longest $iterm
         set longest_steps $::trunk_from_driver($target)
         set longest_target $target
       }
     }
-    if {$total * [ord::dbu_to_microns $trunk_step] <= 900 || $longest_steps < 10} {
+    if {[ord::dbu_to_microns [tree_length $points]] <= $::env(CTS_TRUNK_NET) || $longest_steps < 10} {
       break
     }
     lassign [split [path_square ::trunk_from_driver [expr {$longest_steps / 2}] $longest_target] ,] column row
@@ -434,6 +525,83 @@ while {[llength $drivers]} {
   }
 }
 puts "clock trunk: $repeaters repeaters"
+
+# inversions
+# the registers and macros must see clk upright: a clock gate whose clock input is inverted gets a small
+# inverter of its own beside it, and then each leaf whose input is inverted becomes an inverter
+proc is_inverting {inst} {
+  regexp {__(clk)?inv_\d+$} [[$inst getMaster] getName]
+}
+
+proc tree_parity {} {
+  array unset ::trunk_parity
+  set queue [list [list $::trunk_root_net 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net parity
+    set queue [lrange $queue 1 end]
+    set ::trunk_parity([$net getName]) $parity
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set gate [string match $::env(CTS_CLOCK_GATE_CELL) [$master getName]]
+      if {[$master isBlock] || ([$master isSequential] && !$gate) || ($gate && [[$iterm getMTerm] getName] ne "CLK")} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [list [$output getNet] [expr {($parity + [is_inverting $inst]) % 2}]]
+      }
+    }
+  }
+}
+
+tree_parity
+set gate_inverter [[ord::get_db] findMaster $::env(CTS_GATE_INVERTER)]
+set gate_inverters 0
+foreach inst [$trunk_block getInsts] {
+  if {[string match $::env(CTS_CLOCK_GATE_CELL) [[$inst getMaster] getName]]} {
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$::trunk_parity([$net getName])} {
+      lassign [$inst getLocation] x y
+      set inverter [trunk_buffer clk_trunk_gate_[incr gate_inverters] $x $y [list $clock] $gate_inverter]
+      [$inverter findITerm A] connect $net
+    }
+  }
+}
+tree_parity
+set leaf_inverter [[ord::get_db] findMaster $::env(CTS_LEAF_INVERTER)]
+set inverted_leaves {}
+foreach inst [$trunk_block getInsts] {
+  if {[regexp {^clk_(gate_)?leaf_} [$inst getName]] && $::trunk_parity([[[$inst findITerm A] getNet] getName])} {
+    lappend inverted_leaves $inst
+  }
+}
+foreach inst $inverted_leaves {
+  set name [$inst getName]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst getFirstOutput] getNet]
+  lassign [$inst getLocation] x y
+  odb::dbInst_destroy $inst
+  set leaf [odb::dbInst_create $trunk_block $leaf_inverter $name]
+  [$leaf findITerm A] connect $input
+  [$leaf getFirstOutput] connect $output
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+}
+tree_parity
+set upright [llength [lmap inst [$trunk_block getInsts] {
+  expr {[regexp {^clk_(gate_)?leaf_} [$inst getName]] ? $inst : [continue]}
+}]]
+foreach inst [$trunk_block getInsts] {
+  if {[regexp {^clk_(gate_)?leaf_} [$inst getName]] && $::trunk_parity([[[$inst getFirstOutput] getNet] getName])} {
+    error "clock trunk: leaf [$inst getName] drives its registers with an inverted clock"
+  }
+}
+puts "clock trunk: $gate_inverters clock gates behind an inverter, [llength $inverted_leaves] of $upright leaves made inverters"
 
 # legal places, then held there
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -109,6 +109,21 @@ export CTS_MAX_SKEW = 0.4
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__buf_16
 export CTS_TREE_BUFFER = sky130_fd_sc_hd__buf_16
 export CTS_SRAM_BUFFER = sky130_fd_sc_hd__buf_16
+# the clk trunk, its repeaters and taps are inverters; an inverted leaf input gets an inverting leaf, and an
+# inverted clock gate input a small inverter of its own, so that every register sees the clock upright
+export CTS_TREE_INVERTER = sky130_fd_sc_hd__clkinv_16
+export CTS_LEAF_INVERTER = sky130_fd_sc_hd__clkinv_8
+export CTS_GATE_INVERTER = sky130_fd_sc_hd__clkinv_4
+export CTS_SRAM_INVERTER = sky130_fd_sc_hd__clkinv_8
+# a trunk branch longer than CTS_TRUNK_BRANCH um of path round the macros gets repeaters, and a trunk net
+# with more than CTS_TRUNK_NET um of wire is split; a trunk net whose loads see more than CTS_TRUNK_SLEW ns on
+# placement estimates at ss gets a twin of its driver, since routed trunk nets read about 15% slower
+export CTS_TRUNK_BRANCH = 800
+export CTS_TRUNK_NET = 1000
+export CTS_TRUNK_SLEW = 0.30
+# registers whose branch is evened out to CTS_EARLY_MARGIN ns before the latest: the core reset synchronizer
+export CTS_EARLY_SINKS = u_core_reset.*
+export CTS_EARLY_MARGIN = 0.2
 export CLOCK_TRUNK_RULE = clock_trunk
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.15

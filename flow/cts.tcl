@@ -136,11 +136,13 @@ foreach pin $sram_pins {
     }
   }
   lassign $best driver distance
+  # an inverting leaf's input carries the clock inverted, so the macro's driver is then an inverter too
   set name sram_clock_buffer_[incr index]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] $name]
+  set sram_master [expr {[is_inverting $driver] ? $::env(CTS_SRAM_INVERTER) : $::env(CTS_SRAM_BUFFER)}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_master] $name]
   [$buffer findITerm A] connect [[$driver getFirstInput] getNet]
   set net [odb::dbNet_create $block ${name}_clk]
-  [$buffer findITerm X] connect $net
+  [$buffer getFirstOutput] connect $net
   $iterm connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
@@ -159,9 +161,13 @@ read_sdc $::env(SDC_FILE)
 # leaf slew
 # legalising moves some leaves and registers apart, so a leaf over its aim gets the next size of its own
 # family, and one at the largest size gets a twin that takes the far half of its registers, since sign-off
-# reads clock-pin slew at 150 ps at tt; a clock gate over the aim at its output is sized up too, without a
-# twin, since gate copies of the smallest size drove their buffers at 0.53 ns (run r5); this comes before
-# the tree is evened out, since a slow leaf makes its branch late
+# reads clock-pin slew at 150 ps at tt; a clock gate over the aim at its output is sized up too (gate copies
+# of the smallest size drove their buffers at 0.53 ns, run r5), and one at the largest size gets a twin as
+# well, since two copies of sdlclkp_4 drove five leaf buffers each at 0.419 ns routed (run r15); a trunk net
+# over CTS_TRUNK_SLEW gets a twin of its inverter, which took insertion at ss from 3.52 to 3.19 ns on
+# placement estimates (run t53), but the root keeps its net alone, since twins of the root loaded the port
+# and reached 1.16 ns of slew (run t55); this comes before the tree is evened out, since a slow leaf makes
+# its branch late
 proc larger_cell {master} {
   if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
     return ""
@@ -193,10 +199,14 @@ proc split_loads {net driver} {
   set moved [lrange $sorted [expr {[llength $sorted] / 2}] end]
   set name "[$driver getName]_twin[incr ::twins]"
   set twin [odb::dbInst_create $::block [$driver getMaster] $name]
-  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
   set twin_net [odb::dbNet_create $::block ${name}_clk]
   $twin_net setSigType CLOCK
-  [$twin findITerm X] connect $twin_net
+  [$twin getFirstOutput] connect $twin_net
   set x 0
   set y 0
   foreach load $moved {
@@ -205,7 +215,17 @@ proc split_loads {net driver} {
     incr x [lindex $load 1]
     incr y [lindex $load 2]
   }
-  $twin setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  set x [expr {$x / [llength $moved]}]
+  set y [expr {$y / [llength $moved]}]
+  # a twin in the trunk stands at the branch point of its loads, as the trunk's own cells do, since one at
+  # their mean sent the latest path 300 um back toward the pin (run r18)
+  if {[regexp {^clk_(trunk|tap)_} [$driver getName]]} {
+    lassign [branch_point [lmap load $moved {
+      lassign $load iterm load_x load_y
+      list $iterm $load_x $load_y 1 [point_square $load_x $load_y]
+    }]] x y
+  }
+  $twin setLocation $x $y
   $twin setPlacementStatus PLACED
 }
 
@@ -217,9 +237,13 @@ for {set round 0} {$round < 4} {incr round} {
   foreach clock [all_clocks] {
     set source [get_full_name [lindex [get_property $clock sources] 0]]
     foreach net [clock_nets [[$block findBTerm $source] getNet] 1] {
-      if {[$net getFirstOutput] eq "NULL" || !([drives_sinks $net] || [driven_by_gate $net])} {
+      if {[$net getFirstOutput] eq "NULL" || [regexp {^clk_pad_} [[[$net getFirstOutput] getInst] getName]]} {
         continue
       }
+      if {[[[$net getFirstOutput] getInst] getName] eq "clk_trunk_root"} {
+        continue
+      }
+      set aim [expr {[drives_sinks $net] || [driven_by_gate $net] ? $::env(CTS_LEAF_SLEW) : $::env(CTS_TRUNK_SLEW)}]
       set worst 0.0
       set loads 0
       foreach iterm [$net getITerms] {
@@ -228,7 +252,7 @@ for {set round 0} {$round < 4} {incr round} {
           incr loads
         }
       }
-      if {$worst <= $::env(CTS_LEAF_SLEW)} {
+      if {$worst <= $aim} {
         continue
       }
       set driver [[$net getFirstOutput] getInst]
@@ -236,7 +260,7 @@ for {set round 0} {$round < 4} {incr round} {
       if {$larger ne ""} {
         replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$larger] 0]
         incr resized
-      } elseif {$loads > 1 && [$driver findITerm A] ne "NULL"} {
+      } elseif {$loads > 1 && ([$driver findITerm A] ne "NULL" || [driven_by_gate $net])} {
         split_loads $net $driver
         incr split
       }
