@@ -196,7 +196,8 @@ the specification alone, before their first full run. The findings that hold, an
      - high
      - The specification now derives the insertion delay from the Liberty bound and the trunk's wire, states
        that the limit cannot be met at ss with the end-of-life derate on this die, and builds the tree for slew
-       and skew first. The insertion target stays open in the pending list with its figure.
+       and skew first. The insertion target stays open in the pending list with its figure. Superseded by
+       clock tree rebuild case 1: the bound holds for buffers only.
      - own clock skew and insertion script at every corner
    * - 2
      - ``clkbuf_8`` leaves with 24 registers over about 200 um of wire give 0.17 to 0.19 ns of clock-pin slew at
@@ -310,3 +311,83 @@ the result.
      - medium
      - The bench models the macros with random read data on a collision.
      - ``test=ghost`` (11 errors on the mutant), sign-off mutants check (27 of 30)
+
+Clock tree rebuild
+------------------
+
+Reading the clock paths of run r15 against the kit's Liberty gave the findings below, each with its fix and the run
+that shows the result. The trials are recorded in *Inverter clock tree*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The bound of floorplan and clock review case 1 counts buffer stages. A ``clkinv_16`` drives 0.2 pF at ss in
+       0.27 ns where a ``buf_16`` takes 0.43 ns, so the bound does not hold for an inverter trunk, and the limit
+       was called out of reach without trying one.
+     - high
+     - The trunk, repeaters and taps are inverters, and the leaves and gates set the clock upright again; the
+       specification derives the insertion delay for inverter stages.
+     - runs t28 to t32, r17; own clock skew and insertion script
+   * - 2
+     - Trunk buffers stood at the mean of their loads, moved to the nearest free square where the mean fell in a
+       macro; on the latest path of run r15 that square lay at the die's south edge, 900 um from the loads, and
+       the path ran there and back with two more repeaters.
+     - high
+     - Each trunk inverter, and each twin of one, stands at the branch point of its loads, found by distance
+       round the macros from the pin.
+     - runs t29, t30, r21 (latest register 3.10 against 3.19 ns before evening out, on placement estimates)
+   * - 3
+     - The net-length rule summed the branches from the driver to each load, so a net with six loads in one
+       direction got repeaters it did not need; six stood on one 2.6 mm path. Counting the loads' input
+       capacitance instead put repeaters in series on one branch, which take no load off the net.
+     - medium
+     - The rule takes the net's wire as the shortest tree through its pins, and a net over 1,000 um of it is
+       split.
+     - runs t31, t44, t45
+   * - 4
+     - Routed trunk nets carry 10 to 40% more capacitance than their placement estimates, so trunk nets built to
+       just under 0.40 ns read up to 0.43 ns at ss after routing.
+     - high
+     - Trunk nets are built to 0.30 ns on the estimates, and a net over that gets a twin of its inverter; the root
+       is not twinned, since its twins load the port.
+     - runs r17, t53 to t59, r18 (largest 0.361 ns)
+   * - 5
+     - Single-strength delay cells ahead of a ``clkinv_16`` drove it at up to 0.84 ns of slew and made their
+       branch the latest in the tree.
+     - high
+     - Only two-strength delay cells and ``clkbuf_4`` go ahead of a trunk inverter, and a delay cell that ends
+       past the aim or over 0.30 ns of slew is taken out again.
+     - runs t28, t32
+   * - 6
+     - Antenna diodes on clock nets have no output, and the routed evening-out stopped on them.
+     - medium
+     - Evening out skips cells without an output.
+     - run r16
+   * - 7
+     - Two copies of one clock gate drove five leaves each at 0.419 ns: a gate at its largest size was never
+       split.
+     - medium
+     - A clock gate over its aim at its largest size gets a twin that takes half its leaves.
+     - run r18 (clock slew check passed)
+   * - 8
+     - Evening out raises the mean clock arrival, to which the port delays refer, so port paths into registers
+       that stay early lose what the tree gains elsewhere (0.04 to 0.14 ns short at ss).
+     - medium
+     - Leaves that are small inverters may take the smallest delay cell, so that early registers are raised too.
+     - runs r18, r19, r20
+   * - 9
+     - The core reset reaches the synchronous resets across the die through about 9 ns of buffers, so its paths
+       turn on a few tens of ps of clock skew.
+     - medium
+     - The reset synchronizer's branch is evened out to 0.2 ns before the latest register; left out of the
+       evening-out entirely it came 1.16 ns early, over the skew limit. The buffer chain itself is the repair's,
+       and a distribution tree for the reset is not built.
+     - runs r20 (-0.040 ns), r21, r22
+

@@ -5,7 +5,7 @@ JSC is delivered as a hard block for the processor's top level. It is an L-shape
 quarter is left free for the spectral block, with eight SRAM macros inside, signals on met1 to met4 and a power grid
 on met4 and met5 whose met5 straps are the block's supply pins. The top places it with the spectral block in its
 notch, feeds its two clocks and resets, joins its supply pins with its own met5 grid and times it by its Liberty
-model. The figures below are those of the release run, flow run r15 at commit f1d0661 with sign-off run sf9, and
+model. The figures below are those of flow run r22 at commits b0f9071 and 47484e3 with sign-off run sf11, and
 change with the layout.
 
 Views
@@ -50,11 +50,10 @@ copy of its view, which the check must refuse.
      - port budgets of each mode, constraints of the block in a flat top run
      - read on the layout with no object unmatched
 
-``jsc_physical.v`` holds every cell with its supply pins, 196,254 instances in r15. ``jsc.v`` leaves out the fill,
-decap and tap cells (125,744 of them) and any antenna diode that is on no net, which leaves 70,510 instances. The 95
-antenna diodes of r15 are all connected and stay in both. The SPEF views are extracted as sign-off extracts them, with
-the same rules and cut resistances, and each equals sign-off's but for its date line. All 74,067 nets of two pins or
-more are annotated in each.
+``jsc_physical.v`` holds every cell with its supply pins, 193,019 instances in r22. ``jsc.v`` leaves out the fill,
+decap and tap cells (122,672 of them) and any antenna diode that is on no net, which leaves 70,347 instances. The 102
+antenna diodes of r22 are all connected and stay in both. The SPEF views are extracted as sign-off extracts them, with
+the same rules and cut resistances. All 73,902 nets of two pins or more are annotated in each.
 
 The Liberty models are written in function mode, one corner a session, with the corner's end-of-life derates
 loaded. Their setup and hold checks carry the derates, but their delay arcs (clock to output and clock-tree paths)
@@ -69,25 +68,26 @@ check times the model the same way.
      - Hold
      - Tolerance
    * - ss_100C_1v60
-     - 20.2 ps
-     - 12.7 ps
+     - 17.2 ps
+     - 10.9 ps
      - 25 ps
    * - tt_025C_1v80
-     - 14.6 ps
-     - 6.4 ps
+     - 13.6 ps
+     - 5.7 ps
      - 25 ps
    * - ff_n40C_1v95
-     - 12.3 ps
-     - 3.0 ps
+     - 9.9 ps
+     - 3.1 ps
      - 25 ps
 
 The largest differences are on register-to-port paths, where the model is pessimistic, because the top's cell
 derate of 1.113 also falls on the block's nets inside a delay arc, which the layout derates by 1.05. Port-to-register
-paths agree within 13 ps at every corner.
+paths agree within 11 ps at every corner (10.9 ps at ss, and under the 7.2 ps and 5.8 ps of the 40 largest
+differences at tt and ff).
 
-On the r15 views every check refuses its damaged copy (``make views-faults``). The Liberty check's damage scales
+On the r22 views every check refuses its damaged copy (``make views-faults``). The Liberty check's damage scales
 the first setup arc of an input (``ghost_in_last``) by 1.2 and lengthens it by 0.1 ns, since that arc is about
-0.1 ns long in r15 and scaling alone moved the model by only 19.6 ps, within the tolerance.
+0.1 ns long and scaling alone moved the r15 model by only 19.6 ps, within the tolerance.
 
 Outline and pins
 ----------------
@@ -127,7 +127,7 @@ The ports and their timing are given in JSC interface, section Ports. The correc
 inner corner, from x = 1,477.75 to 1,601.03 um, and the ghost-bin pins run along the notch's west edge from
 y = 50.66 to 858.50 um. The spectral block's pins for them therefore belong on its north edge near its northwest
 corner and along its west edge. ``clk`` is on the north edge at x = 755.09 um, in the 62 um gap between lane 1's two
-macros, and its only load is the tree's root buffer (``buf_16``) beside the pin. The other north pins lie from
+macros, and its only load is the tree's root inverter (``clkinv_16``) beside the pin. The other north pins lie from
 x = 1,619.43 to 1,714.19 um, between lanes 1 and 2. Only met5 is free for top wiring over the block, and there only
 on the supply stripes.
 
@@ -150,7 +150,7 @@ whole length. The turned SRAM pairs and the two short VDD pieces lie off that pi
 the grid inside the block, but the IR figures below take them as fed as well. The top's met4 does not reach the block,
 since met4 is closed over the L.
 
-.. list-table:: Static IR drop, run r15
+.. list-table:: Static IR drop, run r22
    :header-rows: 1
 
    * - Rail
@@ -168,7 +168,7 @@ since met4 is closed over the L.
 
 The drops add, so the top's grid, package and pads must keep their own drop at the block's pins within what is left.
 The block's figures take ideal supplies over the whole length of all 70 VDD and 68 VSS pin shapes and the sign-off
-power of 149.5 mW (83 mA). A top that joins the stripes only at their ends raises the block's share, and that case
+power of 152.8 mW (85 mA). A top that joins the stripes only at their ends raises the block's share, and that case
 has not been analysed. The SRAMs have no power view, and the power figure takes 5 mW for each of them on top of their
 Liberty clock energy, so it is an estimate.
 
@@ -185,23 +185,22 @@ Clocks and resets
    * - ``clk``, core
      - 12.0 ns
      - 40.0 ns
-     - 5.790, 3.246, 2.168 ns
+     - 3.346, 1.888, 1.283 ns
    * - ``reg_clk``, register port, asynchronous to ``clk``
      - 50.0 ns
      - 40.0 ns
-     - 0.758, 0.431, 0.295 ns
+     - 0.759, 0.431, 0.296 ns
 
 Insertion is the latest register or SRAM clock pin with the derates, from an input driven by
-``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.468 ns at ss, 0.314 ns at tt and 0.256 ns at ff, and its
-insertion misses the 3.5 ns goal of JSC specification, section Clock tree (5.21 ns at ss without the derates). The
-Liberty models give the latency as clock-tree path arcs by input slew, without the derates (4.63 to 5.06 ns for
+``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.523 ns at ss, 0.279 ns at tt and 0.183 ns at ff, and its
+insertion meets the 3.5 ns goal of JSC specification, section Clock tree (3.03 ns at ss without the derates). The
+earliest ``clk`` sink is the core reset synchronizer, whose branch is evened out to 0.2 ns before the latest register.
+The Liberty models give the latency as clock-tree path arcs by input slew, without the derates (2.64 to 3.01 ns for
 ``clk`` at ss from an ideal edge), and the top balances its own registers on the block's ports to them. Each clock
 must reach its pin within the clock-path transition limit of 0.40 ns.
 
-Inside the block, 12 pins of the ``clk`` tree exceed that limit at ss, up to 0.419 ns. They are the outputs of two
-clock gates in ``u_timing.u_staged_gate`` and the inputs of the five leaf buffers that each of them drives, so a flat
-run of the top with the block's netlist and the transition script reports them. The register and SRAM clock pins see
-at most 0.168 ns at ss.
+Inside the block, no pin of the ``clk`` tree exceeds that limit: the largest slew at ss is 0.387 ns, at a trunk
+repeater's input, and the register and SRAM clock pins see at most 0.170 ns at ss.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is synchronized inside in its own domain. Each
 must be held low for at least 200 ns (four ``reg_clk`` cycles), alone or with the other. Either may be asserted alone,

@@ -643,7 +643,7 @@ about 4.6 mW at full rate) and adds the 5 mW of the requirements, so the straps 
 Clock tree
 ----------
 
-The ``clk`` tree is built by the flow's own script from the root buffer at the pin down to the leaf buffers, and
+The ``clk`` tree is built by the flow's own script from the root inverter at the pin down to the leaves, and
 ``reg_clk`` has a small tree of its own near the register port, built by the tree builder.
 
 .. list-table::
@@ -653,59 +653,78 @@ The ``clk`` tree is built by the flow's own script from the root buffer at the p
      - Cell
      - Place and loads
    * - root
-     - ``buf_16``
+     - ``clkinv_16``
      - within 20 um of the ``clk`` pin, driving the two halves
    * - first halving
-     - ``buf_16``
-     - at each half's centre; one buffer ahead of the parts when a half is split by load count
+     - ``clkinv_16``
+     - at the branch point of its loads; one inverter ahead of the parts when a half is split by load count
    * - second and third halvings
-     - ``buf_16``
-     - at each part's centre, split so that no buffer drives more than six loads or loads over 800 um apart
+     - ``clkinv_16``
+     - at the branch point of their loads, split so that no inverter drives more than six loads or loads over
+       800 um apart
    * - repeaters
-     - ``buf_16``
-     - in equal steps along any trunk branch longer than 600 um
+     - ``clkinv_16``
+     - in equal steps along any trunk branch longer than 800 um, and at the middle of the longest branch of a
+       net with more than 1,000 um of wire
    * - tap, or clock gate
-     - ``buf_16``, or ``sdlclkp_4``
+     - ``clkinv_16``, or ``sdlclkp_4``
      - one tap for each of the 64 clusters of the sixth halving, split over 300 um; gates copied for every 64
-       registers within 150 um, each at its registers' centre and hung where the taps are
+       registers within 150 um, each at its registers' centre and hung where the taps are, with a ``clkinv_4``
+       ahead of a gate whose clock input is inverted
    * - leaf
-     - ``clkbuf_16``
+     - ``clkinv_8`` where the leaf's input is inverted, else ``clkbuf_16``
      - up to 24 registers within 120 um
+   * - twins
+     - as the cell they copy
+     - a trunk inverter whose loads see over 0.30 ns on placement estimates at ss, a leaf over 0.20 ns at its
+       largest size, and a clock gate over 0.20 ns, each take half their loads onto a copy; the root keeps
+       its net alone
    * - delay cells
-     - ``clkdlybuf4s*_1``, ``clkbuf_1``, ``clkbuf_2``
+     - ``clkdlybuf4s*_2``, ``clkbuf_4``, ``clkbuf_2``
      - at the highest point of the tree below which every register is early
 
-The sinks are halved by their distance along the channels, every buffer position is the free point nearest to
-its loads' centre, and distances are measured round the macros, so that no macro lies between a driver and its
-loads. Each SRAM clock pin gets a buffer at the pin, fed from the nearest tap. The trunk nets above the leaf buffers
-use a rule of double width and double spacing on met3 and met4.
+The sinks are halved by their distance along the channels, and distances are measured round the macros, so that
+no macro lies between a driver and its loads. Each inverter of the trunk stands at the branch point of its loads:
+among the free points from which the path from the pin to each load goes least out of its way (within 60 um),
+the one nearest to the farthest load. A position at the mean of the loads, which the tree first used, fell inside
+a macro for some parts, and the nearest free point then lay at the die's edge, up to 900 um back from the loads.
+Each SRAM clock pin gets a driver at the pin, fed from the input of the nearest leaf, and an inverter where that
+leaf is one. The trunk nets above the leaves use a rule of double width and double spacing on met3 and met4.
+
+Every register and macro sees ``clk`` upright. The number of inverters from the port to a clock gate or a leaf
+depends on the repeaters of its branch, so the script counts them: a gate whose input is inverted gets its own
+``clkinv_4``, and a leaf whose input is inverted becomes a ``clkinv_8``, while the others stay ``clkbuf_16``. The
+script stops if any leaf would then drive its registers with an inverted clock.
 
 The clock-pin slew at the typical corner is held to 150 ps by sign-off, which is about 0.23 ns at the slow corner.
-A ``clkbuf_8`` leaf with 24 registers and 200 um of wire gives 0.17 to 0.19 ns at typical, so the leaves are
-``clkbuf_16`` and a register more than 120 um from its group gets a leaf of its own. Every other pin of the tree is
-held to 0.40 ns at every corner. A ``buf_16`` driving 1 mm of wire and six loads is near that limit at ss, so no
-trunk net carries more than about 600 um of branch, and the root drives two loads.
+A leaf with 24 registers and 200 um of wire gives 0.17 to 0.19 ns at typical, and a register more than 120 um from
+its group gets a leaf of its own. Every other pin of the tree is held to 0.40 ns at every corner. Routed trunk nets
+carry 10 to 40% more capacitance than their placement estimates, so trunk nets are built to 0.30 ns on the
+estimates, and a net with more than 1,000 um of wire is split.
 
-Insertion delay at the slow corner follows from the number of cells from the port to a register and their delay at
-ss_100C_1v60 with the 1.113 late derate. From the kit's Liberty with no wire, the ``clk`` port with its
-``buf_2`` driving cell takes at least 0.24 ns, a ``buf_16`` stage 0.31 ns, a ``clkbuf_16`` leaf with 24 registers
-0.40 ns and a clock gate 0.48 ns. A register is eight to ten cells from the port (root, first-halving buffer and
-head, one or two repeaters, second and third halvings, a tap or gate, a leaf), so the insertion delay cannot be
-under about 3.0 ns even with no wire, and with the trunk's wire each ``buf_16`` stage takes 0.4 to 0.6 ns. A tree
-with six cells to every register has a bound of 3.58 ns with no wire, so the 3.5 ns limit cannot be met at ss with
-the end-of-life derate on a die of this size, and the tree is built for slew and skew first. The clock pin sits in
-the gap between lane 1's macros, 2.5 to 3.0 mm along the channels from the farthest sinks, against 3.4 mm from the
-gap between lanes 1 and 2.
+Insertion delay at the slow corner follows from the number of cells from the port to a register and the delay of
+each at ss_100C_1v60 with the 1.113 late derate. From the kit's Liberty, an inverter stage is much faster than a
+buffer stage with the same load: at an input slew of 0.2 ns and a load of 0.2 pF, ``clkinv_16`` takes 0.27 ns where
+``buf_16`` takes 0.43 ns and ``clkbuf_16`` 0.48 ns, since a buffer is two stages with a small first one. The ``clk``
+port with its ``buf_2`` driving cell reaches the root's input at about 0.26 ns. A register is eight to ten cells
+from the port: the root, the first-halving inverter and its head, up to three repeaters, the second and third
+halvings, a tap or a gate with its inverter, and a leaf. With trunk nets of 0.15 to 0.35 pF each inverter stage
+takes 0.25 to 0.40 ns with the derate, so the latest register arrives at about 3.1 ns on placement estimates, and
+the routed wires add about 8% (3.35 ns at ss in run r22). The buffer tree of the earlier layouts, with 0.4 to 0.6 ns
+a stage, put the latest register at 5.79 ns. The clock pin sits in the gap between lane 1's macros, 2.5 to 3.0 mm
+along the channels from the farthest sinks, against 3.4 mm from the gap between lanes 1 and 2.
 
 Skew is at most 0.6 ns with the macros' clock pins counted, measured as the spread of the latest arrivals at ss with
 the derates and at the other corners without aging. Taps and gates that come early are evened out with delay cells:
-a branch whose latest register is early by more than twice a cell's delay gets that cell, and the rest of the gap
-is left to the next of up to six rounds, since a cell's delay grows with the slew at its input.
+a branch whose latest register is early by more than 1.5 times a cell's delay gets that cell, and the rest of the
+gap is left to the next of up to six rounds. A delay cell that makes its branch later than the aim, or drives its
+load at more than 0.30 ns, is taken out again. After routing, two more rounds on the extracted wires, at 1.5 and
+then 1.2 times a cell's delay, take up what routing changed.
 
 Figures as built
 ----------------
 
-The release run (flow run r15 and sign-off run sf9, with the figures recorded by sign-off run sf10) gives:
+Flow run r22 at commits b0f9071 and 47484e3, with sign-off run sf11 and the own scripts on its layout, gives:
 
 .. list-table::
    :header-rows: 1
@@ -713,21 +732,21 @@ The release run (flow run r15 and sign-off run sf9, with the figures recorded by
    * - Figure
      - Value
    * - standard cells
-     - 50,416 at synthesis, 70,502 placed with scan, clock tree and repair
+     - 50,416 at synthesis, 70,237 in the routed report with scan, clock tree and repair
    * - outline
-     - 2,913.6 x 1,822.4 um, bounding box 5.310 mm2; cells at 44.0% of the free core
+     - 2,913.6 x 1,822.4 um, bounding box 5.310 mm2; cells at 44.3% of the free core
    * - setup at ss_100C_1v60 with the end-of-life derate
-     - +0.047 ns in function mode, +0.599 ns in shift mode
+     - +0.074 ns in function mode, +0.378 ns in shift mode
    * - hold at ff_n40C_1v95
-     - +0.047 ns
+     - +0.032 ns
    * - ``clk`` insertion at ss, tt, ff
-     - 5.79 ns (5.21 ns without derates), 3.25 ns, 2.17 ns
+     - 3.346 ns (3.027 ns without derates), 1.888 ns, 1.283 ns
    * - ``clk`` skew at ss, tt, ff
-     - 0.468 ns, 0.314 ns, 0.256 ns
+     - 0.523 ns, 0.279 ns, 0.183 ns
    * - clock-tree slew at ss
-     - at most 0.419 ns, 12 pins over 0.40 ns a mode; clock pins at most 0.168 ns (0.108 ns at tt)
+     - at most 0.387 ns; clock pins at most 0.170 ns (108 ps at tt)
    * - static IR drop
-     - 0.048% a rail
+     - 0.048% on VDD, 0.043% on VSS
 
 Order of events
 ---------------

@@ -314,7 +314,8 @@ goal open:
 
 The hand-off views, their checks and the end-of-life reports are described in *JSC integration notes*; the
 excerpts ``runs/eol_setup_excerpt.txt`` and ``runs/clock_trunks_excerpt.txt`` were generated from the release run
-by ``scripts/excerpt.py`` (``make excerpts``). The layout picture ``runs/r15_routed.png`` was drawn by
+by ``scripts/excerpt.py`` (``make excerpts``), and have since been generated again from run r22 (*Inverter clock
+tree*). The layout picture ``runs/r15_routed.png`` was drawn by
 ``flow/picture.tcl`` from r15's DEF at 4 um a pixel.
 
 Not checked or not met: the die-area goal (5.310 mm2), clock insertion at ss (5.79 ns), and the slew at 12 pins of

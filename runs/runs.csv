@@ -71,3 +71,43 @@ sf8,d729c63,sign-off,0.054,0.000,0.041,0,0,5309818,"on r14: SIGNOFF OPEN, 28 che
 r15,f1d0661,detailed route,-0.312,-10.785,0.042,0,0,5309818,"release run: make signoff from a clean checkout; the flow report's misses are scan_en paths that the sign-off modes hold constant; trunk nets held under 900 um of branches; own scripts: clk insertion 5.79 ns, skew 0.468 ns, 12 tree pins over 0.40 ns (largest 0.419)"
 sf9,f1d0661,sign-off,0.047,0.000,0.047,0,0,5309818,"release run on r15: SIGNOFF FAIL on the record check alone (runs/signoff.csv held r12's figures), every other check passed, die-area goal open"
 sf10,f1d0661,sign-off,0.047,0.000,0.047,0,0,5309818,"on r15 with --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; the release layout's figures written to runs/signoff.csv"
+t28,deaa90c,clock tree,,,,,,,"work tree on r15's placement: trunk, repeaters and taps as clkinv_16, branch points by the farthest load only: insertion 4.44 ns, skew 0.87 ns, 0.79 ns of slew behind a clkbuf_1 delay cell, on placement estimates"
+t29,deaa90c,clock tree,,,,,,,"work tree on r15's placement: branch point turning each path from the pin least out of its way, repeaters over 600 um, nets under 900 um of branches: insertion 3.91 ns, skew 0.75 ns"
+t30,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t29 with repeaters over 800 um and nets under 1100 um of branches: insertion 3.72 ns, skew 0.60 ns, tree slew 0.79 ns behind delay cells"
+t31,deaa90c,clock tree,,,,,,,"work tree on r15's placement: t30 without evening out: latest register 3.67 ns, 13 cells on the output queue's path (three inverters at the pin, six repeaters)"
+t32,deaa90c,clock tree,,,,,,,"work tree on r15's placement: t30 with two-strength delay cells and cells taken out past the aim or over 0.30 ns of slew: insertion 3.53 ns, skew 0.79 ns, 765 delay cells"
+t33,deaa90c,clock tree,,,,,,,"work tree on r15's placement: trunk grown from the pin toward the middle of each half, 450 um a step, clusters of 180: insertion 5.69 ns unevened; one net with 67 loads; rejected"
+t34,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t33 with 600 um a step: 6.09 ns unevened; rejected"
+t35,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t33 with 750 um a step: 6.27 ns unevened; rejected"
+t36,deaa90c,clock tree,,,,,,,"work tree on r15's placement: grown trunk, clusters' loads in groups, 500 um a step: 4.64 ns unevened, group inverters up to 700 um back toward the pin; rejected"
+t37,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t36 with 700 um a step and clusters of 350: 4.90 ns unevened; rejected"
+t38,deaa90c,clock tree,,,,,,,"work tree on r15's placement: grown trunk, branch points from the driving square, clusters of 180, 500 um a step: 4.25 ns unevened, 18 loads on one net; rejected"
+t39,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t38 with 650 um a step: 4.63 ns unevened; rejected"
+t40,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t38 with clusters of 90: 4.18 ns unevened; rejected"
+t41,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t40 with 650 um a step: 4.56 ns unevened; rejected"
+t42,deaa90c,clock tree,,,,,,,"work tree on r15's placement: t32 with evening out into the taps at 1.5 times a cell's delay: insertion 3.55 ns, skew 0.46 ns"
+t43,deaa90c,clock tree,,,,,,,"work tree on r15's placement: nets held to 0.25 pF of wire and inverter inputs: insertion 3.64 ns, skew 0.92 ns; rejected"
+t44,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t43 at 0.32 pF: insertion 3.52 ns, skew 0.49 ns, 3.67 ns unevened; repeaters in series on one branch"
+t45,deaa90c,clock tree,,,,,,,"work tree on r15's placement: nets held to 1100 um of wire on the shortest tree through their pins: 3.52 ns unevened, 59 repeaters"
+t46,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t45 at 1400 um: 3.66 ns unevened; rejected"
+t47,deaa90c,clock tree,,,,,,,"work tree on r15's placement: t45 without the head inverter ahead of the first-halving parts: 3.65 ns unevened; rejected"
+t48,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t47 with nets under 900 um: 3.61 ns unevened; rejected"
+t49,deaa90c,clock tree,,,,,,,"work tree on r15's placement: t45 with four loads an inverter: 3.55 ns unevened, 0.80 ns of slew at a head; rejected"
+t50,deaa90c,clock tree,,,,,,,"work tree on r15's placement: t45 with three loads an inverter: 4.22 ns unevened; rejected"
+t51,deaa90c,clock tree,,,,,,,"work tree on r15's placement: t45, aim of the evening-out following the latest register down: insertion 3.27 ns, skew 0.65 ns; rejected"
+t52,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t51 at 1.2 times a cell's delay: insertion 3.35 ns, skew 0.51 ns; rejected"
+t53,deaa90c,clock tree,,,,,,,"work tree on r15's placement: t45 with nets under 1000 um and twins for trunk nets over 0.30 ns: insertion 3.19 ns, skew 0.48 ns, tree slew 0.34 ns (the port's)"
+t54,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t53 with twins over 0.34 ns: insertion 3.25 ns, skew 0.54 ns"
+t55,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t53 with twins over 0.26 ns: the root was twinned and loaded the port, 1.16 ns of slew, insertion 4.78 ns; rejected"
+t56,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t55 over 0.22 ns: insertion 5.92 ns; rejected"
+t57,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t55 with nets under 800 um: insertion 5.29 ns; rejected"
+t58,deaa90c,clock tree,,,,,,,"work tree on r15's placement: root kept single, twins over 0.26 ns: twins climbed to the heads, 0.71 ns of slew, insertion 3.80 ns; rejected"
+t59,deaa90c,clock tree,,,,,,,"work tree on r15's placement: as t58 over 0.22 ns: insertion 4.14 ns; rejected"
+r16,deaa90c,global route,-1.039,,0.143,,,5309818,"work tree, tree of t32: clk insertion 3.48 ns at ss at global route; the flow's misses are scan_en paths; stopped in the routed evening-out on antenna diodes of clock nets, which have no output"
+r17,deaa90c,detailed route,0.049,,0.060,0,,5309818,"work tree, tree of t45: flow's routed report: clk insertion 3.81 ns, skew 0.607 ns at ss, 0.46 ns of tree slew; own clock slew script: 24 pins over 0.40 ns, largest 0.432 ns"
+r18,deaa90c,detailed route,-0.043,-0.094,0.054,0,0,5309818,"work tree, tree of t53: own scripts on sign-off's extraction: clk insertion 3.510 ns, skew 0.608 ns at ss, tree slew 0.361 ns (passed); trunks, scan, reset, utilization passed; three port paths from sample_in_frame_start 0.043 ns short"
+r19,deaa90c,detailed route,-0.138,,0.054,0,0,5309818,"r18 with a second routed evening-out round at 1.2 times a cell's delay: skew 0.563 ns; the mean arrival rose 0.065 ns and the port paths missed by 0.138 ns"
+r20,deaa90c,detailed route,-0.040,,0.050,0,0,5309818,"r19 with the smallest delay cell allowed ahead of inverting leaves: clk insertion 3.509 ns, skew 0.390 ns at ss in the flow's report; port paths closed; core reset synchronizer to the ghost unit through 36 buffers 0.040 ns short"
+r21,deaa90c,clock tree,,,,,,5309818,"r20 with trunk twins at branch points and the reset synchronizer left out of the evening-out: latest register 3.09 ns, but the synchronizer 1.16 ns early, skew 1.156 ns on placement estimates; stopped in detailed route"
+r22,47484e3,detailed route,0.075,0.000,0.045,0,0,5309818,"work tree, the flow of b0f9071 and 47484e3: r21 with the reset synchronizer's branch aimed 0.2 ns early; own scripts: clk insertion 3.346 ns, skew 0.523 ns at ss, tree slew at most 0.387 ns, clock pins 108 ps at tt, 1874 trunk nets clean, scan, reset and utilization passed"
+sf11,47484e3,sign-off,0.074,0.000,0.032,0,0,5309818,"on a copy of r22's layout with --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; shift-mode setup +0.378 ns; power 152.8 mW; IR 0.048%"

@@ -6,46 +6,44 @@ scan harmonics and a per-channel shear term, and refines the harmonic coefficien
 the spectral block returns. It is one flat level, `jsc`, in sky130 (sky130hd cells and eight of the kit's SRAM
 macros) at 83.3 MHz, closed to a long-life grade with an end-of-life derate in every setup check.
 
-![routed layout, run r15](runs/r15_routed.png)
+![routed layout, run r22](runs/r22_routed.png)
 
-Release 1.0 is the commit that carries this README. Its design and flow are those of commit f1d0661, from which the
-release run (flow run r15 and sign-off run sf9) ran `make signoff` on a clean checkout with an empty `build/`: it
-rebuilt the block to GDS and the hand-off views, ran the whole sign-off and the own scripts. Every check of the
-sign-off command passed but one, the record check, which compared the run's figures with those of run r12 still
-in `runs/signoff.csv`; sign-off run sf10 on the same layout then recorded the release figures and ended in SIGNOFF
-OPEN, with only the die-area goal open. The later commits change only records, documents and the floorplan check, and a `make gds`
-at the release commit in the release checkout rebuilt no stage. The block is not signed off on the die area, the
-clock insertion delay at ss and the slew at 12 clock-tree pins, which stand in `signoff/pending` with their figures
-and causes. The floorplan, the clock tree and the closure are recorded in *Floorplan, clock tree and closure*.
+The layout of this commit is flow run r22, built by `make gds` from the flow of commits b0f9071 and 47484e3, whose
+`clk` tree is now one of inverters (*Inverter clock tree*). Sign-off run sf11 (`signoff run signoff/jsc.toml -j 10
+-D layout=build/release_r22 --record`, on a copy of r22's layout outputs) ended in SIGNOFF OPEN with 28 checks
+passed and only the die-area goal open, and `make signoff-scripts` passes every own check on the same layout. The
+block is not signed off on the die area, which stands in `signoff/pending` with its figure and cause. Release 1.0
+(commit f1d0661, flow run r15, sign-off runs sf9 and sf10) missed clock insertion at ss and the slew at 12
+clock-tree pins; both are met now. The floorplan and the first scripted tree are recorded in *Floorplan, clock tree
+and closure*.
 
 ## Targets
 
 | Target | Requirement | Measured | Commit, run | State |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, OCV and 6% aging | 12.0 ns | WNS +0.047 ns in function mode, +0.599 ns in shift mode; no clock delay cell on any port path | f1d0661, sf9 | met |
-| hold at ff_n40C_1v95 | >= 0 | +0.047 ns, both modes | f1d0661, sf9 | met |
-| register clock, scan shift | 50 ns, 40 ns | both modes timed at every corner | f1d0661, sf9 | met |
-| latency without contention | <= 13 cycles | 13, asserted on every beat in every bench run | f1d0661, sf9 | met |
-| throughput | >= 990 samples a lane per 1000 cycles | 1000 | f1d0661, sf9 `test=workload` | met |
-| cells | 37,000 planned | 50,416 at synthesis, 70,502 placed with scan, tree and repair | f1d0661, sf9 | size corrected |
-| outline | L, 1.6:1, box at most 4.557 mm2 (46% of the free core) | 2,913.6 x 1,822.4 um, 5.310 mm2, 16.5% over; cells fill 44.0% of the free core (own script) | f1d0661, r15 and sf9 | missed |
+| core clock at ss_100C_1v60, OCV and 6% aging | 12.0 ns | WNS +0.074 ns in function mode, +0.378 ns in shift mode; no clock delay cell on any port path | 47484e3, sf11 | met |
+| hold at ff_n40C_1v95 | >= 0 | +0.032 ns, both modes | 47484e3, sf11 | met |
+| register clock, scan shift | 50 ns, 40 ns | both modes timed at every corner | 47484e3, sf11 | met |
+| latency without contention | <= 13 cycles | 13, asserted on every beat in every bench run | 47484e3, sf11 | met |
+| throughput | >= 990 samples a lane per 1000 cycles | 1000 | 47484e3, sf11 `test=workload` | met |
+| cells | 37,000 planned | 50,416 at synthesis, 70,237 in the routed report with scan, tree and repair | 47484e3, r22 | size corrected |
+| outline | L, 1.6:1, box at most 4.557 mm2 (46% of the free core) | 2,913.6 x 1,822.4 um, 5.310 mm2, 16.5% over; cells fill 44.3% of the free core (own script) | 47484e3, r22 and sf11 | missed |
 | pins | by side | all 341 signal pins on their sides, `clk` between lane 1's macros | 0eb3547, CI | met |
-| layers | signals met1 to met4, grid met4 and met5 | as set; sign-off routing check passed | f1d0661, sf9 | met |
-| max transition, data | 0.75 ns | no pin over, every corner | f1d0661, sf9 | met |
-| max transition, clock tree | 0.40 ns | 12 pins over 0.40 ns at ss in each mode, largest 0.419 ns; at most 0.248 ns at tt and 0.186 ns at ff (own script) | f1d0661, r15 | missed |
-| clock-pin slew at typical | <= 150 ps | at most 108 ps at tt (0.168 ns at ss) at 10,847 register and 16 SRAM clock pins (own script); sign-off clocks check passed | f1d0661, r15 and sf9 | met |
-| clock insertion | <= 3.5 ns | 5.79 ns at ss with derates (5.21 ns without), 3.25 ns at tt, 2.17 ns at ff (own script) | f1d0661, r15 | missed |
-| clock skew | <= 0.6 ns | 0.468 ns at ss with derates, 0.314 ns at tt, 0.256 ns at ff, SRAM clock pins counted (own script) | f1d0661, r15 | met |
-| clock trunks | met3/met4, double width and spacing | all 933 trunk nets on the double rule; no wiring off met3/met4 beyond 874 um of pin access (own script) | f1d0661, r15 | met |
-| reset crossing, scan chains | reset bypass only in test mode; 8 chains | crossings passed; every chain returns its pattern (own script) | f1d0661, sf9 and r15 | met |
-| static IR drop | <= 2% a rail | 0.048% on VDD and 0.043% on VSS, fed over the 70 met5 pin shapes of VDD and the 68 of VSS (SRAM power an estimate) | f1d0661, sf9 | met |
-| DRC, LVS | clean | DRC clean on the merged GDS, LVS clean | f1d0661, sf9 | met |
-| coverage, mutants | 90% lines and branches; mutants at the bars | 99.9% lines, 99.6% branches; 27 of 30 mutants, 20 of 20 in control logic | f1d0661, sf9 | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | all built by `make views` and each check passed | f1d0661, r15 | met |
+| layers | signals met1 to met4, grid met4 and met5 | as set; sign-off routing check passed | 47484e3, sf11 | met |
+| max transition, data | 0.75 ns | no pin over, every corner | 47484e3, sf11 | met |
+| max transition, clock tree | 0.40 ns | at most 0.387 ns at ss, 0.235 ns at tt and 0.170 ns at ff, both modes (own script) | 47484e3, r22 | met |
+| clock-pin slew at typical | <= 150 ps | at most 108 ps at tt (0.170 ns at ss) at 10,847 register and 16 SRAM clock pins (own script); sign-off clocks check passed | 47484e3, r22 and sf11 | met |
+| clock insertion | <= 3.5 ns | 3.346 ns at ss with derates (3.027 ns without), 1.888 ns at tt, 1.283 ns at ff (own script) | 47484e3, r22 | met |
+| clock skew | <= 0.6 ns | 0.523 ns at ss with derates, 0.279 ns at tt, 0.183 ns at ff, SRAM clock pins counted (own script) | 47484e3, r22 | met |
+| clock trunks | met3/met4, double width and spacing | all 1,874 trunk nets on the double rule; no wiring off met3/met4 but 1,477 um of pin access (own script) | 47484e3, r22 | met |
+| reset crossing, scan chains | reset bypass only in test mode; 8 chains | crossings passed; every chain returns its pattern (own script) | 47484e3, sf11 and r22 | met |
+| static IR drop | <= 2% a rail | 0.048% on VDD and 0.043% on VSS, fed over the 70 met5 pin shapes of VDD and the 68 of VSS (SRAM power an estimate) | 47484e3, sf11 | met |
+| DRC, LVS | clean | DRC clean on the merged GDS, LVS clean | 47484e3, sf11 | met |
+| coverage, mutants | 90% lines and branches; mutants at the bars | 99.9% lines, 99.6% branches (coverage check rerun alone on the same commit for its figures); 27 of 30 mutants, 20 of 20 in control logic | 47484e3, sf11 | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | all built by `make views` and each check passed (LEF 343 pins, Liberty within 17.2 ps at ss, SPEF fully annotated) | 47484e3, r22 | met |
 
 Figures from "own script" come from `make signoff-scripts` on the layout of the run named; the rest from the sign-off
-command's report of the run named, excerpted in the run record *Floorplan, clock tree and closure* (section Release
-run). Runs r15 and sf9 are the release run: `make signoff` from a clean checkout of f1d0661 with an empty `build/`.
+command's report of the run named, excerpted in the run record *Inverter clock tree* (section Sign-off).
 
 ## Layout of the repository
 
@@ -84,28 +82,27 @@ clock slew, skew and insertion, trunk report, scan flush, four-state reset simul
 end-of-life setup report on sign-off's parasitics). `make views-faults` shows each view check failing on a damaged
 copy, and `make signoff-scripts-faults` does the same for the own scripts. The sign-off figures in
 `runs/signoff.csv` were recorded with `signoff run signoff/jsc.toml -j 10 -D layout=<folder> --record` on a copy of
-the release run's layout outputs (run sf10).
+run r22's layout outputs (run sf11).
 
 ## Open items
 
 - Die area: the bounding box is 5.310 mm2, 16.5% over the 4.557 mm2 goal. The west wing stacks three rows of
   macros, and the two horizontal channels between them carry all of the west wing's traffic; below 104 um each
   they overflowed global routing. Seven outlines were tried (*Floorplan, clock tree and closure*, Outlines).
-- Clock insertion delay at ss: 5.79 ns with derates (5.21 ns without) against 3.5 ns; 3.25 ns at tt and 2.17 ns
-  at ff. A register is eight to ten cells from the `clk` port, and the kit's Liberty puts even a six-cell path at
-  3.58 ns at ss with the end-of-life derate. The scripted tree was built
-  for slew and skew first; the tree builder's tree of run r12 reached 4.49 ns with 47 tree pins over 0.40 ns.
-- Slew inside the clock tree at ss: 12 pins over 0.40 ns in each mode, largest 0.419 ns, at the outputs and leaf
-  inputs of the two copies of the `u_timing.u_staged_gate` clock gate, each of which drives five leaf buffers.
-- Setup at ss is met by 0.047 ns, hold at ff by 0.047 ns. Paths through the SRAMs rest on their typical timing view,
+- Setup at ss is met by 0.074 ns, hold at ff by 0.032 ns. Paths through the SRAMs rest on their typical timing view,
   which sign-off scales by the kit cells' slow-to-typical ratio (a derate over 2 at ss), so they are estimates, as
   are the macros' power and IR drop.
-- The flow's own routed report counts paths from `scan_en` into the register port, which the sign-off modes hold
-  constant; they read up to -0.31 ns there and are not repaired away.
+- The core reset synchronizer's clock branch is evened out to 0.2 ns before the latest register, by design, since
+  its output reaches the synchronous resets across the die through a chain of about 36 buffers that the repair
+  built; a distribution tree for the reset is not built, and those paths have little margin. The synchronizer is the
+  earliest sink of the 0.523 ns skew at ss.
+- Clock insertion at ss is met by 0.15 ns, and the largest clock-tree slew at ss by 0.013 ns.
+- The flow's own routed report counts paths from `scan_en` into the register port and the clock gates, which the
+  sign-off modes hold constant; they are not repaired away.
 - Sign-off's equivalence compares the final netlist with scan held off (`scan_en` = 0); the chains are checked by the
   own scan flush.
 - A SHEAR write during streaming pauses the sample input for up to 8 cycles (JSC interface, Sample streams).
 - Mutants 10, 11 and 26 survive; why no bench catches them is written in *RTL freeze and runs r3 to r12* (RTL changes
   and freeze).
-- The release run's sign-off (sf9) failed its record check only, because `runs/signoff.csv` still held the figures of
-  run r12; sf10 recorded the release layout's figures.
+- The layout of run r22 was built in the work tree, with its stages rebuilt by content, not from a clean checkout;
+  `make gds` at this commit rebuilds no stage of it.
