@@ -157,7 +157,9 @@ Flow runs
      - setup +0.075 ns, hold +0.045 ns, no routing violation; the chosen layout
 
 Runs r16 to r22 were built in the work tree from commit deaa90c with the changes named; run r22's flow is that of
-commits b0f9071 and 47484e3, and ``make gds`` at them rebuilds no stage of r22.
+commits b0f9071 and 47484e3, and ``make gds`` at them rebuilds no stage of r22. ``make gds`` on a clean checkout of
+commit f876323, with an empty ``build/`` and an empty ``HOME``, gave the same DEF and netlist as r22, and a GDS whose
+records differ only in the date stamps of its library and structure headers.
 
 Run r22
 -------

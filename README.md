@@ -104,5 +104,6 @@ run r22's layout outputs (run sf11).
 - A SHEAR write during streaming pauses the sample input for up to 8 cycles (JSC interface, Sample streams).
 - Mutants 10, 11 and 26 survive; why no bench catches them is written in *RTL freeze and runs r3 to r12* (RTL changes
   and freeze).
-- The layout of run r22 was built in the work tree, with its stages rebuilt by content, not from a clean checkout;
-  `make gds` at this commit rebuilds no stage of it.
+- The layout of run r22 was built in the work tree, with its stages rebuilt by content, and signed off there; a
+  `make gds` from a clean checkout of f876323 with an empty `build/` and `HOME` gave the same DEF and netlist, and a
+  GDS that differs only in its date stamps.
