@@ -112,6 +112,10 @@ Trials
      - 3.80 to 5.92 ns
      - twins of the root load the port; with the root kept single, twins climb to the heads; rejected
 
+The tree stage stops if any leaf would drive its registers with an inverted clock. Run t60 gave it a bad input, the
+tree of t53 with a non-inverting ``clkbuf_8`` in place of the inverting leaf, and the stage stopped with ``clock
+trunk: leaf clk_leaf_1_1 drives its registers with an inverted clock``.
+
 Flow runs
 ---------
 

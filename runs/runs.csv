@@ -111,3 +111,4 @@ r20,deaa90c,detailed route,-0.040,,0.050,0,0,5309818,"r19 with the smallest dela
 r21,deaa90c,clock tree,,,,,,5309818,"r20 with trunk twins at branch points and the reset synchronizer left out of the evening-out: latest register 3.09 ns, but the synchronizer 1.16 ns early, skew 1.156 ns on placement estimates; stopped in detailed route"
 r22,47484e3,detailed route,0.075,0.000,0.045,0,0,5309818,"work tree, the flow of b0f9071 and 47484e3: r21 with the reset synchronizer's branch aimed 0.2 ns early; own scripts: clk insertion 3.346 ns, skew 0.523 ns at ss, tree slew at most 0.387 ns, clock pins 108 ps at tt, 1874 trunk nets clean, scan, reset and utilization passed"
 sf11,47484e3,sign-off,0.074,0.000,0.032,0,0,5309818,"on a copy of r22's layout with --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; shift-mode setup +0.378 ns; power 152.8 mW; IR 0.048%"
+t60,5f6d641,clock tree,,,,,,,"check of the tree's inversions on a bad input: the committed tree with clkbuf_8 given as the inverting leaf; the stage stopped: leaf clk_leaf_1_1 drives its registers with an inverted clock"
