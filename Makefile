@@ -106,7 +106,7 @@ stitch: $(OUT)/5_stitch.odb
 
 # detailed placement, with the repairs that come before the clock tree
 PLACED = $(OUT)/$(DESIGN_NAME)_placed
-$(eval $(call inputs,dplace,$(OUT)/5_stitch.odb flow/dplace.tcl scripts/timing_triage.py $(SDC_INPUTS) $(KIT_READ) flow/config.mk))
+$(eval $(call inputs,dplace,$(OUT)/5_stitch.odb flow/dplace.tcl flow/fanout_trees.tcl scripts/timing_triage.py $(SDC_INPUTS) $(KIT_READ) flow/config.mk))
 $(OUT)/6_dplace.odb $(PLACED).def $(PLACED).v &: export INPUT_ODB = $(OUT)/5_stitch.odb
 $(OUT)/6_dplace.odb $(PLACED).def $(PLACED).v &: export OUTPUT_ODB = $(OUT)/6_dplace.odb
 $(OUT)/6_dplace.odb $(PLACED).def $(PLACED).v &: export OUTPUT_DEF = $(PLACED).def

@@ -29,18 +29,6 @@ proc branch_latency {iterm} {
   return $latest
 }
 
-# whether a branch holds a register that is to stay early
-proc holds_early {iterm} {
-  foreach net [clock_nets [[[$iterm getInst] getFirstOutput] getNet] 1] {
-    foreach sink [$net getITerms] {
-      if {[$sink isInputSignal] && [string match $::env(CTS_EARLY_SINKS) [[$sink getInst] getName]]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
 # a delay cell ahead of an input
 proc pad {iterm cell} {
   set pad [odb::dbInst_create $::balance_block [[ord::get_db] findMaster $cell] clk_pad_[incr ::pads]]
@@ -72,12 +60,7 @@ proc even_out {net target} {
         ![string match $::env(CTS_CLOCK_GATE_CELL) $master]) || [$inst getFirstOutput] eq "NULL"} {
       continue
     }
-    # the core reset synchronizer's branch aims CTS_EARLY_MARGIN ns early: its output reaches the synchronous
-    # resets all over the die through about 9 ns of buffers, and with its branch evened out one such path
-    # missed by 0.04 ns at ss (run r20); left out of the evening-out entirely, it came 1.16 ns early, over the
-    # skew limit (run r21)
-    set aim [expr {[holds_early $iterm] ? $target - $::env(CTS_EARLY_MARGIN) : $target}]
-    set gap [expr {$aim - [branch_latency $iterm] - 0.05}]
+    set gap [expr {$target - [branch_latency $iterm] - 0.05}]
     set cell ""
     set refused [expr {[info exists ::balance_refused([$iterm getName])] ? $::balance_refused([$iterm getName]) : {}}]
     set heavy [expr {$master eq $::env(CTS_TREE_INVERTER)}]

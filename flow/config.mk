@@ -87,6 +87,21 @@ export ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 export TNS_END_PERCENT = 100
 export REPORT_PATHS = 1000
 
+# trees built ahead of the repairs, by name and source cell or port; scan_en is left to the placer, since the
+# flow times it into the clock gates at 4.8 ns and a kept tree of 4.9 ns missed them by up to 1.7 ns (run o7)
+export FANOUT_TREES = reset u_core_reset.u_test_mux
+# at most this many loads to a leaf buffer, all within this span in um
+export FANOUT_TREE_SINKS = 32
+export FANOUT_TREE_SPAN = 150
+# most wire in um from an upper buffer to its loads, summed as a star, since 2000 um gave 0.64 ns of slew
+export FANOUT_TREE_REACH = 1200
+# a branch longer than this in um gets repeaters, since a lone 1.9 mm branch reached 0.8 ns of slew
+export FANOUT_TREE_BRANCH = 600
+export FANOUT_TREE_LEAF = sky130_fd_sc_hd__buf_8
+export FANOUT_TREE_BUFFER = sky130_fd_sc_hd__buf_16
+# drives the loads that take the net inverted (synchronous reset logic)
+export FANOUT_TREE_INVERTER = sky130_fd_sc_hd__inv_4
+
 # scan
 export SCAN_CHAINS = 8
 export SCAN_REG_CLOCK_CHAIN = 7
@@ -121,9 +136,6 @@ export CTS_SRAM_INVERTER = sky130_fd_sc_hd__clkinv_8
 export CTS_TRUNK_BRANCH = 800
 export CTS_TRUNK_NET = 1000
 export CTS_TRUNK_SLEW = 0.30
-# registers whose branch is evened out to CTS_EARLY_MARGIN ns before the latest: the core reset synchronizer
-export CTS_EARLY_SINKS = u_core_reset.*
-export CTS_EARLY_MARGIN = 0.2
 export CLOCK_TRUNK_RULE = clock_trunk
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.15

@@ -25,6 +25,14 @@ proc split_cluster {sinks} {
   return [concat [split_cluster [lrange $sorted 0 $half-1]] [split_cluster [lrange $sorted $half end]]]
 }
 
+# a copy's test enable joins a leaf net of the scan enable tree, which the repairs are to leave alone
+proc connect_input {iterm net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
+
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match $::env(CTS_CLOCK_GATE_CELL) [[$inst getMaster] getName]]} {
@@ -58,7 +66,7 @@ foreach gate $gates {
     set name "[$gate getName]_copy$index"
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
     foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      connect_input [$copy findITerm $pin] [[$gate findITerm $pin] getNet]
     }
     set net [odb::dbNet_create $block "${name}_gclk"]
     [$copy findITerm GCLK] connect $net
@@ -201,7 +209,7 @@ proc split_loads {net driver} {
   set twin [odb::dbInst_create $::block [$driver getMaster] $name]
   foreach iterm [$driver getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      connect_input [$twin findITerm [[$iterm getMTerm] getName]] [$iterm getNet]
     }
   }
   set twin_net [odb::dbNet_create $::block ${name}_clk]

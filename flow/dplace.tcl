@@ -24,6 +24,10 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 estimate_parasitics -placement
+
+# core reset and scan enable trees
+source flow/fanout_trees.tcl
+
 repair_design
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
