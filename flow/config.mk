@@ -65,7 +65,8 @@ export TAP_DISTANCE = 14
 # power grid
 export PDN_RAIL_WIDTH = 0.48
 export PDN_STRAP_WIDTH = 1.6
-export PDN_MET4_PITCH = 27.14
+# twice the kit's pitch: rail drop allows far more, and every channel with rows still meets a strap of each supply
+export PDN_MET4_PITCH = 54.28
 export PDN_MET5_PITCH = 27.2
 export PDN_MET5_OFFSET = 13.6
 export MACRO_GRID_HALO = 2
