@@ -16,7 +16,7 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
 
 source constraints/transition.tcl
-# the layout's repairs extract with lighter rules than sign-off, which read up to 0.96 ns on nets that the
-# repairs held to 0.75 ns (run sf2), so the layout aims 0.15 ns lower
-set_max_transition 0.60 [current_design]
+# the layout aims 0.05 ns under the limit, since estimates on placement read lighter than sign-off's
+# extraction, and the routed repair then holds every net to the limit on sign-off's own rules
+set_max_transition 0.70 [current_design]
 source constraints/derate.tcl
