@@ -46,14 +46,20 @@ export DIE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 10
 # the outline is built for this share of the free core, and grown until the macros fit
 export OUTLINE_UTILIZATION = 40
-# routing room beside each side of a macro, by the pins on that side: the read side's room holds the lane's
-# capture and interpolation logic, the write side's carries the data and mask buses, and the short sides
-# have ten pins or fewer
-export MACRO_HALO_READ = 80
+# routing room beside each side of a macro, by the pins on that side: the read side's room holds one row or
+# column of capture registers and carries the read data along the side, the write side's carries the data and
+# mask buses, and the short sides have ten pins or fewer
+export MACRO_HALO_READ = 30
 export MACRO_HALO_WRITE = 25
 export MACRO_HALO_SHORT = 24
-# share of the west wing's spare width that goes to the input strip west of lane 0
+# the architecture arrangement only: share of the west wing's spare width that goes to the input strip west of lane 0
 export INPUT_STRIP_SHARE = 0.25
+# macro arrangement (floorplan.py lists each one's smallest legal outline): lane 0 and the templates in a west
+# column, the bins against the notch, lanes 1 and 2 as turned pairs along the north band
+export FLOORPLAN_ARRANGEMENT = column
+# the input strip between the west edge and the column, and the register port's gap between lanes 1 and 2
+export INPUT_STRIP = 20
+export REGISTER_PORT_GAP = 60
 # each region is sized so that its cells take this share of it at synthesis
 export REGION_DENSITY = 45
 export PLACE_SITE = unithd

@@ -233,8 +233,102 @@ def arrangement_architecture(macros, outline, halos):
     return spots
 
 
+# the west column: three unturned macros stacked along the west edge, with the input strip between them and
+# the edge; placed bottom up, each read side facing the next macro's or the one named
+def column(macros, outline, halos, stack):
+    x0, y0, x1, y1 = outline.core
+    strip = float(setting("INPUT_STRIP"))
+    places = [(key, spot(macros[key], 0, 0, orient, halos)) for key, orient in stack]
+
+    # the spare height widens the channels between the macros, which carry the traffic that crosses the
+    # column, and leaves no pocket at either end
+    spare = (y1 - y0) - sum(place.reach[3] - place.reach[1] for _, place in places)
+    extra = max(0.0, spare) / (len(places) - 1)
+    spots = {}
+    y = y0
+    for index, (key, place) in enumerate(places):
+        place.x = x0 + strip + place.halo["W"]
+        place.y = y + place.halo["S"] + (extra if index else 0.0)
+        y = place.reach[3]
+        spots[key] = place
+    return spots
+
+
+# turned macros along the top band, west to east from x, each top edge at the north edge's room; a gap
+# before a key leaves room for the register port between two lanes
+def top_band(macros, outline, halos, x, row, gap_before=None):
+    x0, y0, x1, y1 = outline.core
+    spots = {}
+    for key, orient in row:
+        if key == gap_before:
+            x += float(setting("REGISTER_PORT_GAP"))
+        place = spot(macros[key], 0, 0, orient, halos)
+        place.x = x + place.halo["W"]
+        place.y = y1 - place.halo["N"] - place.height
+        x = place.reach[2]
+        spots[key] = place
+    return spots
+
+
+def against_notch(macro, outline, halos, orient):
+    x0, y0, x1, y1 = outline.core
+    xn, yn = outline.inner_corner
+    place = spot(macro, 0, 0, orient, halos)
+    place.x = xn - place.halo["E"] - place.width
+    place.y = y0 + place.halo["S"]
+    return place
+
+
+# lane 0 and the templates in the west column, the bins against the notch's west-facing edge, and lanes 1
+# and 2 as turned facing pairs along the top band
+def arrangement_column(macros, outline, halos):
+    spots = column(macros, outline, halos, [(("ghost", "templates"), "R0"), (("lane0", "a"), "R0"),
+                                            (("lane0", "b"), "MX")])
+    east = max(place.reach[2] for place in spots.values())
+    spots[("ghost", "bins")] = against_notch(macros[("ghost", "bins")], outline, halos, "R90")
+    spots.update(top_band(macros, outline, halos, east, [(("lane1", "a"), "R270"), (("lane1", "b"), "R90"),
+                                                         (("lane2", "a"), "R270"), (("lane2", "b"), "R90")],
+                          gap_before=("lane2", "a")))
+    return spots
+
+
+# lane 1 split: its first macro tops the west column above lane 0, its second starts the top band, followed
+# by the templates and lane 2's facing pair
+def arrangement_split(macros, outline, halos):
+    spots = column(macros, outline, halos, [(("lane0", "a"), "R0"), (("lane0", "b"), "MX"), (("lane1", "a"), "MX")])
+    east = max(place.reach[2] for place in spots.values())
+    spots[("ghost", "bins")] = against_notch(macros[("ghost", "bins")], outline, halos, "R90")
+    spots.update(top_band(macros, outline, halos, east, [(("lane1", "b"), "R90"), (("ghost", "templates"), "R90"),
+                                                         (("lane2", "a"), "R270"), (("lane2", "b"), "R90")],
+                          gap_before=("lane2", "a")))
+    return spots
+
+
+# the bins in the southwest corner under lane 0, the templates against the notch's west-facing edge, and
+# lanes 1 and 2 as turned facing pairs along the top band
+def arrangement_column_bins(macros, outline, halos):
+    spots = column(macros, outline, halos, [(("ghost", "bins"), "R0"), (("lane0", "a"), "R0"), (("lane0", "b"), "MX")])
+    east = max(place.reach[2] for place in spots.values())
+    spots[("ghost", "templates")] = against_notch(macros[("ghost", "templates")], outline, halos, "R90")
+    spots.update(top_band(macros, outline, halos, east, [(("lane1", "a"), "R270"), (("lane1", "b"), "R90"),
+                                                         (("lane2", "a"), "R270"), (("lane2", "b"), "R90")],
+                          gap_before=("lane2", "a")))
+    return spots
+
+
 ARRANGEMENTS = {
     "architecture": arrangement_architecture,
+    "column": arrangement_column,
+    "split": arrangement_split,
+    "column_bins": arrangement_column_bins,
+}
+
+# the two macros between which the register port's pins and cells stand on the north edge
+REGISTER_GAP = {
+    "architecture": (("lane1", "b"), ("lane2", "a")),
+    "column": (("lane1", "b"), ("lane2", "a")),
+    "split": (("ghost", "templates"), ("lane2", "a")),
+    "column_bins": (("lane1", "b"), ("lane2", "a")),
 }
 
 
@@ -355,7 +449,17 @@ def bus(name, width, descending=False):
     return [f"{name}[{bit}]" for bit in bits]
 
 
-def pin_plan(outline, spots):
+# the west pins face lane 0: along its turned pair, or across the channel between its unturned macros,
+# through which their nets cross the west column
+def west_span(spots):
+    lane0 = [spots[("lane0", role)] for role in ("a", "b")]
+    if lane0[0].orient in TURNED:
+        return min(place.box[1] for place in lane0), max(place.box[3] for place in lane0)
+    low, high = sorted(lane0, key=lambda place: place.y)
+    return low.box[3], high.box[1]
+
+
+def pin_plan(outline, spots, gap):
     x0, y0, x1, y1 = outline.core
     notch = outline.notch
     horizontal = {"layer": "met3", "pitch": 0.68, "origin": 0.34, "size": (1.0, 0.3)}
@@ -365,14 +469,13 @@ def pin_plan(outline, spots):
     # west edge, the sample stream above the metrology pair, in the strip that holds the input register
     west = ["sample_in_valid", "sample_in_ready", "sample_in_frame_start", "sample_in_scan_start"]
     west += bus("sample_in_data", 64) + ["metrology_valid"] + bus("metrology_data", 32)
-    lane0 = [spots[("lane0", role)].box for role in ("a", "b")]
-    middle_low, middle_high = min(box[1] for box in lane0), max(box[3] for box in lane0)
+    middle_low, middle_high = west_span(spots)
     for name, y in spread(west[::-1], middle_low, middle_high, horizontal["pitch"] * 2, horizontal["origin"]):
         pins.append((name, horizontal, (horizontal["size"][0] / 2, y)))
 
     # north edge: the register port, resets and test ports in the gap between lanes 1 and 2
-    gap_low = spots[("lane1", "b")].box[2]
-    gap_high = min(spots[("lane2", role)].box[0] for role in ("a", "b"))
+    gap_low = spots[gap[0]].box[2]
+    gap_high = spots[gap[1]].box[0]
     register = ["reg_req", "reg_write"] + bus("reg_addr", 16) + bus("reg_wdata", 32) + bus("reg_rdata", 32) + ["reg_ack"]
     test = ["reg_clk", "reg_rst_n", "rst_n", "scan_en", "test_mode"] + bus("scan_in", 8) + bus("scan_out", 8)
     north = test + register
@@ -426,14 +529,20 @@ def read_strip(place, width):
             "E": ((x1, y0, x1 + width, y1), "W"), "W": ((x0 - width, y0, x0, y1), "E")}[side]
 
 
-def region_table(spots, outline, pins, area_of, density):
+def region_table(spots, outline, pins, area_of, density, gap):
     x0, y0, x1, y1 = outline.core
     xn, yn = outline.inner_corner
     west_pins = [y for name, style, (x, y) in pins if name.startswith("sample_in")]
     regions = []
 
     # input by its west pins
-    base = (x0, min(west_pins) - 20, spots[("lane0", "a")].reach[0], max(west_pins) + 20)
+    lane0 = spots[("lane0", "a")]
+    if lane0.orient in TURNED:
+        base = (x0, min(west_pins) - 20, lane0.reach[0], max(west_pins) + 20)
+    else:
+        low, high = west_span(spots)
+        room = lane0.halo[TURNS[lane0.orient]["N"]] / 2
+        base = (x0, low + room, lane0.reach[2], high - room)
     regions.append(("input", strip(base, "W", area_of(["u_sample_input.*"]) / density), ["u_sample_input.*"]))
 
     # read registers along each macro's read side
@@ -447,13 +556,16 @@ def region_table(spots, outline, pins, area_of, density):
     # output register above its pins; the output queue stays free, between the lanes and the register
     output_pins = [x for name, style, (x, y) in pins if name.startswith("sample_out")]
     registers = area_of(["u_output.sample_out_*"])
-    base = (min(output_pins) - 10, yn, max(output_pins) + 10, spots[("lane2", "a")].reach[1])
+    low, high = min(output_pins) - 10, max(output_pins) + 10
+    above = [place.reach[1] for place in spots.values()
+             if place.box[0] < high and low < place.box[2] and place.box[1] >= yn]
+    base = (low, yn, high, min(above, default=y1))
     regions.append(("output", strip(base, "S", registers / density), ["u_output.sample_out_*"]))
 
     # register port under the north edge, beside its pins; the register file stays free, since its fields
     # fan out to every unit
     port = area_of(["u_registers.*", "!u_registers.u_file.*"])
-    base = (spots[("lane1", "b")].reach[2], yn, spots[("lane2", "a")].reach[0], y1)
+    base = (spots[gap[0]].reach[2], yn, spots[gap[1]].reach[0], y1)
     regions.append(("registers", strip(base, "N", port / density), ["u_registers.*", "!u_registers.u_file.*"]))
     return [(name, tuple(round(value, 3) for value in box), patterns) for name, box, patterns in regions]
 
@@ -565,29 +677,39 @@ def main():
         f"routing room beside the macros' sides: read {halos['read']:g} um, write {halos['write']:g} um, "
         f"short {halos['short']:g} um",
         "",
-        "arrangement     at target   smallest legal outline   bounding box   utilization",
+        "arrangement     at target   smallest legal outline   bounding box   utilization at synthesis",
     ]
-    results = []
+    # every arrangement's smallest legal outline, searched from the outline at the routable utilization; the
+    # chosen one is then built no smaller than the outline for OUTLINE_UTILIZATION
+    lowest = outline_for(area, macro_area, float(setting("MAX_UTILIZATION")) / 100, aspect, margin)
+    chosen = setting("FLOORPLAN_ARRANGEMENT")
+    if chosen not in ARRANGEMENTS:
+        sys.exit(f"floorplan.py: no arrangement is named {chosen}")
+    built = None
     for name, arrange in ARRANGEMENTS.items():
         target_faults = check(place_macros(arrange, macros, target, halos, site, pdn), target)
-        outline, spots = smallest_legal(arrange, macros, start, aspect, halos, site, pdn)
+        outline, spots = smallest_legal(arrange, macros, lowest, aspect, halos, site, pdn)
         if outline is None:
             record.append(f"{name:15} {'illegal':11} none")
             continue
         free = outline.core_area() - macro_area
-        results.append((outline.width * outline.height, name, outline, spots))
         record.append(f"{name:15} {'legal' if not target_faults else 'illegal':11} "
                       f"{outline.width:8.1f} x {outline.height:7.1f} um   {outline.width * outline.height / 1e6:8.3f} mm2"
                       f"   {area / free:6.1%}")
-    if not results:
-        sys.exit("floorplan.py: no arrangement places the macros legally")
-    _, name, outline, spots = min(results, key=lambda result: result[0])
+        if name == chosen:
+            if outline.width < start.width:
+                outline, spots = smallest_legal(arrange, macros, start, aspect, halos, site, pdn)
+            built = (outline, spots)
+    if built is None:
+        sys.exit(f"floorplan.py: arrangement {chosen} places the macros legally in no outline")
+    name = chosen
+    outline, spots = built
     free = outline.core_area() - macro_area
-    pins = pin_plan(outline, spots)
+    pins = pin_plan(outline, spots, REGISTER_GAP[name])
     def area_of(patterns):
         return pattern_area(instances, sizes, blocks, patterns)
 
-    regions = region_fill(region_table(spots, outline, pins, area_of, density), area_of, spots)
+    regions = region_fill(region_table(spots, outline, pins, area_of, density, REGISTER_GAP[name]), area_of, spots)
     record += [
         "",
         f"chosen: {name}, die {outline.width:.2f} x {outline.height:.2f} um, core L {outline.core_area() / 1e6:.3f} mm2, "

@@ -190,19 +190,26 @@ def check_macros(design, sizes, blocks, faults, notes):
             continue
         orient = component["place"][2]
         turned = orient in TURNED
-        if key[0] in ("lane0", "lane2") and not turned:
-            faults.append(f"macros: {name} of {key[0]} must be turned 90 degrees, it is {orient}")
-        if key[0] in ("lane1", "ghost") and turned:
-            faults.append(f"macros: {name} of {key[0]} must stay unturned, it is {orient}")
+        if key in (("lane0", "a"), ("lane0", "b"), ("ghost", "templates")) and turned:
+            faults.append(f"macros: {name} stands in the west column and must stay unturned, it is {orient}")
+        if key[0] in ("lane1", "lane2") or key == ("ghost", "bins"):
+            if not turned:
+                faults.append(f"macros: {name} of {key[0]} must be turned 90 degrees, it is {orient}")
         if key[0] == "other":
             faults.append(f"macros: {name} has no planned place")
-    for unit in ("lane0", "lane2"):
+    for unit in ("lane1", "lane2"):
         west, east = roles.get((unit, "a")), roles.get((unit, "b"))
         if west and east:
             # read sides face each other: E (read side east) on the west, W (read side west) on the east
             first, second = (design["components"][west]["place"], design["components"][east]["place"])
             if not (first[0] < second[0] and first[2] in ("E", "FW") and second[2] in ("W", "FE")):
                 faults.append(f"macros: the read sides of {unit} do not face each other")
+    low, high = roles.get(("lane0", "a")), roles.get(("lane0", "b"))
+    if low and high:
+        # read sides face each other: N (read side up) below, FS (read side down) above
+        first, second = (design["components"][low]["place"], design["components"][high]["place"])
+        if not (first[1] < second[1] and first[2] == "N" and second[2] == "FS"):
+            faults.append("macros: the read sides of lane0 do not face each other")
     notes.append(f"macros: {len(roles)} placed")
     return roles
 
