@@ -162,7 +162,7 @@ groute: $(OUT)/8_groute.odb
 
 # detailed route and fill; the final DEF and netlist are written before any extraction
 FINAL = $(OUT)/$(DESIGN_NAME)_final
-$(eval $(call inputs,route,$(OUT)/8_groute.odb flow/detail_route.tcl $(TRUNK_ROUTING_TCL) $(POST_DETAIL_ROUTE_TCL) flow/clock_balance.tcl flow/clock_nets.tcl \
+$(eval $(call inputs,route,$(OUT)/8_groute.odb flow/detail_route.tcl scripts/pin_vias.py $(TRUNK_ROUTING_TCL) $(POST_DETAIL_ROUTE_TCL) flow/clock_balance.tcl flow/clock_nets.tcl \
 	flow/clock_report.tcl $(ROUTE_INPUTS)))
 $(OUT)/9_route.odb $(FINAL).def $(FINAL).v &: export INPUT_ODB = $(OUT)/8_groute.odb
 $(OUT)/9_route.odb $(FINAL).def $(FINAL).v &: export OUTPUT_ODB = $(OUT)/9_route.odb

@@ -30,6 +30,34 @@ if {[info exists ::env(POST_DETAIL_ROUTE_TCL)]} {
 }
 check_antennas -report_file $::env(REPORT_DIR)/route_antennas.txt
 
+# li1 vias inside a pin's met1 shape
+# the router reaches some pins through li1 where their met1 is at hand, and beside the cell's own contact the
+# two contacts merge into one longer than ct.1_b allows (ten markers on five set pins, run r23); their nets are
+# routed again, and the stage stops if any such via is left
+proc pin_via_nets {def} {
+  write_def $def
+  return [exec python3 scripts/pin_vias.py --def $def --lef $::env(SC_LEF) 2> $def.log]
+}
+set pin_via_def $::env(REPORT_DIR)/route_pin_vias.def
+set nets [pin_via_nets $pin_via_def]
+if {[llength $nets]} {
+  global_route -start_incremental
+  foreach name $nets {
+    # a net of the reset tree is kept from the repairs, and the router routes no kept net
+    set net [[ord::get_db_block] findNet $name]
+    $net setDoNotTouch 0
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  set left [pin_via_nets $pin_via_def]
+  if {[llength $left]} {
+    error "li1 vias inside met1 pins are left on [join $left {, }]"
+  }
+}
+puts "pin vias: [llength $nets] nets routed again"
+file delete $pin_via_def
+
 # fill
 # decap goes only where the rows are empty after routing, and carries metal on the rails alone
 filler_placement $::env(FILL_CELLS)
