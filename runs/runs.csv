@@ -112,3 +112,36 @@ r21,deaa90c,clock tree,,,,,,5309818,"r20 with trunk twins at branch points and t
 r22,47484e3,detailed route,0.075,0.000,0.045,0,0,5309818,"work tree, the flow of b0f9071 and 47484e3: r21 with the reset synchronizer's branch aimed 0.2 ns early; own scripts: clk insertion 3.346 ns, skew 0.523 ns at ss, tree slew at most 0.387 ns, clock pins 108 ps at tt, 1874 trunk nets clean, scan, reset and utilization passed"
 sf11,47484e3,sign-off,0.074,0.000,0.032,0,0,5309818,"on a copy of r22's layout with --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; shift-mode setup +0.378 ns; power 152.8 mW; IR 0.048%"
 t60,5f6d641,clock tree,,,,,,,"check of the tree's inversions on a bad input: the committed tree with clkbuf_8 given as the inverting leaf; the stage stopped: leaf clk_leaf_1_1 drives its registers with an inverted clock"
+p1,65ae614,detailed placement,0.359,0.000,0.371,,,,"placement of r22 with the placer's timing-driven repairs left virtual: placed area the same (2,911,285 against 2,891,766 um2 design area); the buffers move to the repair of detailed placement (8,062 slew and 11,061 setup buffers)"
+x75,65ae614,detailed placement,0.545,0.000,0.299,,,,"placement of r22 with the flow's transition aim at 0.75 ns: 11,884 added cells (68,815 um2) against 15,941 (93,261 um2) at 0.60 ns; placer buffering 64,967 um2 against 88,818"
+rt,65ae614,clock tree,4.146,,0.181,,,,"core reset tree on r22's placement, synchronizer branch evened out: setup from the synchronizer +4.146 ns (+1.210 with the repair chain and the 0.2 ns early branch), recovery +6.113 ns, 228 cells on the reset net (413)"
+tr2,65ae614,detailed placement,,,,,,,"scan_en tree on r22's floorplan: 761 cells in 8 levels in place of 1,210 placer buffers, 4.73 ns from the pin"
+eq22,65ae614,equivalence,,,,,,,"own equivalence run on r22's routed netlist: no answer after 1,506 s of 1,800 (exit 2), 439 clock gate copies without partner in the RTL"
+o1,97093b7,global route,0.501,,,33670,,4841443,"column arrangement, read 30 um: 885 nets across the column's north end against 410 tracks; repair buffers 57,324, u_registers 19,512, u_timing 9,345 net and gcell pairs over capacity"
+o2,97093b7,global route,0.422,,,20723,,4801215,"split arrangement (lane 1 between the column and the band): 1,138 nets across lane 0's channel against 806 tracks"
+o3,97093b7,global route,0.573,,,20527,,4841443,column with the bins in the southwest corner: 670 nets across the column's north end against 410 tracks
+o4,97093b7,global route,0.323,0.000,0.150,0,,4841443,"column, spare height into the column's channels, west pins across lane 0's channel, aim 0.70 ns: closes (3,051 gcell edges over the adjusted capacity, all with free tracks); 66,736 cells"
+o5,97093b7,global route,0.530,,,11168,,4787311,"split as o4: 1,474 nets across the block's north edge against 1,242 tracks"
+o6,97093b7,global route,-1.360,,,0,,4841443,column with the bins as o4: closes; lane 1's channel registers to its east macro 1.36 ns short
+o7,97093b7,clock tree,-2.079,-586.952,,,,4841443,"o4 with core reset and scan_en trees: scan_en into the clock gates' test enables up to 1.7 ns late, 575 failing endpoints; stopped"
+o9,97093b7,detailed route,0.276,0.000,0.047,0,0,4841443,"column with the reset tree, grid 54.28 um: own scripts: clk insertion 3.687 ns at ss (3.334 without derates), skew 0.429 ns; 67,424 cells"
+o10,97093b7,global route,-0.006,-0.006,,0,,4696429,"o9 with 20 um read rooms: closes, 139% at lane 1's channel"
+o11,97093b7,global route,-2.735,-49.625,,0,,4548963,"read 28 um, no input strip, snap room 0.5 um across: the locked outline; 19 gcell edges short of tracks; lane 2's cells split round its west macro"
+o12,97093b7,global route,,,,16381,,4572976,"read 30 um, no strip: 894 nets across the block's edge against 651 tracks"
+o13,97093b7,global route,-4.852,-384.081,,0,,4621620,"read 28 um, no strip, 44% outline: 13 gcell edges short of tracks"
+o14,97093b7,global route,,,,17043,,4696429,"read 28 um, no strip, 42% outline: 1,208 nets across the block's edge against 920 tracks"
+o15,97093b7,clock tree,,,,,,4696429,o14's outline with the clk pin beside the column: latest register 3.455 ns at ss against 3.318 ns with the pin in lane 1's channel
+t61,97093b7,clock tree,,,,,,4841443,o9's placement with clock gates whose input is inverted moved up a stage (149 gates): aim 3.405 ns against 3.426 ns; not kept
+t62,97093b7,clock tree,,,,,,4841443,"o9's placement with trunk branches over 1,000 or 1,300 um given repeaters: no change"
+t63,97093b7,clock tree,,,,,,4841443,"o9's placement with trunk nets split over 1,300 um of wire: 42 repeaters against 60, aim 3.355 ns; not kept"
+y1,97093b7,detailed route,0.089,0.000,0.059,0,0,5309818,"r22's floorplan with the reset tree, grid 54.28 um and aim 0.70 ns: clk 3.594 ns in the flow's routed report (3.493 in r22), tree stage aim 3.397 ns (3.104 in r22)"
+z0,65ae614,clock tree,,,,,,5309818,"r22's commit rebuilt to the tree stage: latest register 3.104 ns at ss on placement estimates, as in r22"
+z1,65ae614,clock tree,,,,,,5309818,z0 with the reset synchronizer's early branch at 0 ns: 3.104 ns
+z2,65ae614,clock tree,,,,,,5309818,z0 with met4 straps every 54.28 um: 3.104 ns
+y2,97093b7,clock tree,,,,,,5309818,r22's floorplan with the flow of 97093b7 but no reset tree: tree stage aim 3.459 ns
+y3,97093b7,clock tree,,,,,,5309818,r22's floorplan with the flow of 97093b7 but the grid at 27.14 um: tree stage aim 3.270 ns
+r23,97093b7,detailed route,0.276,0.000,0.047,0,0,4841443,"make signoff from a clean checkout with empty build/ and HOME: reproduced o9 to the cell; stopped at the Liberty view check at ss (26.4 ps on scan_out[1] against 25 ps); own scripts: clk insertion 3.687 ns, 12 clock-tree pins over 0.40 ns (0.413 ns), skew 0.429 ns, trunks, scan, reset and utilization (54.3%) passed"
+sf12,97093b7,sign-off,0.278,0.000,0.051,0,10,4841443,"on a copy of r23's layout with --record: SIGNOFF FAIL, 27 checks passed; DRC 10 markers of ct.1_b at five set pins of reset_tree_26_out (li1 vias inside the pins' met1); die-area goal open; IR 0.048%; power 149.9 mW"
+t64,97093b7,detailed route,,,,,0,4841443,"probe on r23's routed database: reset_tree_26_out routed again, no li1 via left inside a met1 pin"
+r24,87a39f9,detailed route,0.276,0.000,0.047,0,0,4841443,"make gds from a clean checkout with empty build/ and HOME: the route stage routed 1 net again for its li1 pin vias; views by make -k views: Liberty at ss 26.4 ps (fails), tt 16.5 ps, ff 12.8 ps, LEF, netlist, SPEF, SDC passed"
+sf13,87a39f9,sign-off,0.278,0.000,0.051,0,0,4841443,"on a copy of r24's layout with --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; DRC clean; IR 0.048%; power 149.9 mW; own scripts on r24: clock slew (0.413 ns at 12 pins) and insertion (3.687 ns) fail, trunks, scan, reset, utilization and end-of-life setup (+0.278 ns) pass"
