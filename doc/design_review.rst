@@ -391,3 +391,138 @@ that shows the result. The trials are recorded in *Inverter clock tree*.
        and a distribution tree for the reset is not built.
      - runs r20 (-0.040 ns), r21, r22
 
+
+Outline recovery
+----------------
+
+Reading the layout of run r22 and its records gave the findings below, each with its fix and the run that shows
+the result. The runs are recorded in *Outline recovery*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - All seven outlines of *Floorplan, clock tree and closure* kept lane 1's two macros side by side along the
+       north edge and three rows of macros in the west wing; at the locked box that pair cannot be placed at
+       all, and no other arrangement was measured against the goal.
+     - high
+     - The specification counts the arrangements that fit in the L and derives each side's room from its pins
+       (read 30 um in place of 80); the floorplan script gives every arrangement's smallest legal outline, and
+       three arrangements of the west-column family were placed and globally routed.
+     - runs o1 to o6, o9 to o14
+   * - 2
+     - The grid's met4 straps stood every 27.14 um while static IR drop was 0.048% against 2%, and took a fifth of
+       met4's tracks in the channels that overflowed.
+     - medium
+     - The specification derives the pitch from rail drop and from the channels' rows; straps stand 54.28 um
+       apart.
+     - runs o4, o9; sign-off run sf13 (0.048% IR drop)
+   * - 3
+     - The flow added about 19,000 buffers and inverters to 3,700 from synthesis.
+     - medium
+     - The added cells are sorted by step and unit by script; the placer's timing-driven buffering is the
+       largest share, and the transition aim of 0.70 ns, the reset tree and the shorter paths of the column
+       took 1,959 cells off.
+     - run o9
+   * - 4
+     - The core reset ran through a repair chain of up to 28 buffers, and its paths closed only with the
+       synchronizer's clock branch set 0.2 ns early.
+     - medium
+     - The reset is distributed by a tree built by script, and the early branch is gone.
+     - trial rt, runs o9 and r24
+   * - 5
+     - 924 compare points of sign-off's RTL comparison rest on random simulation, and the README did not say so.
+     - low
+     - The README says so, and that the own equivalence run proves the placed netlist but gives no answer on the
+       routed one, whose clock gate copies have no partner in the RTL.
+     - run eq22 (exit 2)
+
+Outline recovery review
+-----------------------
+
+The west-column floorplan, its grid and the reset tree were reviewed against the requirements and the
+specification alone, after the first global routes and before the first full run. The findings, and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The outline search keeps 7 um of snap room on every side, though a macro moves by only one site across,
+       and the input strip is unused once the inputs cross lane 0's channel; without them the column
+       arrangement fits the locked outline (4.547 mm2).
+     - high
+     - Tried: the locked outline (4.549 mm2) and three outlines between it and 4.841 mm2 were placed and
+       globally routed, and each overflowed or missed setup by 2.7 to 4.9 ns. The release keeps the snap room and
+       the strip; the specification states the tighter fit and its result.
+     - runs o11 to o14
+   * - 2
+     - The rooms against the core's edges (26 to 51 um) are narrower than the met4 pitch, so a row there might
+       meet no strap of one supply.
+     - medium
+     - Does not hold on the layout: the grid lays a strap along the core's edge, and a probe found no cell on
+       run o9's placement whose rail reaches no strap of each supply. The specification says so.
+     - run o9; sign-off's power grid and LVS checks
+   * - 3
+     - The ghost pins beside the bins macro put 67 nets and the bins' own 38 into its 32 um write room.
+     - medium
+     - Not changed: global routing showed no overflow there in runs o4 and o9. Kept as a weakness.
+     - runs o4, o9
+   * - 4
+     - ``clk`` insertion is met only by luck: from the pin in lane 1's channel the farthest sinks are 2.9 mm
+       away, and with one repeater and a gate inverter the path reaches 3.56 ns routed.
+     - medium
+     - Holds: the release layout reads 3.687 ns at ss (run r24). Moving the pin beside the column,
+       fewer repeaters and gates moved up a stage gained at most 0.07 ns at the tree stage. The target stays
+       open.
+     - runs o9, o15, t61 to t63, y1, r24
+   * - 5
+     - The port with its ``buf_2`` driving cell reaches the root at 0.37 to 0.42 ns at ss, not 0.26 ns.
+     - medium
+     - The routed trace reads 0.27 ns at the root's input, with 0.36 ns of slew; the specification gives both.
+     - run o9
+   * - 6
+     - An inverter stage takes up to 0.48 ns at 0.35 pF with the derate, not 0.25 to 0.40 ns, and trunk nets
+       built to 0.30 ns can reach 0.38 ns routed.
+     - medium
+     - The specification corrects the range. Holds on the release layout: the root's net reads 0.413 ns at ss
+       (own script), and the target is open.
+     - run o9
+   * - 7
+     - The leaf slew of 0.17 to 0.19 ns is labelled typical but is the slow corner's.
+     - low
+     - Corrected.
+     -
+   * - 8
+     - Lane 0's channel is over 200 um, not 60 um, and the north pins include ``reg_clk``, not ``clk``.
+     - low
+     - Corrected.
+     -
+   * - 9
+     - Small slips in the arrangement count: 32 um, not 30, in the block; the family of a single turned column
+       is missing; the quarter holds two unturned macros stacked.
+     - low
+     - Corrected.
+     -
+   * - 10
+     - Along a turned macro the capture registers make a column 9.7 um wide, not a 2.7 um row.
+     - low
+     - Corrected; the 30 um room still holds it.
+     -
+   * - 11
+     - The reset text implies every register is reset, the inverter's load is unclear, and the ``scan_en`` tree's
+       delay cannot meet the flow's budget.
+     - low
+     - Corrected; the ``scan_en`` tree was tried and dropped for that reason.
+     - run o7

@@ -5,8 +5,8 @@ JSC is delivered as a hard block for the processor's top level. It is an L-shape
 quarter is left free for the spectral block, with eight SRAM macros inside, signals on met1 to met4 and a power grid
 on met4 and met5 whose met5 straps are the block's supply pins. The top places it with the spectral block in its
 notch, feeds its two clocks and resets, joins its supply pins with its own met5 grid and times it by its Liberty
-model. The figures below are those of flow run r22 at commits b0f9071 and 47484e3 with sign-off run sf11, and
-change with the layout.
+model. The figures below are those of flow run r24 at commit 87a39f9 with sign-off run sf13, and change with the
+layout.
 
 Views
 -----
@@ -50,17 +50,17 @@ copy of its view, which the check must refuse.
      - port budgets of each mode, constraints of the block in a flat top run
      - read on the layout with no object unmatched
 
-``jsc_physical.v`` holds every cell with its supply pins, 193,019 instances in r22. ``jsc.v`` leaves out the fill,
-decap and tap cells (122,672 of them) and any antenna diode that is on no net, which leaves 70,347 instances. The 102
-antenna diodes of r22 are all connected and stay in both. The SPEF views are extracted as sign-off extracts them, with
-the same rules and cut resistances. All 73,902 nets of two pins or more are annotated in each.
+``jsc_physical.v`` holds every cell with its supply pins, 155,539 instances in r24. ``jsc.v`` leaves out the fill,
+decap and tap cells (88,010 of them) and any antenna diode that is on no net, which leaves 67,529 instances. The 97
+antenna diodes of r24 are all connected and stay in both. The SPEF views are extracted as sign-off extracts them, with
+the same rules and cut resistances. All 71,053 nets of two pins or more are annotated in each.
 
 The Liberty models are written in function mode, one corner a session, with the corner's end-of-life derates
 loaded. Their setup and hold checks carry the derates, but their delay arcs (clock to output and clock-tree paths)
 come out without them. The top therefore applies the derates to the block's instance as to its own cells, and the
 check times the model the same way.
 
-.. list-table:: Model against flat timing of the layout, largest difference over 670 port checks
+.. list-table:: Model against flat timing of the layout, largest difference over 670 port checks, run r24
    :header-rows: 1
 
    * - Corner
@@ -68,31 +68,33 @@ check times the model the same way.
      - Hold
      - Tolerance
    * - ss_100C_1v60
-     - 17.2 ps
-     - 10.9 ps
+     - 26.4 ps (fails, at ``scan_out[1]``)
+     - 12.2 ps
      - 25 ps
    * - tt_025C_1v80
-     - 13.6 ps
-     - 5.7 ps
+     - 16.5 ps
+     - 6.2 ps
      - 25 ps
    * - ff_n40C_1v95
-     - 9.9 ps
-     - 3.1 ps
+     - 12.8 ps
+     - 3.3 ps
      - 25 ps
 
 The largest differences are on register-to-port paths, where the model is pessimistic, because the top's cell
-derate of 1.113 also falls on the block's nets inside a delay arc, which the layout derates by 1.05. Port-to-register
-paths agree within 11 ps at every corner (10.9 ps at ss, and under the 7.2 ps and 5.8 ps of the 40 largest
-differences at tt and ff).
+derate of 1.113 also falls on the block's nets inside a delay arc, which the layout derates by 1.05. This layout's
+longer clock wires put one port at ss past the tolerance, on the pessimistic side, and the item is open in the
+block's pending list. On r22 port-to-register paths agreed within 11 ps at every corner; the split was not read on
+r24.
 
-On the r22 views every check refuses its damaged copy (``make views-faults``). The Liberty check's damage scales
-the first setup arc of an input (``ghost_in_last``) by 1.2 and lengthens it by 0.1 ns, since that arc is about
-0.1 ns long and scaling alone moved the r15 model by only 19.6 ps, within the tolerance.
+On the r22 views every check refused its damaged copy (``make views-faults``), and that run was not repeated on
+r24. The Liberty check's damage scales the first setup arc of an input (``ghost_in_last``) by 1.2 and lengthens it
+by 0.1 ns, since that arc is about 0.1 ns long and scaling alone moved the r15 model by only 19.6 ps, within the
+tolerance.
 
 Outline and pins
 ----------------
 
-The bounding box is 2,913.64 x 1,822.40 um (5.310 mm2), and the notch spans (1,456.82, 0) to (2,913.64, 911.20) um,
+The bounding box is 2,781.16 x 1,740.80 um (4.841 mm2), and the notch spans (1,390.58, 0) to (2,781.16, 870.40) um,
 half of each side. The LEF's size is the bounding box. Its obstructions cover the L on every layer the block uses
 (nwell, pwell, li1 and met1 to met5), less a spacing's width around each pin, and nothing lies in the notch on any
 layer. The block's own placement and routing blockages in the notch stay in its layout and do not appear in the
@@ -114,43 +116,43 @@ instances, and the overlap check of the top's floorplan is expected to flag them
      - met2
      - 105
      - register port, ``clk``, ``reg_clk``, resets, ``scan_en``, ``test_mode``, scan chains
-   * - notch's north edge (y = 911.2 um)
+   * - notch's north edge (y = 870.4 um)
      - met2
      - 68
      - corrected output
-   * - notch's west edge (x = 1,456.82 um)
+   * - notch's west edge (x = 1,390.58 um)
      - met3
      - 67
      - ghost bins
 
-The ports and their timing are given in JSC interface, section Ports. The corrected output leaves at the notch's
-inner corner, from x = 1,477.75 to 1,601.03 um, and the ghost-bin pins run along the notch's west edge from
-y = 50.66 to 858.50 um. The spectral block's pins for them therefore belong on its north edge near its northwest
-corner and along its west edge. ``clk`` is on the north edge at x = 755.09 um, in the 62 um gap between lane 1's two
-macros, and its only load is the tree's root inverter (``clkinv_16``) beside the pin. The other north pins lie from
-x = 1,619.43 to 1,714.19 um, between lanes 1 and 2. Only met5 is free for top wiring over the block, and there only
+The ports and their timing are given in JSC interface, section Ports. The sample and metrology inputs enter on the
+west edge from y = 1,103.30 to 1,239.30 um, across the channel between lane 0's macros. The corrected output leaves
+at the notch's inner corner, from x = 1,411.51 to 1,534.79 um, and the ghost-bin pins run along the notch's west
+edge from y = 75.14 to 793.22 um. The spectral block's pins for them therefore belong on its north edge near its
+northwest corner and along its west edge. ``clk`` is on the north edge at x = 1,260.63 um, in the 74 um channel
+between lane 1's two macros, and its only load is the tree's root inverter (``clkinv_16``) beside the pin. The other
+north pins lie from x = 1,727.99 to 1,822.75 um, between lanes 1 and 2. Only met5 is free for top wiring over the block, and there only
 on the supply stripes.
 
 Power
 -----
 
 The supply pins are ``VDD`` and ``VSS`` at 1.8 V, and the SRAMs' ``vccd1`` and ``vssd1`` are joined to them inside.
-Each pin is a set of horizontal met5 stripes, 1.6 um wide, 70 for VDD and 68 for VSS. The regular stripes, 66 of each
+Each pin is a set of horizontal met5 stripes, 1.6 um wide, 65 for each net. The regular stripes, 63 of each
 net, lie at a pitch of 27.2 um, with VDD centred at y = 38.08 um + k x 27.2 um and VSS 13.6 um lower, in block
-coordinates. Over each of two turned SRAM pairs a further VDD and VSS pair, 3.4 um apart, lies at y = 576.98 and
-573.58 um and at y = 1,025.78 and 1,022.38 um. VDD also has two short pieces at y = 18.70 um below the ghost-bin SRAM,
-from x = 877.80 to 1,042.24 um and from x = 1,122.06 to 1,205.08 um. Stripes above the notch run from x = 10.12 to
-2,903.52 um, and those beside it from x = 10.12 to 1,455.22 um, 1.6 um short of the notch. No grid enters the
+coordinates. Over the turned SRAMs a further VDD and VSS pair, 3.4 um apart, lies at y = 46.58 and 43.18 um over the
+bins macro and at y = 1,025.78 and 1,022.38 um over lanes 1 and 2. Stripes above the notch run from x = 10.12 to
+2,771.04 um, and those beside it from x = 10.12 to 1,388.98 um, 1.6 um short of the notch. No grid enters the
 notch.
 
 The LEF leaves a band free on met5 along every stripe, 1.6 um either side of it and on to the edges of the L. The
 top's met5 straps join the block over those bands. They must have the block's width, pitch and offset, so the block is
 placed at a y where its regular stripes fall on the top's strap positions, and each strap must run over its stripe's
-whole length. The turned SRAM pairs and the two short VDD pieces lie off that pitch. They are joined to the rest of
+whole length. The two pairs over the turned SRAMs lie off that pitch. They are joined to the rest of
 the grid inside the block, but the IR figures below take them as fed as well. The top's met4 does not reach the block,
 since met4 is closed over the L.
 
-.. list-table:: Static IR drop, run r22
+.. list-table:: Static IR drop, run r24
    :header-rows: 1
 
    * - Rail
@@ -158,17 +160,17 @@ since met4 is closed over the L.
      - Limit for the rail
      - Left for the top
    * - VDD
-     - 0.048% (0.86 mV)
+     - 0.047% (0.85 mV)
      - 2% (36 mV)
      - 1.95%
    * - VSS
-     - 0.043% (0.77 mV)
+     - 0.048% (0.86 mV)
      - 2% (36 mV)
-     - 1.96%
+     - 1.95%
 
 The drops add, so the top's grid, package and pads must keep their own drop at the block's pins within what is left.
-The block's figures take ideal supplies over the whole length of all 70 VDD and 68 VSS pin shapes and the sign-off
-power of 152.8 mW (85 mA). A top that joins the stripes only at their ends raises the block's share, and that case
+The block's figures take ideal supplies over the whole length of all 65 VDD and 65 VSS pin shapes and the sign-off
+power of 149.9 mW (83 mA). A top that joins the stripes only at their ends raises the block's share, and that case
 has not been analysed. The SRAMs have no power view, and the power figure takes 5 mW for each of them on top of their
 Liberty clock energy, so it is an estimate.
 
@@ -185,22 +187,23 @@ Clocks and resets
    * - ``clk``, core
      - 12.0 ns
      - 40.0 ns
-     - 3.346, 1.888, 1.283 ns
+     - 3.687, 2.088, 1.419 ns
    * - ``reg_clk``, register port, asynchronous to ``clk``
      - 50.0 ns
      - 40.0 ns
-     - 0.759, 0.431, 0.296 ns
+     - 0.901, 0.500, 0.335 ns
 
 Insertion is the latest register or SRAM clock pin with the derates, from an input driven by
-``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.523 ns at ss, 0.279 ns at tt and 0.183 ns at ff, and its
-insertion meets the 3.5 ns goal of JSC specification, section Clock tree (3.03 ns at ss without the derates). The
-earliest ``clk`` sink is the core reset synchronizer, whose branch is evened out to 0.2 ns before the latest register.
-The Liberty models give the latency as clock-tree path arcs by input slew, without the derates (2.64 to 3.01 ns for
+``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.429 ns at ss, 0.248 ns at tt and 0.177 ns at ff. Its insertion
+at ss misses the 3.5 ns goal of JSC specification, section Clock tree, by 0.19 ns (3.33 ns without the derates),
+which the block's pending list records. The earliest ``clk`` sink is in the timing model's context registers. The
+Liberty models give the latency as clock-tree path arcs by input slew, without the derates (2.43 to 3.33 ns for
 ``clk`` at ss from an ideal edge), and the top balances its own registers on the block's ports to them. Each clock
 must reach its pin within the clock-path transition limit of 0.40 ns.
 
-Inside the block, no pin of the ``clk`` tree exceeds that limit: the largest slew at ss is 0.387 ns, at a trunk
-repeater's input, and the register and SRAM clock pins see at most 0.170 ns at ss.
+Inside the block, 12 pins of the ``clk`` tree exceed that limit at ss, at the root's output and the inputs of the
+first-halving inverters and their twins (at most 0.413 ns); the register and SRAM clock pins see at most 0.168 ns at
+ss.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is synchronized inside in its own domain. Each
 must be held low for at least 200 ns (four ``reg_clk`` cycles), alone or with the other. Either may be asserted alone,

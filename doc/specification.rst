@@ -511,14 +511,88 @@ Standard cells take 46% of the core area that the macros leave free. The planned
      - half of each side
      - 1,320 x 825 um
 
-The outline is corrected to the cell area that synthesis measures. The frozen RTL synthesizes to 0.527 mm2, so
-the 46% outline is 2,701.2 x 1,688.2 um, a bounding box of 4.557 mm2 with a core L of 3.331 mm2. The macros fill
-two thirds of that L, and the quarter is narrower than two 512x32 macros in either direction.
+The outline is corrected to the cell area that synthesis measures. The frozen RTL synthesized to 0.527 mm2, which
+set the locked goal: the 46% outline of 2,701.2 x 1,688.2 um, a bounding box of 4.557 mm2 with a core L of
+3.331 mm2. Synthesis reads the layout's transition aim, and at 0.70 ns it gives 0.523 mm2 (49,979 cells), whose 46%
+outline is 2,696.8 x 1,685.5 um. The macros fill two thirds of that L, and the quarter is narrower than two
+512x32 macros side by side in either orientation.
+
+Arrangements in the L
+~~~~~~~~~~~~~~~~~~~~~
+
+Inside its 10 um margin the L at the 46% outline has three parts: the band north of the notch, 2,677 um long and
+823 um high; the block west of the notch, 1,328 um wide and 842 um high; and the west part, which spans both at
+their full height of 1,665 um. A 512x32 macro is 683.1 x 416.5 um and the template macro 479.8 x 397.5 um. Each macro
+also needs the routing room of its sides (next section), 55 um across a turned macro's long sides and 48 um across
+its short ones, and up to 7 um a side for the snap to the grid.
+
+* The band and the block each take one row of macros, since two unturned rows need 833 um before any room.
+* A column over the west part's full height takes two turned macros (1,366 um) or three unturned ones (1,250 um).
+* Rows alone hold the eight macros only if the band takes six turned macros (2,499 um of its 2,677) or the block
+  three (1,231 um of its 1,328 with the template macro), which leaves 30 and 32 um of room a macro.
+* Three unturned macros in a column at the west edge take 751 um with the input strip and their short rooms. The
+  band east of the column then takes four turned macros and the block one, which is eight. At this outline the
+  band has 1,926 um for four macros of 1,666 um, their snap and the register port's 60 um gap, which leaves 36 um
+  of read and write room a macro against the 55 um that they need.
+* A single column of two turned macros leaves the band room for five turned macros and the block for two, which
+  is seven with the column.
+* Three unturned and two turned macros in two columns leave about 1,440 um of band east of them, which takes two
+  turned macros and the turned template macro with a few um to spare, and only with no gap for the register port
+  or without the snap room across.
+
+So no arrangement holds the eight macros at the 46% outline with the rooms that their pins need and the 7 um of
+snap room that the search keeps on every side, whichever way the units are assigned to the places. A macro moves by
+up to 7 um upright in the snap but only by one site across, so that room is not needed on a turned macro's long
+sides, and without it and without the input strip the column arrangement fits the locked outline (2,697.4 x
+1,686.4 um, 4.549 mm2). That and three outlines between it and the chosen one were placed and globally routed: at
+4.549 mm2 global routing closed but a path in lane 2 missed by 2.7 ns at ss on a detoured net, at 4.573 and
+4.696 mm2 global routing overflowed, and at 4.622 mm2 setup missed by 4.9 ns. The release keeps the snap room and
+the strip. The floorplan script searches each arrangement for its smallest legal outline at 1.6:1 and prints the
+table below, with 30 um of read room and the snap room on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Places
+     - Smallest legal outline
+     - Bounding box
+   * - architecture (three rows in the west wing)
+     - ghost band in the south, lane 0 turned in the middle, lane 1 unturned along the north edge, lane 2 turned at
+       the band's east end
+     - 2,733.3 x 1,710.9 um
+     - 4.676 mm2
+   * - column
+     - templates and lane 0 in the west column, bins against the notch's west-facing edge, lanes 1 and 2 as turned
+       pairs along the band
+     - 2,781.2 x 1,740.8 um
+     - 4.841 mm2
+   * - split
+     - lane 0 and one of lane 1's macros in the west column, bins against the notch, the other lane 1 macro, the
+       templates and lane 2 along the band
+     - 2,762.8 x 1,727.2 um
+     - 4.772 mm2
+   * - column with the bins
+     - bins and lane 0 in the west column, templates against the notch, lanes 1 and 2 along the band
+     - 2,781.2 x 1,740.8 um
+     - 4.841 mm2
+
+The three-row arrangement is legal at the smallest outline, but its two horizontal channels carry every signal
+between the west wing and the rest of the L, and below 104 um each they overflowed global routing (758 nets for 543
+tracks at 82 and 88 um, run a3). At 104 um the outline is 5.310 mm2 (flow run r22). The column arrangement carries
+the west part's traffic through the west column's two channels, which the column's spare height widens to over
+200 um each, and along the band's south side. With these rooms the smallest legal outline is 4.676 mm2, for the
+three-row arrangement, which does not route below 5.310 mm2; without the snap room across it is 4.549 mm2, for the
+column. The split arrangement is legal at 4.772 mm2 but overflowed global routing twice, and the column is the
+smallest outline that routed and timed, at 4.841 mm2, which the release keeps (the run record *Outline recovery*
+gives each attempt).
 
 Routing room by macro side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each side of a 512x32 macro carries mainly one kind of pin, and the room left beside it follows from that kind.
+Each side of a 512x32 macro carries mainly one kind of pin, and the room beside it follows from those pins alone.
+The lane's interpolation logic does not belong in that room: given 80 um, it filled the channel between a lane's read
+sides (174 um) and drew the lane's traffic into it.
 
 .. list-table::
    :header-rows: 1
@@ -528,27 +602,27 @@ Each side of a 512x32 macro carries mainly one kind of pin, and the room left be
      - Room
    * - north (read side)
      - ``dout1`` (32), two read address bits, ``clk1``
-     - 80 um, which holds the capture registers and carries the read data to the lane
+     - 30 um: the 32 capture registers in one row (2.7 um) along an unturned macro or one column (9.7 um) along a
+       turned one, 4 um of row halo, and the 32 read-data nets along the side at about 2.4 free tracks an um on
+       met2 and met4 (13 um)
    * - south (write side)
      - ``din0`` (32), ``wmask0`` (4), two write and two read address bits (``dout0`` is unused)
-     - 25 um
+     - 25 um: 36 data and mask nets (15 um of tracks) and the row halo
    * - west and east (short sides)
      - seven write address bits, ``csb0``, ``web0`` and ``clk0``, or five read address bits and ``csb1``
      - 24 um
+   * - register port gap
+     - the 104 pins of the register port, clocks, resets and test ports on the north edge at 0.92 um
+     - 60 um between lanes 1 and 2, which with their write rooms and snap leaves 124 um for 96 um of pins
+   * - input strip
+     - sample and metrology inputs (101 pins) on the west edge
+     - 20 um between the edge and the west column's short rooms
 
 The 256x32 template macro has the same sides, except that its ``clk0`` is on the write side. Two facing sides leave
-the sum of their rooms between them, so two short sides are 48 um apart and a lane's two read sides 160 um, and a
+the sum of their rooms between them, so two short sides are 48 um apart and a lane's two read sides 60 um, and a
 side against the core edge keeps its own room. The core stands 10 um inside the die, and each macro is then moved
 onto the grid that its supply pins and routing need (turned macros to the met5 strap pairs, unturned ones to a 6.9 um
 grid at their top edge), by up to 7 um, which the outline search allows for.
-
-The west wing stacks three rows of macros (the ghost band, lane 0 and lane 1), so every signal between the west
-wing and the rest of the L runs in the two horizontal channels between those rows. With 70 um of read room and
-12 um of short room those channels were 82 and 88 um high, and global routing counted 758 nets across the west
-wing's edge against 543 tracks (run a3). At 80 and 24 um they are 104 um high each, and global routing closes
-(run a4). The smallest legal outline for these rooms is 2,913.6 x 1,822.4 um, a bounding box of 5.310 mm2 that is
-16.5% over the 46% outline, with a core L of 3.884 mm2 and 1.701 mm2 left free. The cells of synthesis take 31.0%
-of that free area. The run record *Floorplan, clock tree and closure* gives every outline that was tried.
 
 Macro arrangement and regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -558,16 +632,19 @@ Macro arrangement and regions
 
    * - Region
      - Content
-   * - south band of the west wing
-     - ghost fit: template macro in the southwest corner, bins macro against the notch's west-facing edge
+   * - west column
+     - template macro in the southwest corner, lane 0's two macros above it, unturned, read sides facing; the
+       column's spare height widens its two channels to about 200 um each
    * - west strip
-     - input register and beat routing beside their pins, in a placement region
-   * - middle of the west wing
-     - lane 0: its two macros turned 90 degrees, read sides facing across 160 um
-   * - north edge, west and centre
-     - lane 1: its two macros unturned and flipped, read sides facing south
-   * - east end of the north wing
-     - lane 2: its two macros turned 90 degrees, read sides facing across 160 um
+     - input register and beat routing in the channel between lane 0's macros, beside their pins
+   * - against the notch's west-facing edge
+     - bins macro, turned, read side facing west, write side facing its pins on the notch
+   * - block between the column and the bins
+     - ghost fit, timing model and metrology, placed freely between their units
+   * - along the north edge
+     - lanes 1 and 2, each a turned pair with its read sides facing across 60 um, 60 um apart
+   * - south of the band, over the notch
+     - the lanes' interpolation logic and the output queue, placed freely
    * - beside each read side
      - the macro's capture registers, in a placement region along the read pins
    * - notch's north-facing edge, at its inner corner
@@ -575,7 +652,8 @@ Macro arrangement and regions
    * - under the north edge between lanes 1 and 2
      - register port, in a placement region at its pins
 
-The macros stand as follows in the chosen outline (lower left corner of the placed macro, DEF orientation).
+The macros stand as follows in the chosen outline of 2,781.2 x 1,740.8 um (lower left corner of the placed macro,
+DEF orientation).
 
 .. list-table::
    :header-rows: 1
@@ -585,28 +663,28 @@ The macros stand as follows in the chosen outline (lower left corner of the plac
      - x, y (um)
    * - ``u_ghost.u_templates.u_macro`` (256x32)
      - R0
-     - 40.94, 44.90
+     - 61.18, 44.90
    * - ``u_ghost.u_bins.u_macro``
-     - R0
-     - 732.78, 39.66
-   * - ``u_lane_0.u_macro_a.u_macro``
-     - R270
-     - 133.40, 571.35
-   * - ``u_lane_0.u_macro_b.u_macro``
      - R90
-     - 724.04, 571.35
+     - 931.96, 40.95
+   * - ``u_lane_0.u_macro_a.u_macro``
+     - R0
+     - 61.18, 646.86
+   * - ``u_lane_0.u_macro_b.u_macro``
+     - MX
+     - 61.18, 1,281.66
    * - ``u_lane_1.u_macro_a.u_macro``
-     - MX
-     - 40.94, 1,364.46
+     - R270
+     - 807.30, 1,020.15
    * - ``u_lane_1.u_macro_b.u_macro``
-     - MX
-     - 786.14, 1,364.46
+     - R90
+     - 1,297.66, 1,020.15
    * - ``u_lane_2.u_macro_a.u_macro``
      - R270
-     - 1,864.38, 1,020.15
+     - 1,838.16, 1,020.15
    * - ``u_lane_2.u_macro_b.u_macro``
      - R90
-     - 2,455.02, 1,020.15
+     - 2,328.98, 1,020.15
 
 A placement region is closed to every cell that it does not hold, so each is sized to its cells at 45% of its rows
 and anchored at its pins. The regions hold the cells during global placement and are removed before the repairs
@@ -622,11 +700,11 @@ short side carries a soft placement blockage.
 Pins
 ~~~~
 
-Sample and metrology inputs are on the west edge, the register port, clocks, resets and test ports on the north edge,
-the corrected output on the notch's north-facing edge at its inner corner and the ghost bins on the notch's
-west-facing edge. The ``clk`` pin sits in the 62 um gap between lane 1's two macros, where the farthest clock sinks
-(the template macro in the southwest corner and the east end of lane 2) are 2.5 to 3.0 mm away along the channels,
-against 3.4 mm from the gap between lanes 1 and 2.
+Sample and metrology inputs are on the west edge, across the channel between lane 0's macros, where their nets
+cross the west column. The register port, ``reg_clk``, the resets and the test ports are on the north edge between
+lanes 1 and 2, the corrected output on the notch's north-facing edge at its inner corner and the ghost bins on the notch's
+west-facing edge beside the bins macro. The ``clk`` pin sits in the channel between lane 1's two macros, near the
+middle of the band.
 
 Routing and power grid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -639,6 +717,20 @@ them.
 
 Static IR drop is limited to 2% a rail. The sign-off estimate takes each macro's Liberty clock energy (13.8 pJ an edge,
 about 4.6 mW at full rate) and adds the 5 mW of the requirements, so the straps are sized for about 9.6 mW a macro.
+The logic takes about 76 mW over 1.35 mm2, or 0.056 W/mm2, which at four times the average density and 1.60 V is
+0.14 uA an um2. A met1 rail (0.48 um wide, about 0.26 ohm an um) serves a 2.72 um strip of cells, so it carries
+0.38 uA an um, and between two met4 straps a pitch p apart it drops 0.38 uA x 0.26 ohm x p^2 / 8 at its middle.
+A quarter of the budget (8 mV) allows p up to about 800 um, and the met5 straps and the vias take the rest of the
+budget with a wide margin (sign-off read 0.048% on the grid of 27.14 um, run sf11).
+
+So the met4 pitch follows from the channels and not from IR. The rows of every channel must cross a strap of each
+supply. Between macros the narrowest channels with rows are about 63 um (a write room, a short room and the snap),
+so the met4 straps stand 54.28 um apart, twice the kit's pitch. The rooms against the core's edges are narrower
+(26 to 51 um), and there the grid adds a strap along the core's edge. Each strap with its spacing takes about three of met4's tracks
+(0.92 um apart), and its via stacks to the rails cut about four of met2's (0.46 um) at every rail, so the grid of
+27.14 um took about 20% of met4's tracks and 14% of met2's in every channel, and the grid of 54.28 um takes 10%
+and 7%. The met5 straps carry no signal and keep
+their pitch of 27.2 um.
 
 Clock tree
 ----------
@@ -697,7 +789,7 @@ depends on the repeaters of its branch, so the script counts them: a gate whose 
 script stops if any leaf would then drive its registers with an inverted clock.
 
 The clock-pin slew at the typical corner is held to 150 ps by sign-off, which is about 0.23 ns at the slow corner.
-A leaf with 24 registers and 200 um of wire gives 0.17 to 0.19 ns at typical, and a register more than 120 um from
+A leaf with 24 registers and 200 um of wire gives 0.17 to 0.19 ns at the slow corner, and a register more than 120 um from
 its group gets a leaf of its own. Every other pin of the tree is held to 0.40 ns at every corner. Routed trunk nets
 carry 10 to 40% more capacitance than their placement estimates, so trunk nets are built to 0.30 ns on the
 estimates, and a net with more than 1,000 um of wire is split.
@@ -706,13 +798,20 @@ Insertion delay at the slow corner follows from the number of cells from the por
 each at ss_100C_1v60 with the 1.113 late derate. From the kit's Liberty, an inverter stage is much faster than a
 buffer stage with the same load: at an input slew of 0.2 ns and a load of 0.2 pF, ``clkinv_16`` takes 0.27 ns where
 ``buf_16`` takes 0.43 ns and ``clkbuf_16`` 0.48 ns, since a buffer is two stages with a small first one. The ``clk``
-port with its ``buf_2`` driving cell reaches the root's input at about 0.26 ns. A register is eight to ten cells
+port with its ``buf_2`` driving cell reaches the root's input at about 0.27 ns, with 0.36 ns of slew. A register is eight to ten cells
 from the port: the root, the first-halving inverter and its head, up to three repeaters, the second and third
 halvings, a tap or a gate with its inverter, and a leaf. With trunk nets of 0.15 to 0.35 pF each inverter stage
-takes 0.25 to 0.40 ns with the derate, so the latest register arrives at about 3.1 ns on placement estimates, and
-the routed wires add about 8% (3.35 ns at ss in run r22). The buffer tree of the earlier layouts, with 0.4 to 0.6 ns
-a stage, put the latest register at 5.79 ns. The clock pin sits in the gap between lane 1's macros, 2.5 to 3.0 mm
-along the channels from the farthest sinks, against 3.4 mm from the gap between lanes 1 and 2.
+takes 0.25 to 0.48 ns with the derate, so the latest register arrives at about 3.1 ns on placement estimates, and
+the routed wires add about 8% (3.35 ns at ss in run r22, on the three-row floorplan). The buffer tree of the
+earlier layouts, with 0.4 to 0.6 ns a stage, put the latest register at 5.79 ns. On the west-column floorplan the
+clock pin sits in the channel between lane 1's macros, near the middle of the band, and the farthest sinks (the
+template macro and the ghost fit's gated registers in the southwest) are about 2.9 mm away along the channels. The
+trunk runs 400 um down that channel before its first branch, the root's net reads 0.41 ns of slew once routed, and
+the gated registers of the ghost fit are ten cells from the port with two repeaters. The latest register then
+arrives at 3.42 ns on placement estimates and 3.69 ns routed (run r23), over the 3.5 ns limit. The same flow on the
+three-row floorplan gave 3.30 ns on placement estimates and 3.59 ns in the flow's routed report (run y1), against
+3.09 and 3.49 ns in run r22, so the tree needs fewer stages on its longest branches whichever floorplan is used.
+The target is open.
 
 Skew is at most 0.6 ns with the macros' clock pins counted, measured as the spread of the latest arrivals at ss with
 the derates and at the other corners without aging. Taps and gates that come early are evened out with delay cells:
@@ -721,10 +820,31 @@ gap is left to the next of up to six rounds. A delay cell that makes its branch 
 load at more than 0.30 ns, is taken out again. After routing, two more rounds on the extracted wires, at 1.5 and
 then 1.2 times a cell's delay, take up what routing changed.
 
+Reset and scan enable distribution
+----------------------------------
+
+The core reset reaches 3,233 asynchronous reset pins and synchronous reset gates across the whole die (registers
+of the datapath pipelines take no reset). Left to the repairs it became a chain of buffers, up to 28 deep, and its
+paths closed only with the synchronizer's clock branch set 0.2 ns early. The flow builds it as a tree after global
+placement, ahead of the repairs, which then leave it alone.
+
+The tree starts at the core reset synchronizer's test mux and takes the loads that the buffers and inverters
+already on the net reached, each with the polarity that it saw. Loads that took the reset inverted (the four
+synchronous reset gates of the SRAM select and write-enable registers) get an ``inv_4`` for each cluster of them,
+which then hangs on the tree like any load. The loads are split into clusters of at most 32 within 150 um, each driven by a ``buf_8`` at its centroid,
+and the levels above are split until no net carries more than 1,200 um of wire from its ``buf_16``. A branch longer
+than 600 um gets ``buf_16`` repeaters in equal steps. The top buffer stands at the source. The tree has about 240 cells in seven levels and 4 ns from the mux to the
+farthest load at ss, so the synchronizer's branch of the clock tree is evened out like every other.
+
+``scan_en`` reaches 10,937 scan flops and clock gates and takes about 1,200 buffers from the placer. The same tree
+for it had 720 cells, but its 4.9 ns put the clock gates' test enables 1.7 ns late in the flow, which times
+``scan_en`` into the core clock at 4.8 ns to repair the shift paths' hold, and a kept tree cannot be repaired. It is
+left to the placer.
+
 Figures as built
 ----------------
 
-Flow run r22 at commits b0f9071 and 47484e3, with sign-off run sf11 and the own scripts on its layout, gives:
+Flow run r24 at commit 87a39f9, with sign-off run sf13 and the own scripts on its layout, gives:
 
 .. list-table::
    :header-rows: 1
@@ -732,21 +852,21 @@ Flow run r22 at commits b0f9071 and 47484e3, with sign-off run sf11 and the own 
    * - Figure
      - Value
    * - standard cells
-     - 50,416 at synthesis, 70,237 in the routed report with scan, clock tree and repair
+     - 49,979 at synthesis, 67,424 in the routed report with scan, clock tree, reset tree and repair
    * - outline
-     - 2,913.6 x 1,822.4 um, bounding box 5.310 mm2; cells at 44.3% of the free core
+     - 2,781.2 x 1,740.8 um, bounding box 4.841 mm2; cells at 54.3% of the free core
    * - setup at ss_100C_1v60 with the end-of-life derate
-     - +0.074 ns in function mode, +0.378 ns in shift mode
+     - +0.278 ns in function mode and in shift mode
    * - hold at ff_n40C_1v95
-     - +0.032 ns
+     - +0.051 ns
    * - ``clk`` insertion at ss, tt, ff
-     - 3.346 ns (3.027 ns without derates), 1.888 ns, 1.283 ns
+     - 3.687 ns (3.334 ns without derates), 2.088 ns, 1.419 ns; over the limit at ss
    * - ``clk`` skew at ss, tt, ff
-     - 0.523 ns, 0.279 ns, 0.183 ns
+     - 0.429 ns, 0.248 ns, 0.177 ns
    * - clock-tree slew at ss
-     - at most 0.387 ns; clock pins at most 0.170 ns (108 ps at tt)
+     - at most 0.413 ns, over the limit at 12 pins; clock pins at most 0.168 ns (104 ps at tt)
    * - static IR drop
-     - 0.048% on VDD, 0.043% on VSS
+     - 0.047% on VDD, 0.048% on VSS
 
 Order of events
 ---------------
