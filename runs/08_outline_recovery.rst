@@ -169,7 +169,8 @@ The tree stage stops when it finds no source or no loads: given ``u_core_reset.n
 
 The same tree for ``scan_en`` (trial tr2) took its 10,937 loads with 761 cells in place of the placer's 1,210,
 but its 4.9 ns from the pin put the clock gates' test enables 1.7 ns late in the flow's timing (run o7, 575
-failing endpoints after the tree stage), and a kept tree cannot be repaired. ``scan_en`` is left to the placer.
+failing endpoints after the tree stage; run o8, the same at 20 um read rooms, was stopped with it), and a kept tree
+cannot be repaired. The tree stage now lets a clock gate copy join a kept net, on which o7 and o8 had first stopped. ``scan_en`` is left to the placer.
 
 Cells the flow adds
 -------------------
@@ -212,7 +213,8 @@ fails on any added cell that no naming rule places, and was seen to: on the rele
 Synthesis itself went from 50,416 cells (527,312 um2) to 49,979 (522,839 um2), since it reads the flow's
 transition aim. The placer's buffering is the largest share in both. It comes from the placer's timing-driven
 pass, which repairs slew, load and fanout as it places: at the 0.60 ns aim it took 88,818 um2, and at 0.75 ns
-64,967 um2 on the same placement (trial x75). Of its buffers in r22's placement, 45% sit on nets that reach over
+64,967 um2 on the same placement (trial x75). Keeping the placer's repairs virtual (trial p1) did not help: the
+same buffers then came from the repair of detailed placement, and the placed area stayed within 1%. Of its buffers in r22's placement, 45% sit on nets that reach over
 500 um from driver to farthest load, mostly within one unit (the lanes' and the output queue's wide nets of about
 130 loads) and on ``scan_en`` (1,260) and the core reset (371). The 0.70 ns aim, the reset tree and the column's
 shorter paths took 1,959 cells and 11,557 um2 off; with synthesis, the cells in the routed layout fell from

@@ -124,6 +124,7 @@ o4,97093b7,global route,0.323,0.000,0.150,0,,4841443,"column, spare height into 
 o5,97093b7,global route,0.530,,,11168,,4787311,"split as o4: 1,474 nets across the block's north edge against 1,242 tracks"
 o6,97093b7,global route,-1.360,,,0,,4841443,column with the bins as o4: closes; lane 1's channel registers to its east macro 1.36 ns short
 o7,97093b7,clock tree,-2.079,-586.952,,,,4841443,"o4 with core reset and scan_en trees: scan_en into the clock gates' test enables up to 1.7 ns late, 575 failing endpoints; stopped"
+o8,97093b7,clock tree,,,,,,4787311,o7's trees with 20 um read rooms: the tree stage stopped on a clock gate copy joining a kept scan_en tree net; after the fix in cts.tcl it was stopped with o7
 o9,97093b7,detailed route,0.276,0.000,0.047,0,0,4841443,"column with the reset tree, grid 54.28 um: own scripts: clk insertion 3.687 ns at ss (3.334 without derates), skew 0.429 ns; 67,424 cells"
 o10,97093b7,global route,-0.006,-0.006,,0,,4696429,"o9 with 20 um read rooms: closes, 139% at lane 1's channel"
 o11,97093b7,global route,-2.735,-49.625,,0,,4548963,"read 28 um, no input strip, snap room 0.5 um across: the locked outline; 19 gcell edges short of tracks; lane 2's cells split round its west macro"
