@@ -101,21 +101,32 @@ proc unpad {pad} {
 # rounds of evening out toward the latest register of the tree as it stands; each delay cell loads the trunk
 # a little, which made the latest register 0.1 ns later in each round when the aim followed it (run t21);
 # the parasitics are estimated from placement in the tree stage, and the caller extracts them after routing
+# the latest arrival at a register or macro clock pin behind the loads of a net
+proc tree_latency {net} {
+  set latest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getFirstOutput] ne "NULL"} {
+      set latest [expr {max($latest, [branch_latency $iterm])}]
+    }
+  }
+  return $latest
+}
+
 proc even_out_tree {rounds {estimate 1}} {
-  set root [$::balance_block findInst clk_trunk_root]
+  set root [[$::balance_block findBTerm clk] getNet]
   if {$estimate} {
     estimate_parasitics -placement
   }
-  set target [branch_latency [$root findITerm A]]
+  set target [tree_latency $root]
   set added_cells {}
   for {set round 0} {$round < $rounds} {incr round} {
     if {$estimate} {
       estimate_parasitics -placement
     }
     set first [expr {$::pads + 1}]
-    set added [even_out [[$root getFirstOutput] getNet] $target]
+    set added [even_out $root $target]
     puts "clock balance round $round: aim [format %.3f $target] ns, latest register at\
-      [format %.3f [branch_latency [$root findITerm A]]] ns, $added delay cells added"
+      [format %.3f [tree_latency $root]] ns, $added delay cells added"
     set round_cells {}
     for {set index $first} {$index <= $::pads} {incr index} {
       lappend round_cells [$::balance_block findInst clk_pad_$index]

@@ -3,7 +3,8 @@
 # and its loads; sourced by flow/cts.tcl once the gate copies are placed
 # the trunk, repeaters and taps are inverters: at ss a clkinv_16 drives 0.2 pF in 0.27 ns where a buf_16
 # takes 0.43 ns, and a buffer tree of eight to thirteen cells a path put clk insertion at 5.74 ns with the
-# derates (run r15); the leaves and the clock gates set each register's clock upright again
+# derates (run r15); the leaves and the clock gates set each register's clock upright again; only the heads at
+# the pin, the first stage, are buffers
 
 set trunk_block [ord::get_db_block]
 set trunk_master [[ord::get_db] findMaster $::env(CTS_TREE_INVERTER)]
@@ -313,14 +314,11 @@ proc buffered {name points loads {spread_split 1} {spread 800}} {
     set buffer [trunk_buffer ${name}[expr {[llength $groups] > 1 ? "_[incr part]" : ""}] $x $y [lmap point $group {lindex $point 0}]]
     lappend inputs [$buffer findITerm A]
   }
-  # a first-halving buffer split by its loads gets one buffer ahead of the parts, so that the root drives
-  # two loads (six drove it at 0.73 ns of slew, run t23)
-  if {!$spread_split && [llength $inputs] > 1} {
-    lassign [branch_point [lmap input $inputs {
-      lassign [$input getAvgXY] found x y
-      list $input $x $y 1 [point_square $x $y]
-    }]] x y
-    set inputs [list [[trunk_buffer ${name}_head $x $y $inputs] findITerm A]]
+  # a first-halving buffer gets a head at the pin ahead of its parts, so that the port drives two loads (six
+  # parts on one net drove it at 0.73 ns of slew, run t23); the heads are the tree's first stage
+  if {!$spread_split} {
+    lassign $::trunk_pin_point x y
+    set inputs [list [[trunk_buffer ${name}_head $x $y $inputs $::trunk_head_master] findITerm A]]
   }
   return $inputs
 }
@@ -381,6 +379,13 @@ proc subtree {points depth} {
 set pin_box [$trunk_port getBBox]
 set trunk_pin_square [free_square [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - $trunk_step}]]
 walk ::trunk_root_steps $trunk_pin_square
+lassign $trunk_pin_square column row
+set trunk_pin_point [list [expr {int(($column + 0.5) * $trunk_step)}] [expr {int(($row + 0.5) * $trunk_step)}]]
+
+# the heads are buffers with a small input, since the port is driven by a weak cell: an inverting root with
+# the input of a clkinv_16 (0.041 pF) at the pin took 0.275 ns to receive the clock and passed it on at
+# 0.36 ns of slew, and with the heads behind it the tree spent two stages at the pin (run r24)
+set trunk_head_master [[ord::get_db] findMaster $::env(CTS_TRUNK_HEAD)]
 
 set trunk_taps 0
 foreach depth {1 2 3} {
@@ -388,11 +393,12 @@ foreach depth {1 2 3} {
 }
 set root_loads [subtree $trunk_sinks 0]
 
-# root at the pin
-lassign $trunk_pin_square column row
-set root [trunk_buffer clk_trunk_root [expr {int(($column + 0.5) * $trunk_step)}] [expr {int(($row + 0.5) * $trunk_step)}] \
-  $root_loads]
-[$root findITerm A] connect $trunk_root_net
+# the heads on the port's net
+set trunk_heads {}
+foreach input $root_loads {
+  $input connect $trunk_root_net
+  lappend trunk_heads [$input getInst]
+}
 
 # leaves behind the clock gates
 set gate_leaves 0
@@ -454,7 +460,7 @@ proc tree_length {points} {
 
 set repeaters 0
 set repeat_steps [expr {int($::env(CTS_TRUNK_BRANCH) / [ord::dbu_to_microns $trunk_step])}]
-set drivers [list $root]
+set drivers $trunk_heads
 while {[llength $drivers]} {
   set driver [lindex $drivers 0]
   set drivers [lrange $drivers 1 end]

@@ -134,6 +134,9 @@ export CTS_SRAM_BUFFER = sky130_fd_sc_hd__buf_16
 # the clk trunk, its repeaters and taps are inverters; an inverted leaf input gets an inverting leaf, and an
 # inverted clock gate input a small inverter of its own, so that every register sees the clock upright
 export CTS_TREE_INVERTER = sky130_fd_sc_hd__clkinv_16
+# the heads at the pin, on the port's own net, are buffers with a fifth of the inverter's input load, since
+# the port is driven by a buf_2
+export CTS_TRUNK_HEAD = sky130_fd_sc_hd__clkbuf_16
 export CTS_LEAF_INVERTER = sky130_fd_sc_hd__clkinv_8
 export CTS_GATE_INVERTER = sky130_fd_sc_hd__clkinv_4
 export CTS_SRAM_INVERTER = sky130_fd_sc_hd__clkinv_8

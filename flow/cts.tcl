@@ -172,10 +172,9 @@ read_sdc $::env(SDC_FILE)
 # reads clock-pin slew at 150 ps at tt; a clock gate over the aim at its output is sized up too (gate copies
 # of the smallest size drove their buffers at 0.53 ns, run r5), and one at the largest size gets a twin as
 # well, since two copies of sdlclkp_4 drove five leaf buffers each at 0.419 ns routed (run r15); a trunk net
-# over CTS_TRUNK_SLEW gets a twin of its inverter, which took insertion at ss from 3.52 to 3.19 ns on
-# placement estimates (run t53), but the root keeps its net alone, since twins of the root loaded the port
-# and reached 1.16 ns of slew (run t55); this comes before the tree is evened out, since a slow leaf makes
-# its branch late
+# over CTS_TRUNK_SLEW gets a twin of its driver, which took insertion at ss from 3.52 to 3.19 ns on
+# placement estimates (run t53); this comes before the tree is evened out, since a slow leaf makes its
+# branch late
 proc larger_cell {master} {
   if {![regexp {^(.*_)(\d+)$} $master -> family size]} {
     return ""
@@ -226,8 +225,13 @@ proc split_loads {net driver} {
   set x [expr {$x / [llength $moved]}]
   set y [expr {$y / [llength $moved]}]
   # a twin in the trunk stands at the branch point of its loads, as the trunk's own cells do, since one at
-  # their mean sent the latest path 300 um back toward the pin (run r18)
-  if {[regexp {^clk_(trunk|tap)_} [$driver getName]]} {
+  # their mean sent the latest path 300 um back toward the pin (run r18); a head's twin stands beside the
+  # head, since the port's weak driver cannot drive a long net (twins at their loads loaded the port to
+  # 1.16 ns of slew, run t55)
+  set input [$driver findITerm A]
+  if {$input ne "NULL" && [llength [[$input getNet] getBTerms]]} {
+    lassign [$driver getLocation] x y
+  } elseif {[regexp {^clk_(trunk|tap)_} [$driver getName]]} {
     lassign [branch_point [lmap load $moved {
       lassign $load iterm load_x load_y
       list $iterm $load_x $load_y 1 [point_square $load_x $load_y]
@@ -246,9 +250,6 @@ for {set round 0} {$round < 4} {incr round} {
     set source [get_full_name [lindex [get_property $clock sources] 0]]
     foreach net [clock_nets [[$block findBTerm $source] getNet] 1] {
       if {[$net getFirstOutput] eq "NULL" || [regexp {^clk_pad_} [[[$net getFirstOutput] getInst] getName]]} {
-        continue
-      }
-      if {[[[$net getFirstOutput] getInst] getName] eq "clk_trunk_root"} {
         continue
       }
       set aim [expr {[drives_sinks $net] || [driven_by_gate $net] ? $::env(CTS_LEAF_SLEW) : $::env(CTS_TRUNK_SLEW)}]
