@@ -15,8 +15,10 @@ if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne ""} {
 
 # cells and nets
 # 5% on-chip variation and 6% end-of-life aging on every late cell delay
-set_timing_derate -late 1.113 -cell_delay
-set_timing_derate -early 0.95 -cell_delay
+set cell_late_derate 1.113
+set cell_early_derate 0.95
+set_timing_derate -late $cell_late_derate -cell_delay
+set_timing_derate -early $cell_early_derate -cell_delay
 set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.95 -net_delay
 

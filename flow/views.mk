@@ -9,8 +9,8 @@ VIEW = $(VIEWS)/$(DESIGN_NAME)
 ROUTED = $(OUT)/9_route.odb
 NOMINAL_TECH_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 VIEW_PYTHON = scripts/views/geometry.py scripts/views/lefdef.py
-# the model's port checks against flat timing of the layout, in ns; the top's cell derate of 1.113 also falls
-# on the nets inside the model's delay arcs, which the layout derates by 1.05, so the model reads up to 24 ps late
+# the model's port checks against flat timing of the layout, in ns; with the outputs compared on their own
+# flat run, what is left is the model's own error, up to 24.6 ps on an input's hold at the slow corner
 LIBERTY_TOLERANCE = 0.025
 
 VIEW_FILES = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_physical.v \
@@ -98,20 +98,27 @@ $(VIEW_WORK)/wrapper.v: $(VIEW).v scripts/views/check_liberty.py
 	$(PYTHON) scripts/views/check_liberty.py wrapper --netlist $< --out $@
 $(VIEW_WORK)/ports_func.sdc: $(VIEW)_func.sdc scripts/views/check_liberty.py
 	$(PYTHON) scripts/views/check_liberty.py sdc --sdc $< --out $@
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/slack_flat_$(corner).txt)
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/slack_flat_$(corner).txt $(VIEW_WORK)/slack_outputs_$(corner).txt)
+# $(call flat_slack,corner,report,net derate)
+flat_slack = VIEW_SIDE=flat VIEW_DEF=$(FINAL).def VIEW_SPEF=$(VIEW)_$(1).spef VIEW_SDC=$(VIEW_WORK)/ports_func.sdc \
+	VIEW_REPORT=$(2) VIEW_NET_DERATE=$(3) VIEW_LIB_FILES="$(CORNER_LIBS_$(ROLE_$(1)))" SIGNOFF_CORNER=$(1) \
+	SIGNOFF_ROLE=$(ROLE_$(1)) openroad -threads $(THREADS) -no_splash -exit flow/views/port_slack.tcl \
+	> $(VIEW_LOGS)/$(notdir $(2:.txt=.log)) 2>&1
 $(VIEW_WORK)/slack_flat_%.txt: $(FINAL).def $(VIEW)_%.spef $(VIEW_WORK)/ports_func.sdc flow/views/port_slack.tcl $(SDC_INPUTS)
-	VIEW_SIDE=flat VIEW_DEF=$(FINAL).def VIEW_SPEF=$(VIEW)_$*.spef VIEW_SDC=$(VIEW_WORK)/ports_func.sdc VIEW_REPORT=$@ \
-		VIEW_LIB_FILES="$(CORNER_LIBS_$(ROLE_$*))" SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(ROLE_$*) \
-		openroad -threads $(THREADS) -no_splash -exit flow/views/port_slack.tcl > $(VIEW_LOGS)/slack_flat_$*.log 2>&1
+	$(call flat_slack,$*,$@,)
+# the model's delay arcs take the top's cell derate on the block's nets too, so outputs have their own flat run
+$(VIEW_WORK)/slack_outputs_%.txt: $(FINAL).def $(VIEW)_%.spef $(VIEW_WORK)/ports_func.sdc flow/views/port_slack.tcl $(SDC_INPUTS)
+	$(call flat_slack,$*,$@,cell)
 # $(call model_slack,liberty,report)
 model_slack = VIEW_SIDE=model VIEW_LEF=$(VIEW).lef VIEW_LIBERTY=$(1) VIEW_WRAPPER=$(VIEW_WORK)/wrapper.v \
 	VIEW_SDC=$(VIEW_WORK)/ports_func.sdc VIEW_REPORT=$(2) \
 	openroad -threads $(THREADS) -no_splash -exit flow/views/port_slack.tcl > $(2:.txt=.log) 2>&1
-# $(call compare_liberty,corner,model slacks,report)
+# $(call compare_liberty,corner,model slacks,report[,flat slacks of the outputs])
 compare_liberty = $(PYTHON) scripts/views/check_liberty.py compare --sdc $(VIEW_WORK)/ports_func.sdc \
-	--flat $(VIEW_WORK)/slack_flat_$(1).txt --model $(2) --corner $(1) --tolerance $(LIBERTY_TOLERANCE) --report $(3)
+	--flat $(VIEW_WORK)/slack_flat_$(1).txt --flat-outputs $(or $(4),$(VIEW_WORK)/slack_outputs_$(1).txt) \
+	--model $(2) --corner $(1) --tolerance $(LIBERTY_TOLERANCE) --report $(3)
 $(VIEW_REPORTS)/liberty_%.pass: $(VIEW)_%.lib $(VIEW).lef $(VIEW_WORK)/wrapper.v $(VIEW_WORK)/slack_flat_%.txt \
-		flow/views/port_slack.tcl scripts/views/check_liberty.py
+		$(VIEW_WORK)/slack_outputs_%.txt flow/views/port_slack.tcl scripts/views/check_liberty.py
 	$(call model_slack,$<,$(VIEW_WORK)/slack_model_$*.txt)
 	$(call compare_liberty,$*,$(VIEW_WORK)/slack_model_$*.txt,$(@:.pass=.txt))
 	touch $@
@@ -120,7 +127,8 @@ $(VIEW_REPORTS)/liberty_%.pass: $(VIEW)_%.lib $(VIEW).lef $(VIEW_WORK)/wrapper.v
 VIEW_FAULTS = $(VIEW_WORK)/faults
 view_fault = if $(2); then echo "views-faults: the $(1) went unnoticed"; exit 1; \
 	else echo "views-faults: the $(1) was caught"; fi
-views-faults: $(VIEW_FILES) $(VIEW_WORK)/wrapper.v $(VIEW_WORK)/slack_flat_$(SLOW_CORNER).txt
+views-faults: $(VIEW_FILES) $(VIEW_WORK)/wrapper.v $(VIEW_WORK)/slack_flat_$(SLOW_CORNER).txt \
+		$(VIEW_WORK)/slack_outputs_$(SLOW_CORNER).txt
 	rm -rf $(VIEW_FAULTS) && mkdir -p $(VIEW_FAULTS)
 
 	$(PYTHON) scripts/views/damage.py lef-move-pin $(VIEW).lef $(VIEW_FAULTS)/moved_pin.lef
@@ -137,6 +145,10 @@ views-faults: $(VIEW_FILES) $(VIEW_WORK)/wrapper.v $(VIEW_WORK)/slack_flat_$(SLO
 	$(call view_fault,scaled setup arc,$(call compare_liberty,$(SLOW_CORNER),$(VIEW_FAULTS)/slack_scaled.txt,$(VIEW_FAULTS)/scaled.txt) \
 		> $(VIEW_FAULTS)/scaled.log)
 	grep '^FAIL .* setup: model .* against layout' $(VIEW_FAULTS)/scaled.log
+	touch $(VIEW_FAULTS)/slack_empty.txt
+	$(call view_fault,empty flat run of the outputs,$(call compare_liberty,$(SLOW_CORNER),$(VIEW_FAULTS)/slack_scaled.txt,$(VIEW_FAULTS)/empty.txt,$(VIEW_FAULTS)/slack_empty.txt) \
+		> $(VIEW_FAULTS)/empty.log)
+	grep '^liberty .*: FAIL, no layout outputs slacks in ' $(VIEW_FAULTS)/empty.log
 
 	$(PYTHON) scripts/views/damage.py netlist-drop $(VIEW).v $(VIEW_FAULTS)/dropped.v
 	$(call view_fault,logical instance left out,$(PYTHON) scripts/views/check_netlist.py --logical $(VIEW_FAULTS)/dropped.v \

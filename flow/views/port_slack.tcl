@@ -17,6 +17,17 @@ if {$::env(VIEW_SIDE) eq "flat"} {
   source constraints/derate.tcl
 }
 
+# outputs' flat run
+# the top's cell derate falls on the wires inside the model's delay arcs, so the outputs are compared with a
+# flat run whose nets take the cell derate too
+if {[info exists ::env(VIEW_NET_DERATE)] && $::env(VIEW_NET_DERATE) eq "cell"} {
+  if {$::env(VIEW_SIDE) ne "flat"} {
+    error "port_slack.tcl: the cell derate on nets is for the flat side only"
+  }
+  set_timing_derate -late $cell_late_derate -net_delay
+  set_timing_derate -early $cell_early_derate -net_delay
+}
+
 set_operating_conditions -analysis_type on_chip_variation
 
 # worst setup and hold slack at each port
