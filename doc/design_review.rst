@@ -526,3 +526,46 @@ specification alone, after the first global routes and before the first full run
      - low
      - Corrected; the ``scan_en`` tree was tried and dropped for that reason.
      - run o7
+
+Clock heads
+-----------
+
+Tracing the latest ``clk`` path of run r24 and the views' report gave the findings below. The runs are recorded in
+*Clock heads and release 1.1*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The root inverter's 0.041 pF input loaded the port's ``buf_2`` driving cell, so the clock reached the root
+       0.275 ns late at 0.36 ns of slew, and the root and the inverting heads spent two stages at the pin:
+       insertion 3.687 ns against 3.5 ns.
+     - high
+     - Each half's head is a ``clkbuf_16`` on the port's own net, with a fifth of the input load, and the root is
+       gone; every branch is one stage shorter with the same parity.
+     - run h1 (3.442 ns), run r25
+   * - 2
+     - The heads' copies took the root's net 400 um down lane 1's read channel, and its 12 pins read 0.413 ns of
+       slew against 0.40 ns.
+     - medium
+     - A head's copy stands beside it at the pin; the port's net stays within 40 um.
+     - run h1 (0.352 ns), run r25
+   * - 3
+     - The Liberty view check compared clock-to-output arcs, which a top derates as a cell, with flat timing that
+       derates the block's wires by 1.05, so a correct model failed at ss by 1.4 ps.
+     - medium
+     - Outputs are compared with a flat run whose nets take the cell derate, inputs with the flat run as
+       before; the check fails on a missing, empty or short slack file.
+     - r24's views (26.4 to 6.8 ps); ``make views-faults``
+   * - 4
+     - After that change the largest difference left is the model's own, 24.6 ps on the hold of
+       ``sample_in_frame_start`` at ss (pessimistic), within the 25 ps tolerance by 0.4 ps.
+     - low
+     - Not changed; the cause in the model was not found. Kept as a weakness.
+     - run h1's views, run r25

@@ -5,7 +5,7 @@ JSC is delivered as a hard block for the processor's top level. It is an L-shape
 quarter is left free for the spectral block, with eight SRAM macros inside, signals on met1 to met4 and a power grid
 on met4 and met5 whose met5 straps are the block's supply pins. The top places it with the spectral block in its
 notch, feeds its two clocks and resets, joins its supply pins with its own met5 grid and times it by its Liberty
-model. The figures below are those of flow run r24 at commit 87a39f9 with sign-off run sf13, and change with the
+model. The figures below are those of flow run r25 at commit 746501f with sign-off run sf15, and change with the
 layout.
 
 Views
@@ -50,17 +50,19 @@ copy of its view, which the check must refuse.
      - port budgets of each mode, constraints of the block in a flat top run
      - read on the layout with no object unmatched
 
-``jsc_physical.v`` holds every cell with its supply pins, 155,539 instances in r24. ``jsc.v`` leaves out the fill,
-decap and tap cells (88,010 of them) and any antenna diode that is on no net, which leaves 67,529 instances. The 97
-antenna diodes of r24 are all connected and stay in both. The SPEF views are extracted as sign-off extracts them, with
-the same rules and cut resistances. All 71,053 nets of two pins or more are annotated in each.
+``jsc_physical.v`` holds every cell with its supply pins, 155,236 instances in r25. ``jsc.v`` leaves out the fill,
+decap and tap cells and any antenna diode that is on no net (87,219 of them), which leaves 68,017 instances. The SPEF
+views are extracted as sign-off extracts them, with the same rules and cut resistances. All 71,570 nets of two pins
+or more are annotated in each.
 
 The Liberty models are written in function mode, one corner a session, with the corner's end-of-life derates
 loaded. Their setup and hold checks carry the derates, but their delay arcs (clock to output and clock-tree paths)
 come out without them. The top therefore applies the derates to the block's instance as to its own cells, and the
-check times the model the same way.
+check times the model the same way. Since the top's cell derate of 1.113 then falls on the block's wires inside a
+clock-to-output arc too, where the layout derates them by 1.05, the outputs are compared with a flat run whose nets
+take the cell derate, and the inputs with the flat run as the layout is timed.
 
-.. list-table:: Model against flat timing of the layout, largest difference over 670 port checks, run r24
+.. list-table:: Model against flat timing of the layout, largest difference over 670 port checks, run r25
    :header-rows: 1
 
    * - Corner
@@ -68,26 +70,24 @@ check times the model the same way.
      - Hold
      - Tolerance
    * - ss_100C_1v60
-     - 26.4 ps (fails, at ``scan_out[1]``)
-     - 12.2 ps
+     - 9.1 ps (``scan_out[1]``)
+     - 24.6 ps (``sample_in_frame_start``)
      - 25 ps
    * - tt_025C_1v80
-     - 16.5 ps
-     - 6.2 ps
+     - 2.3 ps
+     - 13.1 ps
      - 25 ps
    * - ff_n40C_1v95
-     - 12.8 ps
-     - 3.3 ps
+     - 1.5 ps
+     - 2.6 ps
      - 25 ps
 
-The largest differences are on register-to-port paths, where the model is pessimistic, because the top's cell
-derate of 1.113 also falls on the block's nets inside a delay arc, which the layout derates by 1.05. This layout's
-longer clock wires put one port at ss past the tolerance, on the pessimistic side, and the item is open in the
-block's pending list. On r22 port-to-register paths agreed within 11 ps at every corner; the split was not read on
-r24.
+In every row the model is the pessimistic one. The largest difference, on the hold of ``sample_in_frame_start`` at
+ss, leaves 0.4 ps of the tolerance, and its cause inside the model was not found. Compared with the flat run as
+the layout is timed, the outputs of r24 read up to 26.4 ps pessimistic at ss.
 
-On the r22 views every check refused its damaged copy (``make views-faults``), and that run was not repeated on
-r24. The Liberty check's damage scales the first setup arc of an input (``ghost_in_last``) by 1.2 and lengthens it
+On r25's views every check refused its damaged copy (``make views-faults``), including an empty flat run of the
+outputs. The Liberty check's damage scales the first setup arc of an input (``ghost_in_last``) by 1.2 and lengthens it
 by 0.1 ns, since that arc is about 0.1 ns long and scaling alone moved the r15 model by only 19.6 ps, within the
 tolerance.
 
@@ -130,7 +130,8 @@ west edge from y = 1,103.30 to 1,239.30 um, across the channel between lane 0's 
 at the notch's inner corner, from x = 1,411.51 to 1,534.79 um, and the ghost-bin pins run along the notch's west
 edge from y = 75.14 to 793.22 um. The spectral block's pins for them therefore belong on its north edge near its
 northwest corner and along its west edge. ``clk`` is on the north edge at x = 1,260.63 um, in the 74 um channel
-between lane 1's two macros, and its only load is the tree's root inverter (``clkinv_16``) beside the pin. The other
+between lane 1's two macros, and its only loads are the tree's two head buffers (``clkbuf_16``) and their copies
+beside the pin, about 0.045 pF with the pin's wire. The other
 north pins lie from x = 1,727.99 to 1,822.75 um, between lanes 1 and 2. Only met5 is free for top wiring over the block, and there only
 on the supply stripes.
 
@@ -152,7 +153,7 @@ whole length. The two pairs over the turned SRAMs lie off that pitch. They are j
 the grid inside the block, but the IR figures below take them as fed as well. The top's met4 does not reach the block,
 since met4 is closed over the L.
 
-.. list-table:: Static IR drop, run r24
+.. list-table:: Static IR drop, run sf15
    :header-rows: 1
 
    * - Rail
@@ -170,7 +171,7 @@ since met4 is closed over the L.
 
 The drops add, so the top's grid, package and pads must keep their own drop at the block's pins within what is left.
 The block's figures take ideal supplies over the whole length of all 65 VDD and 65 VSS pin shapes and the sign-off
-power of 149.9 mW (83 mA). A top that joins the stripes only at their ends raises the block's share, and that case
+power of 149.8 mW (83 mA). A top that joins the stripes only at their ends raises the block's share, and that case
 has not been analysed. The SRAMs have no power view, and the power figure takes 5 mW for each of them on top of their
 Liberty clock energy, so it is an estimate.
 
@@ -187,23 +188,21 @@ Clocks and resets
    * - ``clk``, core
      - 12.0 ns
      - 40.0 ns
-     - 3.687, 2.088, 1.419 ns
+     - 3.442, 1.941, 1.314 ns
    * - ``reg_clk``, register port, asynchronous to ``clk``
      - 50.0 ns
      - 40.0 ns
-     - 0.901, 0.500, 0.335 ns
+     - 0.942, 0.521, 0.347 ns
 
 Insertion is the latest register or SRAM clock pin with the derates, from an input driven by
-``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.429 ns at ss, 0.248 ns at tt and 0.177 ns at ff. Its insertion
-at ss misses the 3.5 ns goal of JSC specification, section Clock tree, by 0.19 ns (3.33 ns without the derates),
-which the block's pending list records. The earliest ``clk`` sink is in the timing model's context registers. The
-Liberty models give the latency as clock-tree path arcs by input slew, without the derates (2.43 to 3.33 ns for
-``clk`` at ss from an ideal edge), and the top balances its own registers on the block's ports to them. Each clock
-must reach its pin within the clock-path transition limit of 0.40 ns.
+``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.427 ns at ss, 0.253 ns at tt and 0.180 ns at ff. Its insertion
+at ss meets the 3.5 ns goal of JSC specification, section Clock tree, by 0.058 ns (3.113 ns without the derates). The
+Liberty models give the latency as clock-tree path arcs by input slew, without the derates (2.21 to 3.02 ns for
+``clk`` at ss over the table's input slews), and the top balances its own registers on the block's ports to them.
+Each clock must reach its pin within the clock-path transition limit of 0.40 ns.
 
-Inside the block, 12 pins of the ``clk`` tree exceed that limit at ss, at the root's output and the inputs of the
-first-halving inverters and their twins (at most 0.413 ns); the register and SRAM clock pins see at most 0.168 ns at
-ss.
+Inside the block the ``clk`` tree stays within that limit at every corner: at most 0.352 ns at ss, at the heads'
+inputs, and the register and SRAM clock pins see at most 0.172 ns at ss.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is synchronized inside in its own domain. Each
 must be held low for at least 200 ns (four ``reg_clk`` cycles), alone or with the other. Either may be asserted alone,

@@ -735,7 +735,7 @@ their pitch of 27.2 um.
 Clock tree
 ----------
 
-The ``clk`` tree is built by the flow's own script from the root inverter at the pin down to the leaves, and
+The ``clk`` tree is built by the flow's own script from two head buffers at the pin down to the leaves, and
 ``reg_clk`` has a small tree of its own near the register port, built by the tree builder.
 
 .. list-table::
@@ -744,12 +744,12 @@ The ``clk`` tree is built by the flow's own script from the root inverter at the
    * - Level
      - Cell
      - Place and loads
-   * - root
-     - ``clkinv_16``
-     - within 20 um of the ``clk`` pin, driving the two halves
+   * - head
+     - ``clkbuf_16``
+     - within 20 um of the ``clk`` pin, on the port's own net, one for each half
    * - first halving
      - ``clkinv_16``
-     - at the branch point of its loads; one inverter ahead of the parts when a half is split by load count
+     - at the branch point of its loads, driven by the half's head
    * - second and third halvings
      - ``clkinv_16``
      - at the branch point of their loads, split so that no inverter drives more than six loads or loads over
@@ -769,8 +769,8 @@ The ``clk`` tree is built by the flow's own script from the root inverter at the
    * - twins
      - as the cell they copy
      - a trunk inverter whose loads see over 0.30 ns on placement estimates at ss, a leaf over 0.20 ns at its
-       largest size, and a clock gate over 0.20 ns, each take half their loads onto a copy; the root keeps
-       its net alone
+       largest size, and a clock gate over 0.20 ns, each take half their loads onto a copy; a head's copy
+       stands beside it at the pin
    * - delay cells
      - ``clkdlybuf4s*_2``, ``clkbuf_4``, ``clkbuf_2``
      - at the highest point of the tree below which every register is early
@@ -797,21 +797,23 @@ estimates, and a net with more than 1,000 um of wire is split.
 Insertion delay at the slow corner follows from the number of cells from the port to a register and the delay of
 each at ss_100C_1v60 with the 1.113 late derate. From the kit's Liberty, an inverter stage is much faster than a
 buffer stage with the same load: at an input slew of 0.2 ns and a load of 0.2 pF, ``clkinv_16`` takes 0.27 ns where
-``buf_16`` takes 0.43 ns and ``clkbuf_16`` 0.48 ns, since a buffer is two stages with a small first one. The ``clk``
-port with its ``buf_2`` driving cell reaches the root's input at about 0.27 ns, with 0.36 ns of slew. A register is eight to ten cells
-from the port: the root, the first-halving inverter and its head, up to three repeaters, the second and third
-halvings, a tap or a gate with its inverter, and a leaf. With trunk nets of 0.15 to 0.35 pF each inverter stage
-takes 0.25 to 0.48 ns with the derate, so the latest register arrives at about 3.1 ns on placement estimates, and
-the routed wires add about 8% (3.35 ns at ss in run r22, on the three-row floorplan). The buffer tree of the
-earlier layouts, with 0.4 to 0.6 ns a stage, put the latest register at 5.79 ns. On the west-column floorplan the
-clock pin sits in the channel between lane 1's macros, near the middle of the band, and the farthest sinks (the
-template macro and the ghost fit's gated registers in the southwest) are about 2.9 mm away along the channels. The
-trunk runs 400 um down that channel before its first branch, the root's net reads 0.41 ns of slew once routed, and
-the gated registers of the ghost fit are ten cells from the port with two repeaters. The latest register then
-arrives at 3.42 ns on placement estimates and 3.69 ns routed (run r23), over the 3.5 ns limit. The same flow on the
-three-row floorplan gave 3.30 ns on placement estimates and 3.59 ns in the flow's routed report (run y1), against
-3.09 and 3.49 ns in run r22, so the tree needs fewer stages on its longest branches whichever floorplan is used.
-The target is open.
+``buf_16`` takes 0.43 ns and ``clkbuf_16`` 0.48 ns, since a buffer is two stages with a small first one. The trunk is
+therefore built of inverters, and only the first stage is a buffer. The ``clk`` port has a ``buf_2`` driving cell,
+which took 0.275 ns to charge the 0.041 pF input of an inverting root and passed the clock on at 0.36 ns of slew.
+A ``clkbuf_16`` has a fifth of that input, so each half's head is a ``clkbuf_16`` on the port's own net, which
+keeps the parity of the root and inverting head that it replaces and takes one stage off every branch. The port's
+net then carries two heads and their copies beside them, and the heads' inputs see about 0.28 ns of delay and 0.37
+ns of slew.
+
+A register is seven to nine cells from the port: the head, the first-halving inverter, up to three repeaters, the
+second and third halvings, a tap or a gate with its inverter, and a leaf. With trunk nets of 0.15 to 0.35 pF each
+inverter stage takes 0.25 to 0.48 ns with the derate. On the west-column floorplan the clock pin sits in the
+channel between lane 1's macros, near the middle of the band, and the farthest sinks (the template macro and the
+ghost fit's gated registers in the south and southwest) are 2.0 to 2.4 mm away along the channels. The latest
+register, a gated one of the ghost fit, arrives at 3.15 ns on placement estimates and 3.44 ns routed (run r25),
+where the inverting root gave 3.42 and 3.69 ns (runs r23 and r24). The branches behind a clock gate are the latest,
+since a gate and its leaf take about 0.3 ns more than a tap and its leaf, and the others are evened out to them.
+The buffer tree of the earlier layouts, with 0.4 to 0.6 ns a stage, put the latest register at 5.79 ns.
 
 Skew is at most 0.6 ns with the macros' clock pins counted, measured as the spread of the latest arrivals at ss with
 the derates and at the other corners without aging. Taps and gates that come early are evened out with delay cells:
@@ -844,7 +846,7 @@ left to the placer.
 Figures as built
 ----------------
 
-Flow run r24 at commit 87a39f9, with sign-off run sf13 and the own scripts on its layout, gives:
+Flow run r25 at commit 746501f, with sign-off run sf15 and the own scripts on its layout, gives:
 
 .. list-table::
    :header-rows: 1
@@ -852,19 +854,19 @@ Flow run r24 at commit 87a39f9, with sign-off run sf13 and the own scripts on it
    * - Figure
      - Value
    * - standard cells
-     - 49,979 at synthesis, 67,424 in the routed report with scan, clock tree, reset tree and repair
+     - 49,979 at synthesis, 67,912 in the routed report with scan, clock tree, reset tree and repair
    * - outline
-     - 2,781.2 x 1,740.8 um, bounding box 4.841 mm2; cells at 54.3% of the free core
+     - 2,781.2 x 1,740.8 um, bounding box 4.841 mm2; cells at 54.1% of the free core
    * - setup at ss_100C_1v60 with the end-of-life derate
-     - +0.278 ns in function mode and in shift mode
+     - +0.248 ns in function mode, +0.409 ns in shift mode
    * - hold at ff_n40C_1v95
-     - +0.051 ns
+     - +0.095 ns
    * - ``clk`` insertion at ss, tt, ff
-     - 3.687 ns (3.334 ns without derates), 2.088 ns, 1.419 ns; over the limit at ss
+     - 3.442 ns (3.113 ns without derates), 1.941 ns, 1.314 ns
    * - ``clk`` skew at ss, tt, ff
-     - 0.429 ns, 0.248 ns, 0.177 ns
+     - 0.427 ns, 0.253 ns, 0.180 ns
    * - clock-tree slew at ss
-     - at most 0.413 ns, over the limit at 12 pins; clock pins at most 0.168 ns (104 ps at tt)
+     - at most 0.352 ns, at the heads' inputs; clock pins at most 0.172 ns (105 ps at tt)
    * - static IR drop
      - 0.047% on VDD, 0.048% on VSS
 

@@ -146,3 +146,17 @@ sf12,97093b7,sign-off,0.278,0.000,0.051,0,10,4841443,"on a copy of r23's layout 
 t64,97093b7,detailed route,,,,,0,4841443,"probe on r23's routed database: reset_tree_26_out routed again, no li1 via left inside a met1 pin"
 r24,87a39f9,detailed route,0.276,0.000,0.047,0,0,4841443,"make gds from a clean checkout with empty build/ and HOME: the route stage routed 1 net again for its li1 pin vias; views by make -k views: Liberty at ss 26.4 ps (fails), tt 16.5 ps, ff 12.8 ps, LEF, netlist, SPEF, SDC passed"
 sf13,87a39f9,sign-off,0.278,0.000,0.051,0,0,4841443,"on a copy of r24's layout with --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; DRC clean; IR 0.048%; power 149.9 mW; own scripts on r24: clock slew (0.413 ns at 12 pins) and insertion (3.687 ns) fail, trunks, scan, reset, utilization and end-of-life setup (+0.278 ns) pass"
+h1,ec30ba8,detailed route,,,,0,,4841443,"r24's placement with clkbuf_16 heads on the port's net and no root: clk latest 3.153 ns at the tree stage, 3.201 ns at global route, 3.451 ns in the flow's routed report; own script at ss 3.442 ns insertion, 0.427 ns skew, 0.352 ns largest tree slew"
+h2,ec30ba8,clock tree,,,,,,4841443,"h1 with gate copies for 8 registers within 40 um driving them with no leaf (1,296 copies): 3.491 ns at the tree stage; not kept"
+h3,ec30ba8,clock tree,,,,,,4841443,"h2 with those gates on the taps beside the leaves: 3.263 ns; not kept"
+h4,ec30ba8,clock tree,,,,,,4841443,"h1 with trunk nets split only over 1,300 um of wire: 3.296 ns, tree slew 0.421 ns; not kept"
+h5,ec30ba8,clock tree,,,,,,4841443,"h4 with inverted gates moved up to their driver's input: 3.211 ns, tree slew 0.617 ns; not kept"
+h6,ec30ba8,global route,,,,,,4841443,"h1 with clkinv_8 ahead of inverted gates: 3.189 ns at the tree stage, 3.297 ns at global route; not kept"
+h7,ec30ba8,global route,,,,,,4841443,"h1 with no copies of the heads: 3.734 ns, tree slew 0.890 ns; not kept"
+h8,ec30ba8,global route,,,,,,4841443,"h1 with buf_16 heads: 3.394 ns at the tree stage, 3.473 ns at global route; not kept"
+h9,ec30ba8,global route,,,,,,4841443,"h1 with gate copies for 24 registers within 120 um: 3.260 ns at the tree stage, 3.417 ns at global route; not kept"
+h10,ec30ba8,clock tree,,,,,,4841443,"h1 with a clkbuf_16 beside each trunk inverter that drives inverted gates (52): 3.217 ns; stopped at global route"
+v1,746501f,views,,,,,,4841443,"r24's views with outputs compared on a flat run whose nets take the cell derate: ss 6.8 ps on outputs (26.4 before), 12.2 ps on inputs; tt 6.2 ps, ff 2.8 ps"
+v2,746501f,views,,,,,,4841443,"h1's views: Liberty at ss 24.6 ps (hold of sample_in_frame_start, pessimistic), tt 13.1 ps, ff 2.6 ps"
+r25,746501f,detailed route,0.248,0.000,0.103,0,0,4841443,"make signoff from a clean checkout with empty build/ and HOME: reproduced r24's placement and h1's layout; views pass (Liberty ss 24.6 ps, tt 13.1 ps, ff 2.6 ps); its sign-off command stopped at the start, as its record check would compare with r24's figures; own scripts: clk insertion 3.442 ns, skew 0.427 ns, tree slew 0.352 ns, 1,943 trunk nets, scan, reset, utilization 54.1%, all faults caught"
+sf15,746501f,sign-off,0.248,0.000,0.095,0,0,4841443,"on a copy of r25's layout with --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; DRC and LVS clean; IR 0.048%; power 149.8 mW"
