@@ -266,7 +266,8 @@ r22 had 3.104 and 3.346 ns. Rebuilt from its commit r22 gave 3.104 ns again (run
 synchronizer's early branch taken out (z1) or with the grid of 54.28 um (z2). With the reset tree or the 0.70 ns aim
 alone the tree stage read 3.27 to 3.46 ns (runs y2, y3, and y1 at the 0.60 ns aim: 3.391 ns). So the latest branch
 of this tree moves by up to 0.35 ns with small changes of placement, and r22 met the limit by 0.15 ns on one draw.
-None of the trials gains the 0.2 ns that the limit needs, and both clock targets stay open.
+None of the trials gains the 0.2 ns that the limit needs, and both clock targets stay open here. Both were met
+later by buffered heads at the pin (*Clock heads and release 1.1*).
 
 Release 1.1
 -----------

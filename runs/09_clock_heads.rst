@@ -229,5 +229,18 @@ passed, and every fault was caught.
      - clean
      - clean
 
+Run r26 is commit 8e74693, which adds these records and sf15's figures, built by ``make signoff THREADS=8`` from a
+clean checkout with an empty ``build/`` and ``HOME`` in 79 minutes. Its layout equals r25's to the byte, and its
+sign-off run sf16 and own scripts read as above:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN jsc (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+    signoff-scripts: all 7 passed
+
+The lock check is not applicable in a checkout outside the project's folder; in sf15 it passed. ``signoff run
+--release`` was not run, since the die-area goal is open.
+
 The insertion meets its limit by 0.058 ns, and the latest branch of this tree has moved by up to 0.35 ns with small
 changes upstream of the tree stage, so that margin holds for this placement and no other.

@@ -160,3 +160,5 @@ v1,746501f,views,,,,,,4841443,"r24's views with outputs compared on a flat run w
 v2,746501f,views,,,,,,4841443,"h1's views: Liberty at ss 24.6 ps (hold of sample_in_frame_start, pessimistic), tt 13.1 ps, ff 2.6 ps"
 r25,746501f,detailed route,0.248,0.000,0.103,0,0,4841443,"make signoff from a clean checkout with empty build/ and HOME: reproduced r24's placement and h1's layout; views pass (Liberty ss 24.6 ps, tt 13.1 ps, ff 2.6 ps); its sign-off command stopped at the start, as its record check would compare with r24's figures; own scripts: clk insertion 3.442 ns, skew 0.427 ns, tree slew 0.352 ns, 1,943 trunk nets, scan, reset, utilization 54.1%, all faults caught"
 sf15,746501f,sign-off,0.248,0.000,0.095,0,0,4841443,"on a copy of r25's layout with --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; DRC and LVS clean; IR 0.048%; power 149.8 mW"
+r26,8e74693,detailed route,0.248,0.000,0.103,0,0,4841443,"make signoff THREADS=8 from a clean checkout with empty build/ and HOME, 79 minutes: the same layout as r25 to the byte; views pass; own scripts all 7 pass (clk insertion 3.442 ns, tree slew 0.352 ns)"
+sf16,8e74693,sign-off,0.248,0.000,0.095,0,0,4841443,"the sign-off command inside r26's make signoff: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; record check 18 of 18 within 2% of sf15's figures; lock not applicable outside the project's folder"

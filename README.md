@@ -8,15 +8,16 @@ macros) at 83.3 MHz, closed to a long-life grade with an end-of-life derate in e
 
 ![routed layout, run r25](runs/r25_routed.png)
 
-Release 1.1 is the layout of flow run r25, built by `make signoff` from a clean checkout of commit 746501f. Its
+Release 1.1 is the layout of flow run r26, built by `make signoff` from a clean checkout of commit 8e74693, and
+equal to the byte to that of run r25 (commit 746501f), on which the figures were recorded. Its
 macros stand in a west column (the templates and lane 0), against the notch (the bins) and along the north band
 (lanes 1 and 2 as turned pairs), and its bounding box is 4.841 mm2 against the 5.310 mm2 of run r22 and the locked
 goal of 4.557 mm2 (*Outline recovery*). The core reset is a tree built by script, the power grid's met4 straps are
 twice as far apart, and the `clk` tree starts with two buffered heads at the pin in place of an inverting root
 (*Clock heads and release 1.1*). Sign-off run sf15 (`signoff run signoff/jsc.toml -j 7 -D layout=build/release_r25
---record`, on a copy of r25's layout outputs) ended in SIGNOFF OPEN with only the die-area goal open, and every one
-of the project's own scripts and view checks passes on r25. The block is not signed off, since the die area stays
-pending (`signoff/pending`).
+--record`, on a copy of r25's layout outputs) and sign-off run sf16, inside r26's `make signoff`, ended in SIGNOFF
+OPEN with only the die-area goal open, and every one of the project's own scripts and view checks passes. The block
+is not signed off, since the die area stays pending (`signoff/pending`).
 
 ## Releases
 
@@ -25,14 +26,16 @@ pending (`signoff/pending`).
 | 1.0 | f1d0661 | r15 | sf9, sf10 | SIGNOFF OPEN | die area 5.310 mm2; `clk` insertion 5.79 ns at ss and slew at 12 clock-tree pins (own scripts) |
 | clock closure | 65ae614 | r22 | sf11 | SIGNOFF OPEN | die area 5.310 mm2 |
 | 1.1 candidate | 87a39f9 | r24 | sf13 | SIGNOFF OPEN | die area 4.841 mm2; `clk` insertion 3.687 ns, clock-tree slew 0.413 ns at ss, Liberty view at ss (own scripts) |
-| 1.1 | 746501f | r25 | sf15 | SIGNOFF OPEN | die area 4.841 mm2 |
+| 1.1 | 8e74693 | r26 (= r25 at 746501f) | sf16 (sf15 recorded) | SIGNOFF OPEN | die area 4.841 mm2 |
 
 Each release rebuilds from its commit with `make signoff` from a clean checkout. For 65ae614 that took 76 minutes
 with `THREADS=8` and agreed with the records. For 87a39f9 `make signoff` stops at the Liberty view check before the
 sign-off command, so the 1.1 candidate was built by `make gds` and `make -k views`, and the sign-off command and
 `make signoff-scripts` were run on it separately. For 746501f `make signoff` built the layout and views, which
 passed every check, and its sign-off command was stopped at its start, since its record check would have compared
-the figures with those of r24; the figures of sf15 are recorded in `runs/signoff.csv` instead.
+the figures with those of r24; sf15 recorded them on r25's layout. For 8e74693 `make signoff` took 79 minutes with
+`THREADS=8` (run r26): SIGNOFF OPEN with 28 checks passed and only `die_area_um2` open, the record check within 2%
+of `runs/signoff.csv`, and all 7 own scripts passing.
 
 ## Targets
 
