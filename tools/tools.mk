@@ -27,6 +27,9 @@ export TRUNK_ROUTING_TCL = tools/trunk_routing.tcl
 # the router's own repairs on the extracted layout, run by the detailed route stage
 export POST_DETAIL_ROUTE_TCL = tools/post_route.tcl
 
+# gate inputs timed one at a time, as sign-off times them, sourced before the timing models are written
+export VIEW_TIMING_TCL = tools/view_timing.tcl
+
 TOOL_VERSIONS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL)
 
 # constraints that matched nothing, as the timer reports them in the logs of the layout stages; false if any
