@@ -10,7 +10,8 @@ ROUTED = $(OUT)/9_route.odb
 NOMINAL_TECH_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 VIEW_PYTHON = scripts/views/geometry.py scripts/views/lefdef.py
 # the model's port checks against flat timing of the layout, in ns; with the outputs compared on their own
-# flat run, what is left is the model's own error, up to 24.6 ps on an input's hold at the slow corner
+# flat run and gate inputs timed one at a time, what is left is the model's own error, up to 9.1 ps on an
+# output's setup at the slow corner
 LIBERTY_TOLERANCE = 0.025
 
 VIEW_FILES = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_physical.v \
@@ -59,7 +60,8 @@ $(VIEW)_%.sdc: $(ROUTED) $(VIEW)_$(SLOW_CORNER).spef flow/views/sdc.tcl flow/vie
 		SIGNOFF_CORNER=$(SLOW_CORNER) SIGNOFF_ROLE=slow $(call layout,flow/views/sdc.tcl,$(VIEW_LOGS)/sdc_$*.log)
 
 # timing models in function mode, one corner a session, with the corner's derates
-$(VIEW)_%.lib: $(ROUTED) $(VIEW)_%.spef $(VIEW)_func.sdc flow/views/liberty.tcl flow/views/read_corner.tcl $(SDC_INPUTS)
+$(VIEW)_%.lib: $(ROUTED) $(VIEW)_%.spef $(VIEW)_func.sdc flow/views/liberty.tcl flow/views/read_corner.tcl $(SDC_INPUTS) \
+		$(VIEW_TIMING_TCL)
 	@$(view_folders)
 	VIEW_ODB=$< VIEW_SPEF=$(VIEW)_$*.spef VIEW_SDC=$(VIEW)_func.sdc VIEW_LIBERTY=$@ \
 		VIEW_LIB_FILES="$(CORNER_LIBS_$(ROLE_$*))" SIGNOFF_CORNER=$* SIGNOFF_ROLE=$(ROLE_$*) \

@@ -6,6 +6,9 @@ read_spef $::env(VIEW_SPEF)
 read_sdc $::env(VIEW_SDC)
 source constraints/derate.tcl
 source constraints/transition.tcl
+if {[info exists ::env(VIEW_TIMING_TCL)]} {
+  source $::env(VIEW_TIMING_TCL)
+}
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 
