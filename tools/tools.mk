@@ -15,6 +15,13 @@ layout_def = printf 'read_db %s\nwrite_def %s\n' $(1) $(2) > $(3).tcl && $(LAYOU
 # equivalence of a netlist with the RTL, scan held off if the fourth word is scan: $(call equivalence,netlist,folder,log[,scan])
 equivalence = tools/equivalence.sh $(1) $(2) $(4) > $(3) 2>&1
 
+# equivalence of a routed netlist with the placed one, gate copies paired with their originals: $(call equivalence_routed,placed,routed,folder,log)
+equivalence_routed = tools/equivalence_routed.sh $(1) $(2) $(3) > $(4) 2>&1
+
+# a faulty routed netlist, which passes only if the checker itself reports a difference (not a refusal, an error or no
+# answer): $(call equivalence_routed_fault,placed,routed,folder,log)
+equivalence_routed_fault = ! $(call equivalence_routed,$(1),$(2),$(3),$(4)) && grep -q '"verdict":"NOT-EQUIVALENT"' $(3)/report.json
+
 # simulation of a file list in four states, netlists without their timing: $(call simulate,list,top,log)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) -nospecify > $(3) 2>&1
 
