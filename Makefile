@@ -24,7 +24,8 @@ export REPORT_DIR = $(REPORTS)
 export SIGNOFF_CORNER = $(SLOW_CORNER)
 export SIGNOFF_ROLE = slow
 
-.PHONY: all synth floorplan pdn scan place stitch dplace picture cts groute route gds equivalence early check-floorplan \
+.PHONY: all synth floorplan pdn scan place stitch dplace picture cts groute route gds equivalence equivalence-routed \
+	equivalence-routed-faults early check-floorplan \
 	ci-flow ci corner-ratio clean FORCE
 all: dplace picture
 
@@ -201,6 +202,26 @@ $(OUT)/equivalence_placed.pass: $(STAMPS)/equivalence_placed.hash
 	touch $@
 equivalence: $(OUT)/equivalence_synth.pass $(OUT)/equivalence_placed.pass
 
+# equivalence of the routed netlist with the stitched placement, each clock gate copy paired with its original
+$(eval $(call inputs,equivalence_routed,$(PLACED).v $(FINAL).v tools/equivalence_routed.sh scripts/gate_copies.py))
+$(OUT)/equivalence_routed.pass: $(STAMPS)/equivalence_routed.hash
+	$(call equivalence_routed,$(PLACED).v,$(FINAL).v,$(OUT)/equivalence_routed,$(LOGS)/equivalence_routed.log)
+	touch $@
+equivalence-routed: $(OUT)/equivalence_routed.pass
+
+# the routed comparison shown a gate copy on another gate's enable, and a data cell with two inputs traded
+ROUTED_FAULTS = $(OUT)/faults/equivalence_routed
+routed_fault = if $(call equivalence_routed_fault,$(PLACED).v,$(ROUTED_FAULTS)/$(2).v,$(ROUTED_FAULTS)/$(2),$(ROUTED_FAULTS)/$(2).log); \
+	then echo "equivalence-routed-faults: the $(1) was caught"; else echo "equivalence-routed-faults: the $(1) went unnoticed"; exit 1; fi
+equivalence-routed-faults: $(PLACED).v $(FINAL).v
+	rm -rf $(ROUTED_FAULTS) && mkdir -p $(ROUTED_FAULTS)
+	$(PYTHON) scripts/damage_netlist.py retie --netlist $(FINAL).v --instance '\u_lane_0.u_clock_gate.u_cell_copy1' \
+		--pins GATE --from-instance '\u_lane_1.u_clock_gate.u_cell' --out $(ROUTED_FAULTS)/retied.v
+	$(call routed_fault,gate copy on another enable,retied)
+	$(PYTHON) scripts/damage_netlist.py swap-pins --netlist $(FINAL).v --master 'sky130_fd_sc_hd__a21oi_*' --pins A1 B1 \
+		--out $(ROUTED_FAULTS)/swapped.v
+	$(call routed_fault,cell with two inputs traded,swapped)
+
 # sign-off's checks of constraints and taps before routing
 early: $(PLACED).def
 	signoff run signoff/$(DESIGN_NAME).toml --early $(PLACED).def
@@ -254,7 +275,8 @@ RC_$(FAST_CORNER) = min
 ROLE_$(SLOW_CORNER) = slow
 ROLE_$(TYPICAL_CORNER) = typical
 ROLE_$(FAST_CORNER) = fast
-OWN_CHECKS = check-clock-slew check-clock-skew check-clock-trunks check-scan check-reset check-utilization
+OWN_CHECKS = check-clock-slew check-clock-skew check-clock-trunks check-scan check-reset check-utilization \
+	equivalence-routed
 .PHONY: signoff signoff-scripts signoff-scripts-faults $(OWN_CHECKS)
 
 signoff: gds $(FINAL).def views
@@ -358,5 +380,7 @@ signoff-scripts-faults: $(FINAL).def $(CHECKS)/parasitics/$(TYPICAL_CORNER).spef
 	$(call caught,utilization over the limit,MAX_UTILIZATION=30 $(PYTHON) signoff/checks/utilization.py \
 		--def $(FINAL).def --lef $(CHECK_LEFS) > $(CHECKS)/faults/utilization.txt)
 	grep '^FAIL utilization: .* is over the routable 30%' $(CHECKS)/faults/utilization.txt
+
+	$(MAKE) --no-print-directory equivalence-routed-faults
 
 include flow/views.mk
