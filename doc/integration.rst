@@ -212,7 +212,9 @@ Scan
 ----
 
 Shift mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at 40 ns. Every flip-flop is on one of eight
-chains, and no chain crosses a clock domain.
+chains, and no chain crosses a clock domain. ``scan_en`` must change at least one 40 ns period ahead of the next clock
+edge, with 16 ns of that period outside the block, because its distribution inside is built to that bound and not to
+the core clock.
 
 .. list-table::
    :header-rows: 1

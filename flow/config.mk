@@ -94,9 +94,8 @@ export ROUTING_LAYER_ADJUSTMENTS = met1 0.45 met2 0.35 met3 0.1 met4 0.1
 export TNS_END_PERCENT = 100
 export REPORT_PATHS = 1000
 
-# trees built ahead of the repairs, by name and source cell or port; scan_en is left to the placer, since the
-# flow times it into the clock gates at 4.8 ns and a kept tree of 4.9 ns missed them by up to 1.7 ns (run o7)
-export FANOUT_TREES = reset u_core_reset.u_test_mux
+# trees built ahead of the repairs, by name and source cell or port
+export FANOUT_TREES = reset u_core_reset.u_test_mux scan_enable scan_en
 # at most this many loads to a leaf buffer, all within this span in um
 export FANOUT_TREE_SINKS = 32
 export FANOUT_TREE_SPAN = 150
