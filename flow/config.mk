@@ -60,6 +60,13 @@ export FLOORPLAN_ARRANGEMENT = column
 # the input strip between the west edge and the column, and the register port's gap between lanes 1 and 2
 export INPUT_STRIP = 20
 export REGISTER_PORT_GAP = 60
+# trials at the locked outline only (runs q1 to q3): snap room across a macro, extra room between the west
+# column and the band, the metrology pins under lane 0 (under) or with the sample input (input), and placement
+# blockages between the band's read sides (1)
+export MACRO_SNAP_ACROSS = 7.0
+export BAND_WEST_GAP = 0
+export METROLOGY_PINS = input
+export READ_CHANNEL_BLOCKAGE = 0
 # each region is sized so that its cells take this share of it at synthesis
 export REGION_DENSITY = 45
 export PLACE_SITE = unithd

@@ -172,9 +172,17 @@ def cell_area(instances, sizes, blocks):
 
 # arrangements
 
+# room for the snap, which moves a macro by up to half a step of its grid upright (6.9 um, or half the met5
+# pitch) and by one site across; the release keeps MACRO_SNAP_ACROSS at the upright room
+def snap_room():
+    across = float(setting("MACRO_SNAP_ACROSS"))
+    return {"N": 7.0, "S": 7.0, "W": across, "E": across}
+
+
 def spot(macro, x, y, orient, halos):
     width, height = (macro.height, macro.width) if orient in TURNED else (macro.width, macro.height)
-    halo = {TURNS[orient][own]: halos[kind] for own, kind in OWN_SIDES.items()}
+    room = snap_room()
+    halo = {TURNS[orient][own]: halos[kind] + room[TURNS[orient][own]] for own, kind in OWN_SIDES.items()}
     return Spot(x, y, orient, width, height, halo)
 
 
@@ -258,6 +266,7 @@ def column(macros, outline, halos, stack):
 # before a key leaves room for the register port between two lanes
 def top_band(macros, outline, halos, x, row, gap_before=None):
     x0, y0, x1, y1 = outline.core
+    x += float(setting("BAND_WEST_GAP"))
     spots = {}
     for key, orient in row:
         if key == gap_before:
@@ -400,12 +409,11 @@ def channels(spots, outline):
 
 
 def place_macros(arrange, macros, outline, halos, site, pdn):
-    # room for the snap, which moves a macro by up to half a step of its grid
-    padded = {kind: width + 7.0 for kind, width in halos.items()}
-    spots = arrange(macros, outline, padded)
+    spots = arrange(macros, outline, halos)
     snapped = {key: snap_spot(place, outline, site, pdn) for key, place in spots.items()}
+    room = snap_room()
     for place in snapped.values():
-        place.halo = {side: width - 7.0 for side, width in place.halo.items()}
+        place.halo = {side: width - room[side] for side, width in place.halo.items()}
     return snapped
 
 
@@ -466,9 +474,20 @@ def pin_plan(outline, spots, gap):
     vertical = {"layer": "met2", "pitch": 0.46, "origin": 0.23, "size": (0.14, 1.0)}
     pins = []
 
-    # west edge, the sample stream above the metrology pair, in the strip that holds the input register
+    # west edge, the sample stream above the metrology pair, in the strip that holds the input register; with
+    # METROLOGY_PINS = under, the metrology pair crosses the channel under lane 0 instead, where its unit stands
     west = ["sample_in_valid", "sample_in_ready", "sample_in_frame_start", "sample_in_scan_start"]
-    west += bus("sample_in_data", 64) + ["metrology_valid"] + bus("metrology_data", 32)
+    west += bus("sample_in_data", 64)
+    metrology = ["metrology_valid"] + bus("metrology_data", 32)
+    lane0 = min((spots[("lane0", role)] for role in ("a", "b")), key=lambda place: place.y)
+    under = [place for place in spots.values() if place.box[0] < lane0.box[2] and lane0.box[0] < place.box[2]
+             and place.box[3] <= lane0.box[1]]
+    if setting("METROLOGY_PINS") == "under" and under:
+        low = max(place.box[3] for place in under)
+        for name, y in spread(metrology[::-1], low, lane0.box[1], horizontal["pitch"] * 2, horizontal["origin"]):
+            pins.append((name, horizontal, (horizontal["size"][0] / 2, y)))
+    else:
+        west += metrology
     middle_low, middle_high = west_span(spots)
     for name, y in spread(west[::-1], middle_low, middle_high, horizontal["pitch"] * 2, horizontal["origin"]):
         pins.append((name, horizontal, (horizontal["size"][0] / 2, y)))
@@ -597,6 +616,17 @@ def channel_blockages(spots, outline):
         sides = {"W": (rx0, my0, mx0, my1), "E": (mx1, my0, rx1, my1), "S": (mx0, ry0, mx1, my0), "N": (mx0, my1, mx1, ry1)}
         for side, box in sides.items():
             if place.halo[side] > 0 and TURNS_BACK[place.orient][side] != "N":
+                boxes.append(tuple(round(value, 3) for value in box))
+
+    # with READ_CHANNEL_BLOCKAGE = 1, only the capture registers stand between a turned pair's read sides
+    if setting("READ_CHANNEL_BLOCKAGE") == "1":
+        for west in spots.values():
+            if west.orient != "R270":
+                continue
+            east = next((place for place in spots.values() if place.orient == "R90" and place.y == west.y
+                         and 0 < place.box[0] - west.box[2] <= west.halo["E"] + place.halo["W"] + 2.0), None)
+            if east:
+                box = (west.box[2] + west.halo["E"] / 2, west.box[1], east.box[0] - east.halo["W"] / 2, west.box[3])
                 boxes.append(tuple(round(value, 3) for value in box))
     return boxes
 
