@@ -117,7 +117,13 @@ proc even_out_tree {rounds {estimate 1}} {
   if {$estimate} {
     estimate_parasitics -placement
   }
+  # on placement estimates the aim is set CTS_BALANCE_MARGIN below the latest register, since the delay
+  # cells that the port's net takes make the latest branches early by about that much, and routing made
+  # the branches evened out to the full aim 0.25 ns later than the latest register (run m18)
   set target [tree_latency $root]
+  if {$estimate} {
+    set target [expr {$target - $::env(CTS_BALANCE_MARGIN)}]
+  }
   set added_cells {}
   for {set round 0} {$round < $rounds} {incr round} {
     if {$estimate} {

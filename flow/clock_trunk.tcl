@@ -400,7 +400,7 @@ foreach input $root_loads {
   lappend trunk_heads [$input getInst]
 }
 
-# leaves behind the clock gates
+# leaves behind the clock gates, whose places the gates take once the parity is known
 set gate_leaves 0
 foreach inst [$trunk_block getInsts] {
   if {![string match $::env(CTS_CLOCK_GATE_CELL) [[$inst getMaster] getName]]} {
@@ -460,6 +460,7 @@ proc tree_length {points} {
 
 set repeaters 0
 set repeat_steps [expr {int($::env(CTS_TRUNK_BRANCH) / [ord::dbu_to_microns $trunk_step])}]
+set share [expr {int($::env(CTS_TRUNK_SHARE) / [ord::dbu_to_microns $trunk_step])}]
 set drivers $trunk_heads
 while {[llength $drivers]} {
   set driver [lindex $drivers 0]
@@ -469,6 +470,7 @@ while {[llength $drivers]} {
   set start [point_square [expr {$x + [[$driver getMaster] getWidth] / 2}] $y]
   walk ::trunk_from_driver [split $start ,]
   set net [[$driver getFirstOutput] getNet]
+  set far {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -484,16 +486,49 @@ while {[llength $drivers]} {
     }
     set length $::trunk_from_driver($target)
     set count [expr {int(ceil(double($length) / $repeat_steps)) - 1}]
-    set load $iterm
-    for {set step $count} {$step >= 1} {incr step -1} {
-      lassign [split [path_square ::trunk_from_driver [expr {$length * $step / ($count + 1)}] $target] ,] column row
+    if {$count >= 1} {
+      lappend far [list $length $iterm $target $count]
+    }
+  }
+
+  # loads that leave the same way share the repeaters of the farthest one while its steps lie within
+  # CTS_TRUNK_SHARE um of their own; a chain for each load stood 8 pairs of repeaters side by side and put
+  # 60 repeaters in the tree against 38 (runs m0 and m10)
+  set links {}
+  foreach entry [lsort -integer -decreasing -index 0 $far] {
+    lassign $entry length iterm target count
+    set squares {}
+    for {set step 1} {$step <= $count} {incr step} {
+      lappend squares [split [path_square ::trunk_from_driver [expr {$length * $step / ($count + 1)}] $target] ,]
+    }
+    set parent $net
+    set first 1
+    foreach square $squares {
+      lassign $square column row
+      set shared ""
+      foreach link $links {
+        lassign $link link_parent link_column link_row link_repeater
+        if {$link_parent eq $parent && abs($link_column - $column) + abs($link_row - $row) <= $share} {
+          set shared $link_repeater
+          break
+        }
+      }
+      if {$shared eq ""} {
+        break
+      }
+      set parent [[$shared getFirstOutput] getNet]
+      incr first
+    }
+    foreach square [lrange $squares $first-1 end] {
+      lassign $square column row
       set repeater [trunk_buffer clk_trunk_repeater_[incr repeaters] [expr {int(($column + 0.5) * $trunk_step)}] \
-        [expr {int(($row + 0.5) * $trunk_step)}] [list $load]]
-      set load [$repeater findITerm A]
+        [expr {int(($row + 0.5) * $trunk_step)}] {}]
+      [$repeater findITerm A] connect $parent
+      lappend links [list $parent $column $row $repeater]
+      set parent [[$repeater getFirstOutput] getNet]
     }
-    if {$load ne $iterm} {
-      $load connect $net
-    }
+    $iterm disconnect
+    $iterm connect $parent
   }
 
   # and the net's wire, taken as the shortest tree through its pins, kept under CTS_TRUNK_NET um, the longest
@@ -533,7 +568,7 @@ while {[llength $drivers]} {
 puts "clock trunk: $repeaters repeaters"
 
 # inversions
-# the registers and macros must see clk upright: a clock gate whose clock input is inverted gets a small
+# the registers and macros must see clk upright: a clock gate whose clock input is inverted gets an
 # inverter of its own beside it, and then each leaf whose input is inverted becomes an inverter
 proc is_inverting {inst} {
   regexp {__(clk)?inv_\d+$} [[$inst getMaster] getName]
@@ -608,6 +643,51 @@ foreach inst [$trunk_block getInsts] {
   }
 }
 puts "clock trunk: $gate_inverters clock gates behind an inverter, [llength $inverted_leaves] of $upright leaves made inverters"
+
+# gates in their leaves' places
+# each group of registers behind a clock gate is driven by a copy of the gate standing where its leaf was,
+# since a gate and a leaf buffer took 0.40 and 0.32 ns at ss where a gate into its registers takes about
+# 0.45 ns; the copies share their gate's inverter, and those over CTS_GATE_SLEW get twins in the tree stage
+set gate_copies 0
+set gates {}
+foreach gate [$trunk_block getInsts] {
+  if {![string match $::env(CTS_CLOCK_GATE_CELL) [[$gate getMaster] getName]]} {
+    continue
+  }
+  lappend gates $gate
+}
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set gate_leaves {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^clk_gate_leaf_} [[$iterm getInst] getName]]} {
+      lappend gate_leaves [$iterm getInst]
+    }
+  }
+  if {![llength $gate_leaves]} {
+    continue
+  }
+  [$gate findITerm GCLK] disconnect
+  set driver $gate
+  foreach leaf $gate_leaves {
+    set output [[$leaf getFirstOutput] getNet]
+    lassign [$leaf getLocation] x y
+    odb::dbInst_destroy $leaf
+    if {$driver eq ""} {
+      set driver [odb::dbInst_create $trunk_block [$gate getMaster] "[$gate getName]_twin[incr ::twins]"]
+      foreach pin {CLK GATE SCE} {
+        connect_input [$driver findITerm $pin] [[$gate findITerm $pin] getNet]
+      }
+      incr gate_copies
+    }
+    [$driver findITerm GCLK] connect $output
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    set driver ""
+  }
+  odb::dbNet_destroy $gated
+}
+puts "clock trunk: clock gates in their leaves' places, $gate_copies gate copies added"
 
 # legal places, then held there
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -123,28 +123,34 @@ export SCAN_BAND = 50
 # clock tree
 export MAX_CLK_ROUTING_LAYER = met4
 export CTS_CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_*
-# a copy of the clock gate for every 64 registers within 150 um, which it drives through up to three leaf
-# buffers; one gate for a lane's registers put six to eight levels of tree below it, copies for a dozen
-# registers spread each enable over 850 gates, and copies for 150 registers within 300 um drove their
-# leaves at 0.54 ns of slew at ss (run t9)
+# a copy of the clock gate for every 64 registers within 150 um, whose registers are then driven in groups
+# of up to 24 by copies of it; one gate for a lane's registers put six to eight levels of tree below it,
+# copies for a dozen registers spread each enable over 850 gates, and copies for 150 registers within
+# 300 um drove their leaves at 0.54 ns of slew at ss (run t9)
 export CTS_GATE_CLUSTER_SINKS = 64
 export CTS_GATE_CLUSTER_SPAN = 150
 # 150 ps at the typical corner, where sign-off reads clock-pin slew, is about 0.23 ns at the slow one;
-# the tree is built to that, and leaves over 0.20 ns after repair are sized up to leave room for routing
+# the tree is built to that, and leaves over 0.20 ns after repair are sized up to leave room for routing;
+# a clock gate that drives its registers gets a twin over 0.17 ns, since gates at 0.20 ns read 0.227 ns at
+# their registers on global routes (run m11)
 export CTS_MAX_SLEW = 0.23
 export CTS_LEAF_SLEW = 0.20
+export CTS_GATE_SLEW = 0.17
 export CTS_MAX_SKEW = 0.4
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__buf_16
 export CTS_TREE_BUFFER = sky130_fd_sc_hd__buf_16
 export CTS_SRAM_BUFFER = sky130_fd_sc_hd__buf_16
 # the clk trunk, its repeaters and taps are inverters; an inverted leaf input gets an inverting leaf, and an
-# inverted clock gate input a small inverter of its own, so that every register sees the clock upright
+# inverted clock gate input an inverter of its own, which also drives the gate's copies, so that every
+# register sees the clock upright
 export CTS_TREE_INVERTER = sky130_fd_sc_hd__clkinv_16
 # the heads at the pin, on the port's own net, are buffers with a fifth of the inverter's input load, since
 # the port is driven by a buf_2
 export CTS_TRUNK_HEAD = sky130_fd_sc_hd__clkbuf_16
+# the only load of the port's net, ahead of the heads, so that the port's weak driver sees one small input
+export CTS_PIN_BUFFER = sky130_fd_sc_hd__clkbuf_8
 export CTS_LEAF_INVERTER = sky130_fd_sc_hd__clkinv_8
-export CTS_GATE_INVERTER = sky130_fd_sc_hd__clkinv_4
+export CTS_GATE_INVERTER = sky130_fd_sc_hd__clkinv_8
 export CTS_SRAM_INVERTER = sky130_fd_sc_hd__clkinv_8
 # a trunk branch longer than CTS_TRUNK_BRANCH um of path round the macros gets repeaters, and a trunk net
 # with more than CTS_TRUNK_NET um of wire is split; a trunk net whose loads see more than CTS_TRUNK_SLEW ns on
@@ -152,6 +158,10 @@ export CTS_SRAM_INVERTER = sky130_fd_sc_hd__clkinv_8
 export CTS_TRUNK_BRANCH = 800
 export CTS_TRUNK_NET = 1000
 export CTS_TRUNK_SLEW = 0.30
+# loads of one trunk net whose repeater steps lie within CTS_TRUNK_SHARE um of each other share the chain
+export CTS_TRUNK_SHARE = 100
+# the delay cells aim this many ns below the latest register on placement estimates
+export CTS_BALANCE_MARGIN = 0.08
 export CLOCK_TRUNK_RULE = clock_trunk
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.15

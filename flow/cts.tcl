@@ -25,12 +25,11 @@ proc split_cluster {sinks} {
   return [concat [split_cluster [lrange $sorted 0 $half-1]] [split_cluster [lrange $sorted $half end]]]
 }
 
-# a copy's test enable joins a leaf net of the scan enable tree, which the repairs are to leave alone
+# a copy's test enable joins a leaf net of the scan enable tree, which is then given back to the repairs,
+# since the copies of one gate took a kept leaf net to 6.5 ns of slew (run e2)
 proc connect_input {iterm net} {
-  set kept [$net isDoNotTouch]
   $net setDoNotTouch 0
   $iterm connect $net
-  $net setDoNotTouch $kept
 }
 
 set gates {}
@@ -108,6 +107,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # clk tree, down to the leaves
+set twins 0
 source flow/clock_trunk.tcl
 
 # reg_clk's tree, by the tree builder, on the plain estimates
@@ -171,7 +171,8 @@ read_sdc $::env(SDC_FILE)
 # family, and one at the largest size gets a twin that takes the far half of its registers, since sign-off
 # reads clock-pin slew at 150 ps at tt; a clock gate over the aim at its output is sized up too (gate copies
 # of the smallest size drove their buffers at 0.53 ns, run r5), and one at the largest size gets a twin as
-# well, since two copies of sdlclkp_4 drove five leaf buffers each at 0.419 ns routed (run r15); a trunk net
+# well, since two copies of sdlclkp_4 drove five leaf buffers each at 0.419 ns routed (run r15); the gates
+# drive their registers and are held to CTS_GATE_SLEW; a trunk net
 # over CTS_TRUNK_SLEW gets a twin of its driver, which took insertion at ss from 3.52 to 3.19 ns on
 # placement estimates (run t53); this comes before the tree is evened out, since a slow leaf makes its
 # branch late
@@ -241,7 +242,6 @@ proc split_loads {net driver} {
   $twin setPlacementStatus PLACED
 }
 
-set twins 0
 for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set resized 0
@@ -252,7 +252,8 @@ for {set round 0} {$round < 4} {incr round} {
       if {[$net getFirstOutput] eq "NULL" || [regexp {^clk_pad_} [[[$net getFirstOutput] getInst] getName]]} {
         continue
       }
-      set aim [expr {[drives_sinks $net] || [driven_by_gate $net] ? $::env(CTS_LEAF_SLEW) : $::env(CTS_TRUNK_SLEW)}]
+      set aim [expr {[driven_by_gate $net] ? $::env(CTS_GATE_SLEW) :
+        [drives_sinks $net] ? $::env(CTS_LEAF_SLEW) : $::env(CTS_TRUNK_SLEW)}]
       set worst 0.0
       set loads 0
       foreach iterm [$net getITerms] {
@@ -289,6 +290,26 @@ global_connect
 # taps and gates close to the pin evened out with the far ones
 source flow/clock_balance.tcl
 even_out_tree 6
+
+# pin buffer
+# the port's buf_2 drove the heads, their twins and the delay cells ahead of early heads, over 0.05 pF, at
+# 0.46 ns of slew at ss (run e1); one small buffer at the pin takes the port's net alone and drives them, which
+# delays every branch alike
+set port_net [[$block findBTerm clk] getNet]
+set pin_net [odb::dbNet_create $block clk_trunk_pin_clk]
+$pin_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $pin_net
+  }
+}
+set pin_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_PIN_BUFFER)] clk_trunk_pin]
+[$pin_buffer findITerm A] connect $port_net
+[$pin_buffer findITerm X] connect $pin_net
+$pin_buffer setLocation {*}$trunk_pin_point
+$pin_buffer setPlacementStatus PLACED
+global_connect
 
 # repair
 repair_design
