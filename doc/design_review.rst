@@ -569,3 +569,149 @@ Tracing the latest ``clk`` path of run r24 and the views' report gave the findin
      - low
      - Not changed; the cause in the model was not found. Kept as a weakness.
      - run h1's views, run r25
+
+Locked outline and release 1.2
+------------------------------
+
+Reading release 1.1 (commit 8e74693, runs r25, r26, sf15 and sf16) and its records, and three attempts at the locked
+outline, gave the findings below. The runs are recorded in *Locked outline and release 1.2*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At the locked outline (4.549 mm2, column arrangement without the snap room across) 1,132 to 1,158 nets must
+       cross the band's south edge through openings with 860 tracks. Moving the metrology pins under lane 0 and
+       20 um of the register port gap to the gap west of lane 1 closed the first pass of global routing, but the
+       repair took it over again at the register port gap's mouth; keeping the lanes' logic out of their read
+       channels pushed lane 1 into lane 0's channel.
+     - high
+     - None at this outline: the release keeps the outline of 4.841 mm2, and the die-area goal stays pending with
+       this limit as its reason.
+     - runs q1, q2, q3
+   * - 2
+     - The flow timed ``scan_en`` at 4.8 ns into the 12 ns core clock, though both sign-off modes hold it and it
+       changes in test only a 40 ns scan period ahead of an edge, so it was left to about 1,200 placer buffers
+       sized for the core clock.
+     - medium
+     - ``scan_en`` is bounded by the scan period with the scan ports' 40% outside, and built as a tree by script
+       like the core reset; the integration notes state the bound.
+     - run e1: 711 tree cells for 1,180 buffers, 1,323 fewer cells in the routed report; scan flush on e1 and e3
+   * - 3
+     - The routed netlist had no completed equivalence of the project's own: the clock gate copies of the tree
+       stage have no partner in the RTL, and the run ended without an answer (eq22).
+     - medium
+     - The routed netlist is compared with the stitched placement, which is proved equal to the RTL, with each
+       copy given a partner on its original's inputs in a rewritten reference; a fault is caught only on the
+       checker's verdict of a difference.
+     - r25: 48,657 compare points equal; ``make equivalence-routed-faults``
+   * - 4
+     - The Liberty model at ss read the hold of ``sample_in_frame_start`` 24.6 ps pessimistic against a 25 ps
+       tolerance. The model's writer times a gate's inputs that carry one signal as switching together, and on a
+       mux whose selects are a net and its complement it cut an early arc by 26.6 ps, which flat timing does not.
+     - medium
+     - The models are written with a gate's inputs timed one at a time, as sign-off times them.
+     - r25's views: 24.6 to 5.2 ps at ss, 13.1 to 2.4 ps at tt, 2.6 to 1.3 ps at ff
+   * - 5
+     - ``clk`` insertion met its 3.5 ns limit by 0.058 ns (3.442 ns at ss, r25), while the latest branch moved by
+       0.04 to 0.35 ns with small changes. With the ``scan_en`` tree the placement moved, the port's net carried
+       0.023 pF instead of 0.011 pF, the heads' inputs read 0.459 ns of slew, and insertion 3.683 ns.
+     - high
+     - Each clock gate drives its registers through copies in its leaves' places, repeaters of one net are
+       shared, delay cells aim 0.08 ns under the latest register, and a ``clkbuf_8`` at the pin is the port's
+       only load. The aim of 3.15 ns (0.35 ns of margin) is met on r25's placement (3.17 ns) but not on the
+       release placement (3.37 ns); kept as a weakness.
+     - trials m0 to m30, runs e1 to e3
+   * - 6
+     - The gate copies of finding 5 joined kept leaf nets of the ``scan_en`` tree, which the repairs may not
+       touch, and took them to 6.5 ns of slew (1,225 pins over the limit).
+     - high
+     - A leaf net of the ``scan_en`` tree that a gate copy joins is given back to the repairs.
+     - runs e2 and e3 (no slew miss in the flow's routed report)
+   * - 7
+     - A gate net of three registers routed with 257 um of wire for a 96 um span read 173.9 ps at tt, over the
+       150 ps that sign-off holds, with the delay cells aiming 0.10 ns under the latest register.
+     - medium
+     - The release aims 0.08 ns under it, and gates over 0.17 ns get twins; one routed run a setting, so the risk
+       is not bounded. The own clock slew script reports the tt figure, and sign-off holds it.
+     - trials m24, m27; run e3 (110 ps)
+
+Release 1.2 plan review
+-----------------------
+
+A fresh review of the changed sections (Timing constraints, Clock tree, Reset and scan enable distribution,
+Arrangements in the L), given only the requirements and the specification, found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``scan_en`` is held in both sign-off modes, so its paths are timed only in the flow; a tester that changes
+       it at a clock edge, a capture faster than 40 ns, or the ``reg_clk`` chain's edges fall outside the bound.
+     - medium
+     - None in the design: the integration notes state that ``scan_en`` must change one 40 ns period ahead of the
+       next edge; the flow keeps a hold check on it with no outside delay. Kept as a weakness.
+     - scan flush on every layout
+   * - 2
+     - Insertion is 3.37 ns on the release layout, 0.13 ns inside the limit, while the latest branch has moved by
+       up to 0.35 ns; the 3.15 ns aim is not met there.
+     - medium
+     - Not fixed in this release; the aim and the figure stand in the specification and the README.
+     - runs e3, r27
+   * - 3
+     - The delay cells aim 0.08 ns under the latest register, but branches evened out to the full aim ended up to
+       0.25 ns past it once routed, so a padded branch could still end 0.17 ns late.
+     - medium
+     - Not changed; on the release layout the latest register is 3.00 ns at the tree stage and 3.37 ns routed.
+       Kept as a weakness.
+     - run e3
+   * - 4
+     - A gate copy drives up to 24 registers and splits once, so clock-pin slew could pass 0.23 ns at ss.
+     - medium
+     - Copies over 0.17 ns get twins; measured on the release layout.
+     - run e3: clock pins at most 0.187 ns at ss, 110 ps at tt
+   * - 5
+     - The gate's ``clkinv_8`` drives all of the gate's copies and is held only to the 0.40 ns limit; the
+       polarity paragraph named a ``clkinv_4``.
+     - low
+     - The text names the ``clkinv_8``; the own slew script holds every tree pin to 0.40 ns at every corner.
+     - run e3: largest tree slew 0.347 ns
+   * - 6
+     - Gate copies join their original's ``scan_en`` leaf net after the tree is built, which can overload it.
+     - medium
+     - Such a leaf net is given back to the repairs (design review, Locked outline and release 1.2, finding 6).
+     - runs e2, e3
+   * - 7
+     - A register is up to ten cells from the port, not nine.
+     - low
+     - Text corrected.
+     - specification
+   * - 8
+     - Trunk nets built to 0.30 ns on estimates could reach 0.42 ns with 40% more routed capacitance.
+     - low
+     - Not changed; measured routed at every corner.
+     - run e3: largest tree slew 0.347 ns at ss
+   * - 9
+     - The die-area limit did not follow from its figures: the release's openings also carry fewer tracks than
+       1,160 nets, and 4.622 mm2 closed global routing while 4.696 mm2 overflowed.
+     - medium
+     - The limit is stated from the router's own counts at 4.549 mm2 (860 tracks against 1,132 to 1,158 nets),
+       and the text says that this edge is not the only limit.
+     - runs q1, q2, o13, o14
+   * - 10
+     - 2,701.2 x 1,688.2 um is 4.560 mm2, not the locked 4.557 mm2.
+     - low
+     - Text corrected; the locked goal stands.
+     - specification

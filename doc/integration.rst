@@ -5,7 +5,7 @@ JSC is delivered as a hard block for the processor's top level. It is an L-shape
 quarter is left free for the spectral block, with eight SRAM macros inside, signals on met1 to met4 and a power grid
 on met4 and met5 whose met5 straps are the block's supply pins. The top places it with the spectral block in its
 notch, feeds its two clocks and resets, joins its supply pins with its own met5 grid and times it by its Liberty
-model. The figures below are those of flow run r25 at commit 746501f with sign-off run sf15, and change with the
+model. The figures below are those of flow run r27 at commit e46f53c with sign-off run sf17, and change with the
 layout.
 
 Views
@@ -50,19 +50,19 @@ copy of its view, which the check must refuse.
      - port budgets of each mode, constraints of the block in a flat top run
      - read on the layout with no object unmatched
 
-``jsc_physical.v`` holds every cell with its supply pins, 155,236 instances in r25. ``jsc.v`` leaves out the fill,
-decap and tap cells and any antenna diode that is on no net (87,219 of them), which leaves 68,017 instances. The SPEF
-views are extracted as sign-off extracts them, with the same rules and cut resistances. All 71,570 nets of two pins
+``jsc_physical.v`` holds every cell with its supply pins, 152,035 instances in r27. ``jsc.v`` leaves out the fill,
+decap and tap cells and any antenna diode that is on no net (83,740 of them), which leaves 68,295 instances. The SPEF
+views are extracted as sign-off extracts them, with the same rules and cut resistances. All 71,884 nets of two pins
 or more are annotated in each.
 
 The Liberty models are written in function mode, one corner a session, with the corner's end-of-life derates
-loaded. Their setup and hold checks carry the derates, but their delay arcs (clock to output and clock-tree paths)
+loaded, and with a gate's inputs timed one at a time, as sign-off's timer takes them. Their setup and hold checks carry the derates, but their delay arcs (clock to output and clock-tree paths)
 come out without them. The top therefore applies the derates to the block's instance as to its own cells, and the
 check times the model the same way. Since the top's cell derate of 1.113 then falls on the block's wires inside a
 clock-to-output arc too, where the layout derates them by 1.05, the outputs are compared with a flat run whose nets
 take the cell derate, and the inputs with the flat run as the layout is timed.
 
-.. list-table:: Model against flat timing of the layout, largest difference over 670 port checks, run r25
+.. list-table:: Model against flat timing of the layout, largest difference over 670 port checks, run r27
    :header-rows: 1
 
    * - Corner
@@ -70,23 +70,24 @@ take the cell derate, and the inputs with the flat run as the layout is timed.
      - Hold
      - Tolerance
    * - ss_100C_1v60
-     - 9.1 ps (``scan_out[1]``)
-     - 24.6 ps (``sample_in_frame_start``)
+     - 7.7 ps (``sample_out_data[19]``)
+     - 3.2 ps
      - 25 ps
    * - tt_025C_1v80
-     - 2.3 ps
-     - 13.1 ps
+     - 4.7 ps
+     - 1.8 ps
      - 25 ps
    * - ff_n40C_1v95
-     - 1.5 ps
-     - 2.6 ps
+     - 1.3 ps
+     - 1.2 ps
      - 25 ps
 
-In every row the model is the pessimistic one. The largest difference, on the hold of ``sample_in_frame_start`` at
-ss, leaves 0.4 ps of the tolerance, and its cause inside the model was not found. Compared with the flat run as
-the layout is timed, the outputs of r24 read up to 26.4 ps pessimistic at ss.
+The largest setup differences are pessimistic. The models of release 1.1 were written with the inputs of a gate
+that carry one signal timed as switching together, which cut 26.6 ps from an early arc of a mux whose selects are a
+net and its complement, and read the hold of ``sample_in_frame_start`` 24.6 ps pessimistic at ss (r25). Compared
+with the flat run as the layout is timed, the outputs of r24 read up to 26.4 ps pessimistic at ss.
 
-On r25's views every check refused its damaged copy (``make views-faults``), including an empty flat run of the
+On r27's views every check refused its damaged copy (``make views-faults``), including an empty flat run of the
 outputs. The Liberty check's damage scales the first setup arc of an input (``ghost_in_last``) by 1.2 and lengthens it
 by 0.1 ns, since that arc is about 0.1 ns long and scaling alone moved the r15 model by only 19.6 ps, within the
 tolerance.
@@ -130,8 +131,7 @@ west edge from y = 1,103.30 to 1,239.30 um, across the channel between lane 0's 
 at the notch's inner corner, from x = 1,411.51 to 1,534.79 um, and the ghost-bin pins run along the notch's west
 edge from y = 75.14 to 793.22 um. The spectral block's pins for them therefore belong on its north edge near its
 northwest corner and along its west edge. ``clk`` is on the north edge at x = 1,260.63 um, in the 74 um channel
-between lane 1's two macros, and its only loads are the tree's two head buffers (``clkbuf_16``) and their copies
-beside the pin, about 0.045 pF with the pin's wire. The other
+between lane 1's two macros, and its only load is the tree's pin buffer (``clkbuf_8``, 0.004 pF) beside the pin. The other
 north pins lie from x = 1,727.99 to 1,822.75 um, between lanes 1 and 2. Only met5 is free for top wiring over the block, and there only
 on the supply stripes.
 
@@ -153,7 +153,7 @@ whole length. The two pairs over the turned SRAMs lie off that pitch. They are j
 the grid inside the block, but the IR figures below take them as fed as well. The top's met4 does not reach the block,
 since met4 is closed over the L.
 
-.. list-table:: Static IR drop, run sf15
+.. list-table:: Static IR drop, run sf17
    :header-rows: 1
 
    * - Rail
@@ -161,7 +161,7 @@ since met4 is closed over the L.
      - Limit for the rail
      - Left for the top
    * - VDD
-     - 0.047% (0.85 mV)
+     - 0.052% (0.93 mV)
      - 2% (36 mV)
      - 1.95%
    * - VSS
@@ -171,7 +171,7 @@ since met4 is closed over the L.
 
 The drops add, so the top's grid, package and pads must keep their own drop at the block's pins within what is left.
 The block's figures take ideal supplies over the whole length of all 65 VDD and 65 VSS pin shapes and the sign-off
-power of 149.8 mW (83 mA). A top that joins the stripes only at their ends raises the block's share, and that case
+power of 154.3 mW (86 mA). A top that joins the stripes only at their ends raises the block's share, and that case
 has not been analysed. The SRAMs have no power view, and the power figure takes 5 mW for each of them on top of their
 Liberty clock energy, so it is an estimate.
 
@@ -188,21 +188,21 @@ Clocks and resets
    * - ``clk``, core
      - 12.0 ns
      - 40.0 ns
-     - 3.442, 1.941, 1.314 ns
+     - 3.373, 1.907, 1.295 ns
    * - ``reg_clk``, register port, asynchronous to ``clk``
      - 50.0 ns
      - 40.0 ns
-     - 0.942, 0.521, 0.347 ns
+     - 0.939, 0.523, 0.351 ns
 
 Insertion is the latest register or SRAM clock pin with the derates, from an input driven by
-``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.427 ns at ss, 0.253 ns at tt and 0.180 ns at ff. Its insertion
-at ss meets the 3.5 ns goal of JSC specification, section Clock tree, by 0.058 ns (3.113 ns without the derates). The
-Liberty models give the latency as clock-tree path arcs by input slew, without the derates (2.21 to 3.02 ns for
+``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.427 ns at ss, 0.275 ns at tt and 0.198 ns at ff. Its insertion
+at ss meets the 3.5 ns goal of JSC specification, section Clock tree, by 0.127 ns (3.040 ns without the derates). The
+Liberty models give the latency as clock-tree path arcs by input slew, without the derates (2.44 to 3.25 ns for
 ``clk`` at ss over the table's input slews), and the top balances its own registers on the block's ports to them.
 Each clock must reach its pin within the clock-path transition limit of 0.40 ns.
 
-Inside the block the ``clk`` tree stays within that limit at every corner: at most 0.352 ns at ss, at the heads'
-inputs, and the register and SRAM clock pins see at most 0.172 ns at ss.
+Inside the block the ``clk`` tree stays within that limit at every corner: at most 0.347 ns at ss, and the register
+and SRAM clock pins see at most 0.187 ns at ss.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is synchronized inside in its own domain. Each
 must be held low for at least 200 ns (four ``reg_clk`` cycles), alone or with the other. Either may be asserted alone,

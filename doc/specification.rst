@@ -429,7 +429,9 @@ Timing constraints
 ------------------
 
 Constraints are arranged by clock and interface, one SDC for each mode, and a flow SDC that leaves ``scan_en`` and
-``test_mode`` free so that shift paths get hold repair. Setup is signed off at ss_100C_1v60 with maximum RC and hold
+``test_mode`` free so that shift paths get hold repair. Both modes hold ``scan_en``, and in test it changes one 40 ns
+shift clock period ahead of the next edge, so the flow bounds its paths by that period with the scan ports' 16 ns
+outside. Setup is signed off at ss_100C_1v60 with maximum RC and hold
 at ff_n40C_1v95 with minimum RC, with 360 ps of setup and 50 ps of hold uncertainty in both modes.
 
 .. list-table:: Port budgets
@@ -512,8 +514,8 @@ Standard cells take 46% of the core area that the macros leave free. The planned
      - 1,320 x 825 um
 
 The outline is corrected to the cell area that synthesis measures. The frozen RTL synthesized to 0.527 mm2, which
-set the locked goal: the 46% outline of 2,701.2 x 1,688.2 um, a bounding box of 4.557 mm2 with a core L of
-3.331 mm2. Synthesis reads the layout's transition aim, and at 0.70 ns it gives 0.523 mm2 (49,979 cells), whose 46%
+set the locked goal of a 4.557 mm2 bounding box (the 46% outline was given as 2,701.2 x 1,688.2 um, whose
+product is 4.560 mm2, with a core L of 3.331 mm2; the goal stands as locked). Synthesis reads the layout's transition aim, and at 0.70 ns it gives 0.523 mm2 (49,979 cells), whose 46%
 outline is 2,696.8 x 1,685.5 um. The macros fill two thirds of that L, and the quarter is narrower than two
 512x32 macros side by side in either orientation.
 
@@ -546,8 +548,13 @@ up to 7 um upright in the snap but only by one site across, so that room is not 
 sides, and without it and without the input strip the column arrangement fits the locked outline (2,697.4 x
 1,686.4 um, 4.549 mm2). That and three outlines between it and the chosen one were placed and globally routed: at
 4.549 mm2 global routing closed but a path in lane 2 missed by 2.7 ns at ss on a detoured net, at 4.573 and
-4.696 mm2 global routing overflowed, and at 4.622 mm2 setup missed by 4.9 ns. The release keeps the snap room and
-the strip. The floorplan script searches each arrangement for its smallest legal outline at 1.6:1 and prints the
+4.696 mm2 global routing overflowed, and at 4.622 mm2 setup missed by 4.9 ns. Three more attempts at 4.549 mm2 (runs
+q1 to q3) found the limit there: the band's south edge, which every net between the band's macros and the logic
+south of them must cross, has 860 tracks through its five openings as the global router counts them, and 1,132 to
+1,158 routed nets of the lanes, the output queue, the register port and lane 0's channel must cross it (runs q1
+and q2). That edge is not the only limit: at 4.622 mm2 global routing closed and setup missed by 4.9 ns, while at
+4.696 mm2 it overflowed at the block's edge. Moving pins, gaps and blockages moved
+the overflow from one opening to the next. The release keeps the snap room and the strip. The floorplan script searches each arrangement for its smallest legal outline at 1.6:1 and prints the
 table below, with 30 um of read room and the snap room on every side.
 
 .. list-table::
@@ -735,8 +742,8 @@ their pitch of 27.2 um.
 Clock tree
 ----------
 
-The ``clk`` tree is built by the flow's own script from two head buffers at the pin down to the leaves, and
-``reg_clk`` has a small tree of its own near the register port, built by the tree builder.
+The ``clk`` tree is built by the flow's own script from a buffer at the pin down to the leaves, and ``reg_clk``
+has a small tree of its own near the register port, built by the tree builder.
 
 .. list-table::
    :header-rows: 1
@@ -744,9 +751,12 @@ The ``clk`` tree is built by the flow's own script from two head buffers at the 
    * - Level
      - Cell
      - Place and loads
+   * - pin buffer
+     - ``clkbuf_8``
+     - at the ``clk`` pin, the port's only load
    * - head
      - ``clkbuf_16``
-     - within 20 um of the ``clk`` pin, on the port's own net, one for each half
+     - within 20 um of the ``clk`` pin, one for each half
    * - first halving
      - ``clkinv_16``
      - at the branch point of its loads, driven by the half's head
@@ -756,20 +766,21 @@ The ``clk`` tree is built by the flow's own script from two head buffers at the 
        800 um apart
    * - repeaters
      - ``clkinv_16``
-     - in equal steps along any trunk branch longer than 800 um, and at the middle of the longest branch of a
-       net with more than 1,000 um of wire
+     - in equal steps along any trunk branch longer than 800 um, shared by the loads of one net whose steps lie
+       within 100 um of each other, and at the middle of the longest branch of a net with more than 1,000 um of
+       wire
    * - tap, or clock gate
      - ``clkinv_16``, or ``sdlclkp_4``
      - one tap for each of the 64 clusters of the sixth halving, split over 300 um; gates copied for every 64
-       registers within 150 um, each at its registers' centre and hung where the taps are, with a ``clkinv_4``
-       ahead of a gate whose clock input is inverted
+       registers within 150 um and hung where the taps are, with a ``clkinv_8`` ahead of a gate whose clock input
+       is inverted
    * - leaf
-     - ``clkinv_8`` where the leaf's input is inverted, else ``clkbuf_16``
-     - up to 24 registers within 120 um
+     - ``clkinv_8`` where the leaf's input is inverted, else ``clkbuf_16``; behind a gate, a copy of the gate
+     - up to 24 registers within 120 um; a gate's copies stand in its leaves' places and share its inverter
    * - twins
      - as the cell they copy
      - a trunk inverter whose loads see over 0.30 ns on placement estimates at ss, a leaf over 0.20 ns at its
-       largest size, and a clock gate over 0.20 ns, each take half their loads onto a copy; a head's copy
+       largest size, and a clock gate over 0.17 ns, each take half their loads onto a copy; a head's copy
        stands beside it at the pin
    * - delay cells
      - ``clkdlybuf4s*_2``, ``clkbuf_4``, ``clkbuf_2``
@@ -785,7 +796,8 @@ leaf is one. The trunk nets above the leaves use a rule of double width and doub
 
 Every register and macro sees ``clk`` upright. The number of inverters from the port to a clock gate or a leaf
 depends on the repeaters of its branch, so the script counts them: a gate whose input is inverted gets its own
-``clkinv_4``, and a leaf whose input is inverted becomes a ``clkinv_8``, while the others stay ``clkbuf_16``. The
+``clkinv_8``, which also drives the gate's copies, and a leaf whose input is inverted becomes a ``clkinv_8``, while
+the others stay ``clkbuf_16``. The
 script stops if any leaf would then drive its registers with an inverted clock.
 
 The clock-pin slew at the typical corner is held to 150 ps by sign-off, which is about 0.23 ns at the slow corner.
@@ -801,24 +813,33 @@ buffer stage with the same load: at an input slew of 0.2 ns and a load of 0.2 pF
 therefore built of inverters, and only the first stage is a buffer. The ``clk`` port has a ``buf_2`` driving cell,
 which took 0.275 ns to charge the 0.041 pF input of an inverting root and passed the clock on at 0.36 ns of slew.
 A ``clkbuf_16`` has a fifth of that input, so each half's head is a ``clkbuf_16`` on the port's own net, which
-keeps the parity of the root and inverting head that it replaces and takes one stage off every branch. The port's
-net then carries two heads and their copies beside them, and the heads' inputs see about 0.28 ns of delay and 0.37
-ns of slew.
+keeps the parity of the root and inverting head that it replaces and takes one stage off every branch. With the
+heads, their copies and the delay cells ahead of early heads on the port's net, that net carried 0.023 to 0.057 pF
+as the placement moved, and the heads' inputs saw 0.35 to 0.46 ns of slew at ss (runs r25 and e1). A ``clkbuf_8``
+at the pin is therefore the port's only load (0.004 pF) and drives the heads, which delays every branch alike.
 
-A register is seven to nine cells from the port: the head, the first-halving inverter, up to three repeaters, the
-second and third halvings, a tap or a gate with its inverter, and a leaf. With trunk nets of 0.15 to 0.35 pF each
+A register is seven to ten cells from the port: the pin buffer, the head, the first-halving inverter, up to three
+repeaters, the second and third halvings, and a tap and a leaf, or a gate's inverter and a copy of the gate. With trunk nets of 0.15 to 0.35 pF each
 inverter stage takes 0.25 to 0.48 ns with the derate. On the west-column floorplan the clock pin sits in the
 channel between lane 1's macros, near the middle of the band, and the farthest sinks (the template macro and the
-ghost fit's gated registers in the south and southwest) are 2.0 to 2.4 mm away along the channels. The latest
-register, a gated one of the ghost fit, arrives at 3.15 ns on placement estimates and 3.44 ns routed (run r25),
-where the inverting root gave 3.42 and 3.69 ns (runs r23 and r24). The branches behind a clock gate are the latest,
-since a gate and its leaf take about 0.3 ns more than a tap and its leaf, and the others are evened out to them.
-The buffer tree of the earlier layouts, with 0.4 to 0.6 ns a stage, put the latest register at 5.79 ns.
+ghost fit's gated registers in the south and southwest) are 2.0 to 2.4 mm away along the channels. With a gate
+and a leaf buffer behind it the gated branches were the latest, since the two took 0.75 ns (0.88 ns with the gate's
+inverter) where a tap and its leaf take about 0.56 ns, so each gate now drives its registers through copies of
+itself, about 0.45 ns. In release 1.1 the latest register arrived at 3.15 ns on placement estimates and 3.44 ns
+routed (run r25); with the copies and the pin buffer it arrives at 3.00 ns and 3.37 ns (run e3). The buffer tree
+of the earlier layouts, with 0.4 to 0.6 ns a stage, put the latest register at 5.79 ns.
+
+The tree aims at 3.15 ns of insertion at ss with the derates in the routed check, 0.35 ns inside the 3.5 ns limit,
+since small changes of placement or of the tree's settings moved the latest branch by 0.04 to 0.35 ns (runs y1 to
+y3, z0 to z2, h2 to h10). On r25's placement the gate copies, shared repeaters and lower aim reached 3.17 ns (trial
+m20), and on the release placement, which
+the ``scan_en`` tree moved, 3.37 ns, so the aim is not met there.
 
 Skew is at most 0.6 ns with the macros' clock pins counted, measured as the spread of the latest arrivals at ss with
 the derates and at the other corners without aging. Taps and gates that come early are evened out with delay cells:
 a branch whose latest register is early by more than 1.5 times a cell's delay gets that cell, and the rest of the
-gap is left to the next of up to six rounds. A delay cell that makes its branch later than the aim, or drives its
+gap is left to the next of up to six rounds. On placement estimates the aim is 0.08 ns under the latest register,
+since branches evened out to the full aim ended up to 0.25 ns past it once routed. A delay cell that makes its branch later than the aim, or drives its
 load at more than 0.30 ns, is taken out again. After routing, two more rounds on the extracted wires, at 1.5 and
 then 1.2 times a cell's delay, take up what routing changed.
 
@@ -838,15 +859,19 @@ and the levels above are split until no net carries more than 1,200 um of wire f
 than 600 um gets ``buf_16`` repeaters in equal steps. The top buffer stands at the source. The tree has about 240 cells in seven levels and 4 ns from the mux to the
 farthest load at ss, so the synchronizer's branch of the clock tree is evened out like every other.
 
-``scan_en`` reaches 10,937 scan flops and clock gates and takes about 1,200 buffers from the placer. The same tree
-for it had 720 cells, but its 4.9 ns put the clock gates' test enables 1.7 ns late in the flow, which times
-``scan_en`` into the core clock at 4.8 ns to repair the shift paths' hold, and a kept tree cannot be repaired. It is
-left to the placer.
+``scan_en`` reaches 10,937 scan flops and the test enables of the clock gates and their copies. The same tree is
+built for it from its port. The copies that the clock tree stage adds later join the leaf net of their original
+gate, and a leaf net that they join is given back to the repairs, since the copies of one gate had taken a kept
+leaf net to 6.5 ns of slew (run e2). Left to the
+placer it took about 1,180 buffers sized for the core clock; the tree has about 710 cells in seven levels and
+5.2 ns from the port at ss, within the shift period's bound, and uses about a quarter more wire (173 against
+137 mm routed), since its clusters follow the loads' places and not the placer's paths.
 
 Figures as built
 ----------------
 
-Flow run r25 at commit 746501f, with sign-off run sf15 and the own scripts on its layout, gives:
+Flow run r27 at commit e46f53c, with sign-off run sf17 and the own scripts on its layout (run e3, the same layout),
+gives:
 
 .. list-table::
    :header-rows: 1
@@ -854,21 +879,21 @@ Flow run r25 at commit 746501f, with sign-off run sf15 and the own scripts on it
    * - Figure
      - Value
    * - standard cells
-     - 49,979 at synthesis, 67,912 in the routed report with scan, clock tree, reset tree and repair
+     - 49,979 at synthesis, 68,220 in the routed report with scan, clock tree, reset and scan enable trees and repair
    * - outline
-     - 2,781.2 x 1,740.8 um, bounding box 4.841 mm2; cells at 54.1% of the free core
+     - 2,781.2 x 1,740.8 um, bounding box 4.841 mm2; cells at 55.2% of the free core
    * - setup at ss_100C_1v60 with the end-of-life derate
-     - +0.248 ns in function mode, +0.409 ns in shift mode
+     - +0.431 ns in function mode, +0.782 ns in shift mode
    * - hold at ff_n40C_1v95
-     - +0.095 ns
+     - +0.096 ns
    * - ``clk`` insertion at ss, tt, ff
-     - 3.442 ns (3.113 ns without derates), 1.941 ns, 1.314 ns
+     - 3.373 ns (3.040 ns without derates), 1.907 ns, 1.295 ns
    * - ``clk`` skew at ss, tt, ff
-     - 0.427 ns, 0.253 ns, 0.180 ns
+     - 0.427 ns, 0.275 ns, 0.198 ns
    * - clock-tree slew at ss
-     - at most 0.352 ns, at the heads' inputs; clock pins at most 0.172 ns (105 ps at tt)
+     - at most 0.347 ns; clock pins at most 0.187 ns (110 ps at tt)
    * - static IR drop
-     - 0.047% on VDD, 0.048% on VSS
+     - 0.052% on VDD, 0.048% on VSS
 
 Order of events
 ---------------

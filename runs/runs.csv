@@ -162,3 +162,20 @@ r25,746501f,detailed route,0.248,0.000,0.103,0,0,4841443,"make signoff from a cl
 sf15,746501f,sign-off,0.248,0.000,0.095,0,0,4841443,"on a copy of r25's layout with --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; DRC and LVS clean; IR 0.048%; power 149.8 mW"
 r26,8e74693,detailed route,0.248,0.000,0.103,0,0,4841443,"make signoff THREADS=8 from a clean checkout with empty build/ and HOME, 79 minutes: the same layout as r25 to the byte; views pass; own scripts all 7 pass (clk insertion 3.442 ns, tree slew 0.352 ns)"
 sf16,8e74693,sign-off,0.248,0.000,0.095,0,0,4841443,"the sign-off command inside r26's make signoff: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; record check 18 of 18 within 2% of sf15's figures; lock not applicable outside the project's folder"
+q1,655b079,global route,,,,1158 nets for 860 tracks,,4548963,"MACRO_HALO_READ=28 INPUT_STRIP=0 OUTLINE_UTILIZATION=46 MACRO_SNAP_ACROSS=0.5, with the scan_en tree: placed +0.322 ns; global route fails across the band's south edge, 202% near (690, 980) um in the gap west of lane 1; 831 logical nets cross that edge"
+q2,655b079,global route,-1.715,,,53 gcell edges short,,4548963,"q1 with BAND_WEST_GAP=20 REGISTER_PORT_GAP=40 METROLOGY_PINS=under: placed +0.317 ns; first pass closes with 13 edges short, -1.715 ns before repair; after repair the route fails with 53 edges short, 167% at the register port gap's mouth; the output queue climbed the gap"
+q3,655b079,global route,,,,988 nets for 666 tracks,,4548963,"q2 with READ_CHANNEL_BLOCKAGE=1 GPL_ROUTABILITY_DRIVEN=1: placed +0.042 ns; global route fails across the south edge west of x = 1,670 um, 177% near (787, 966) um; lane 1's logic moved into lane 0's channel"
+e1,655b079,detailed route,0.358,0.000,0.049,0,,4841443,"release floorplan with the scan_en tree (711 cells for 1,180 placer buffers; 173 mm of routed wire against 137 mm in r25); 66,589 cells in the routed report against 67,912; own scripts: clk insertion 3.683 ns at ss, over 3.5 ns, with 0.459 ns of slew at the heads' inputs, since the port's net carries 0.023 pF against r25's 0.011 pF"
+e2,655b079,detailed route,0.408,0.000,0.100,0,,4841443,"e1 with the clock gates moved into their leaves' places, shared trunk repeaters, a clkinv_8 gate inverter and a balance aim 0.08 ns under the latest register (uncommitted trial): clk latest 3.005 ns at the tree stage, 3.397 ns at ss in the flow's routed report, tree slew 0.423 ns at the heads' inputs; the gate copies took kept leaf nets of the scan_en tree to 6.50 ns of slew (1,225 pins over 0.70 ns); 68,167 cells; stopped before the own scripts"
+m0,e46f53c,clock tree,,,,,,4841443,"r25's placement, tree stage as built (the trials m0 to m30 ran the tree scripts of e46f53c without the pin buffer, on copies of r25's 6_dplace.odb, 4 threads): latest register 3.153 ns at ss on estimates, 60 repeaters"
+m3,e46f53c,clock tree,,,,,,4841443,"m0 with each gate driving its registers, no leaf behind it: 3.030 ns"
+m10,e46f53c,clock tree,,,,,,4841443,"m0 with the repeater chains of one net shared within 100 um: 3.128 ns, 38 repeaters against 60"
+m11,e46f53c,global route,,,,,,4841443,"m3 and m10: 2.900 ns at the tree stage; 3.002 ns at global route, gate nets at 0.227 ns"
+m18,e46f53c,detailed route,,,,0,,4841443,"m11 with gate twins over 0.17 ns and a clkinv_8 gate inverter: own routed check 3.382 ns at ss, skew 0.531 ns; evening out after routing put a delay cell 0.25 ns past the latest register"
+m20,e46f53c,detailed route,0.303,0.000,0.094,0,,4841443,"m18 with the delay cells aiming 0.08 ns under the latest register: own routed check 3.173 ns at ss (3.120 ns on the latest branch with no delay cell), skew 0.399 ns, tree slew 0.324 ns, clock pins 113 ps at tt; trunk check and routed equivalence pass (1,010 gate copies)"
+m24,e46f53c,detailed route,,,,0,,4841443,"m18 with the aim 0.10 ns under: 3.162 ns, but one gate net routed with 257 um of wire for a 96 um span read 173.9 ps at tt, over 150 ps"
+m25,e46f53c,detailed route,,,,0,,4841443,"m18 with the aim 0.06 ns under: 3.253 ns"
+m27,e46f53c,detailed route,,,,0,,4841443,"m20 with gate twins over 0.15 ns: 3.225 ns, clock pins 104 ps at tt"
+e3,e46f53c,detailed route,0.431,0.000,0.103,0,,4841443,"e2 with a clkbuf_8 at the clk pin as the port's only load and the scan_en leaf nets that gate copies join given back to the repairs: no slew miss; own scripts: clk insertion 3.373 ns at ss (1.907 tt, 1.295 ff), skew 0.427 ns, tree slew 0.347 ns, clock pins 110 ps at tt, 2,474 trunk nets, scan and reset pass, utilization 55.2%, routed netlist equal to the placed one; 68,220 cells"
+r27,e46f53c,detailed route,0.431,0.000,0.103,0,0,4841443,"make gds views THREADS=8 from a clean checkout with empty build/ and HOME, 22 minutes: e3's layout to the byte; views pass (Liberty ss 7.7 ps, tt 4.7 ps, ff 1.3 ps); make views-faults and make signoff-scripts-faults caught every fault, the routed equivalence faults included"
+sf17,e46f53c,sign-off,0.431,0.000,0.096,0,0,4841443,"signoff run -j 7 -D layout=build/release_r27 --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; setup +0.782 ns in shift mode; DRC and LVS clean; IR 0.052%; power 154.3 mW; 920 of 33,332 compare points on random cycles"

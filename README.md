@@ -6,18 +6,19 @@ scan harmonics and a per-channel shear term, and refines the harmonic coefficien
 the spectral block returns. It is one flat level, `jsc`, in sky130 (sky130hd cells and eight of the kit's SRAM
 macros) at 83.3 MHz, closed to a long-life grade with an end-of-life derate in every setup check.
 
-![routed layout, run r25](runs/r25_routed.png)
+![routed layout, run r27](runs/r27_routed.png)
 
-Release 1.1 is the layout of flow run r26, built by `make signoff` from a clean checkout of commit 8e74693, and
-equal to the byte to that of run r25 (commit 746501f), on which the figures were recorded. Its
-macros stand in a west column (the templates and lane 0), against the notch (the bins) and along the north band
-(lanes 1 and 2 as turned pairs), and its bounding box is 4.841 mm2 against the 5.310 mm2 of run r22 and the locked
-goal of 4.557 mm2 (*Outline recovery*). The core reset is a tree built by script, the power grid's met4 straps are
-twice as far apart, and the `clk` tree starts with two buffered heads at the pin in place of an inverting root
-(*Clock heads and release 1.1*). Sign-off run sf15 (`signoff run signoff/jsc.toml -j 7 -D layout=build/release_r25
---record`, on a copy of r25's layout outputs) and sign-off run sf16, inside r26's `make signoff`, ended in SIGNOFF
-OPEN with only the die-area goal open, and every one of the project's own scripts and view checks passes. The block
-is not signed off, since the die area stays pending (`signoff/pending`).
+Release 1.2 is the layout of flow run r27, built by `make gds views` from a clean checkout of commit e46f53c with an
+empty `build/` and `HOME`, and equal to the byte to that of run e3, on which the own scripts ran. Its macros stand
+as in release 1.1: a west column (the templates and lane 0), the bins against the notch and lanes 1 and 2 as turned
+pairs along the north band, in a bounding box of 4.841 mm2 against the locked goal of 4.557 mm2. Three attempts at
+the locked outline did not route: at 4.549 mm2 the band's south edge has 860 tracks for 1,132 to 1,158 nets (runs
+q1 to q3, *Locked outline and release 1.2*). Release 1.2 builds `scan_en` as a tree timed to the shift period,
+drives each clock gate's registers through copies of the gate with a buffer at the `clk` pin, proves the routed
+netlist equal to the placed one, and writes its timing models as sign-off times them. Sign-off run sf17 (`signoff run
+signoff/jsc.toml -j 7 -D layout=build/release_r27 --record`, on a copy of r27's layout outputs) ended in SIGNOFF
+OPEN with only the die-area goal open, and every own script and view check passes. The block is not signed off,
+since the die area stays pending (`signoff/pending`).
 
 ## Releases
 
@@ -27,6 +28,7 @@ is not signed off, since the die area stays pending (`signoff/pending`).
 | clock closure | 65ae614 | r22 | sf11 | SIGNOFF OPEN | die area 5.310 mm2 |
 | 1.1 candidate | 87a39f9 | r24 | sf13 | SIGNOFF OPEN | die area 4.841 mm2; `clk` insertion 3.687 ns, clock-tree slew 0.413 ns at ss, Liberty view at ss (own scripts) |
 | 1.1 | 8e74693 | r26 (= r25 at 746501f) | sf16 (sf15 recorded) | SIGNOFF OPEN | die area 4.841 mm2 |
+| 1.2 | e46f53c | r27 (= e3) | sf17 | SIGNOFF OPEN | die area 4.841 mm2 |
 
 Each release rebuilds from its commit with `make signoff` from a clean checkout. For 65ae614 that took 76 minutes
 with `THREADS=8` and agreed with the records. For 87a39f9 `make signoff` stops at the Liberty view check before the
@@ -35,35 +37,38 @@ sign-off command, so the 1.1 candidate was built by `make gds` and `make -k view
 passed every check, and its sign-off command was stopped at its start, since its record check would have compared
 the figures with those of r24; sf15 recorded them on r25's layout. For 8e74693 `make signoff` took 79 minutes with
 `THREADS=8` (run r26): SIGNOFF OPEN with 28 checks passed and only `die_area_um2` open, the record check within 2%
-of `runs/signoff.csv`, and all 7 own scripts passing.
+of `runs/signoff.csv`, and all 7 own scripts passing. For e46f53c `make gds views` took 22 minutes with
+`THREADS=8` (run r27) and reproduced e3's layout to the byte; sf17 recorded the sign-off figures on it, and the own
+scripts, `make views-faults` and `make signoff-scripts-faults` passed on e3 and r27.
 
 ## Targets
 
 | Target | Requirement | Measured | Commit, run | State |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60, OCV and 6% aging | 12.0 ns | WNS +0.248 ns in function mode, +0.409 ns in shift mode | 746501f, sf15 | met |
-| hold at ff_n40C_1v95 | >= 0 | +0.095 ns, both modes | 746501f, sf15 | met |
-| register clock, scan shift | 50 ns, 40 ns | both modes timed at every corner | 746501f, sf15 | met |
-| latency without contention | <= 13 cycles | 13, asserted on every beat in every bench run | 746501f, sf15 | met |
-| throughput | >= 990 samples a lane per 1000 cycles | 1000 | 746501f, sf15 `test=workload` | met |
-| cells | 37,000 planned | 49,979 at synthesis, 67,912 in the routed report with scan, tree and repair | 746501f, r25 | size corrected |
-| outline | L, 1.6:1, box at most 4.557 mm2 (46% of the free core) | 2,781.2 x 1,740.8 um, 4.841 mm2, 6.2% over; cells fill 54.1% of the free core (own script) | 746501f, r25 and sf15 | missed |
-| pins | by side | all 341 signal pins on their sides, `clk` in lane 1's read channel | 746501f, CI | met |
-| layers | signals met1 to met4, grid met4 and met5 | as set; sign-off routing check passed | 746501f, sf15 | met |
-| max transition, data | 0.75 ns | no pin over, every corner | 746501f, sf15 | met |
-| max transition, clock tree | 0.40 ns | at most 0.352 ns at ss (the heads' inputs), 0.214 ns at tt, 0.159 ns at ff (own script) | 746501f, r25 | met |
-| clock-pin slew at typical | <= 150 ps | at most 105 ps at tt (0.172 ns at ss) at 10,847 register and 16 SRAM clock pins (own script); sign-off clocks check passed | 746501f, r25 and sf15 | met |
-| clock insertion | <= 3.5 ns | 3.442 ns at ss with derates (3.113 ns without), 1.941 ns at tt, 1.314 ns at ff (own script) | 746501f, r25 | met |
-| clock skew | <= 0.6 ns | 0.427 ns at ss with derates, 0.253 ns at tt, 0.180 ns at ff, SRAM clock pins counted (own script) | 746501f, r25 | met |
-| clock trunks | met3/met4, double width and spacing | all 1,943 trunk nets on the double rule; no wiring off met3/met4 but 1,769 um of pin access (own script) | 746501f, r25 | met |
-| reset crossing, scan chains | reset bypass only in test mode; 8 chains | crossings passed; every chain returns its pattern (own script) | 746501f, sf15 and r25 | met |
-| static IR drop | <= 2% a rail | 0.047% on VDD and 0.048% on VSS, fed over the 65 met5 pin shapes of each (SRAM power an estimate) | 746501f, sf15 | met |
-| DRC, LVS | clean | DRC clean on the merged GDS, LVS clean | 746501f, sf15 | met |
-| coverage, mutants | 90% lines and branches; mutants at the bars | 99.9% lines, 99.6% branches; 27 of 30 mutants, 20 of 20 in control logic | 746501f, sf15 | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | all pass; the Liberty models agree with flat timing within 24.6 ps at ss, 13.1 ps at tt and 2.6 ps at ff (tolerance 25 ps) | 746501f, r25 | met |
+| core clock at ss_100C_1v60, OCV and 6% aging | 12.0 ns | WNS +0.431 ns in function mode, +0.782 ns in shift mode | e46f53c, sf17 | met |
+| hold at ff_n40C_1v95 | >= 0 | +0.096 ns, both modes | e46f53c, sf17 | met |
+| register clock, scan shift | 50 ns, 40 ns | both modes timed at every corner | e46f53c, sf17 | met |
+| latency without contention | <= 13 cycles | 13, asserted on every beat in every bench run | e46f53c, sf17 | met |
+| throughput | >= 990 samples a lane per 1000 cycles | 1000 | e46f53c, sf17 `test=workload` | met |
+| cells | 37,000 planned | 49,979 at synthesis, 68,220 in the routed report with scan, trees and repair | e46f53c, r27 | size corrected |
+| outline | L, 1.6:1, box at most 4.557 mm2 (46% of the free core) | 2,781.2 x 1,740.8 um, 4.841 mm2, 6.2% over; cells fill 55.2% of the free core (own script) | e46f53c, r27 and sf17 | missed |
+| pins | by side | all 341 signal pins on their sides, `clk` in lane 1's read channel | e46f53c, CI | met |
+| layers | signals met1 to met4, grid met4 and met5 | as set; sign-off routing check passed | e46f53c, sf17 | met |
+| max transition, data | 0.75 ns | no pin over, every corner | e46f53c, sf17 | met |
+| max transition, clock tree | 0.40 ns | at most 0.347 ns at ss, 0.224 ns at tt, 0.166 ns at ff (own script) | e46f53c, e3 | met |
+| clock-pin slew at typical | <= 150 ps | at most 110 ps at tt (0.187 ns at ss) at 10,847 register and 16 SRAM clock pins (own script); sign-off clocks check passed | e46f53c, e3 and sf17 | met |
+| clock insertion | <= 3.5 ns | 3.373 ns at ss with derates (3.040 ns without), 1.907 ns at tt, 1.295 ns at ff (own script); aim 3.15 ns not met | e46f53c, e3 | met |
+| clock skew | <= 0.6 ns | 0.427 ns at ss with derates, 0.275 ns at tt, 0.198 ns at ff, SRAM clock pins counted (own script) | e46f53c, e3 | met |
+| clock trunks | met3/met4, double width and spacing | all 2,474 trunk nets on the double rule; no wiring off met3/met4 but 2,505 um of pin access (own script) | e46f53c, e3 | met |
+| reset crossing, scan chains | reset bypass only in test mode; 8 chains | crossings passed; every chain returns its pattern (own script) | e46f53c, sf17 and e3 | met |
+| static IR drop | <= 2% a rail | 0.052% on VDD and 0.048% on VSS, fed over the 65 met5 pin shapes of each (SRAM power an estimate) | e46f53c, sf17 | met |
+| DRC, LVS | clean | DRC clean on the merged GDS, LVS clean | e46f53c, sf17 | met |
+| coverage, mutants | 90% lines and branches; mutants at the bars | 99.9% lines, 99.6% branches; 27 of 30 mutants, 20 of 20 in control logic | e46f53c, sf17 | met |
+| equivalence | netlists equal to the RTL | sign-off's comparison passed, 920 of 33,332 points on random cycles; own proofs: placed netlist against the RTL, routed against placed (48,657 points on r25) | e46f53c, sf17 and e3 | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | all pass; the Liberty models agree with flat timing within 7.7 ps at ss, 4.7 ps at tt and 1.3 ps at ff (tolerance 25 ps) | e46f53c, r27 | met |
 
 Figures from "own script" come from `make signoff-scripts` on the layout of the run named; the rest from the sign-off
-command's report of the run named, excerpted in the run record *Clock heads and release 1.1*.
+command's report of the run named, excerpted in the run record *Locked outline and release 1.2*.
 
 ## Layout of the repository
 
@@ -98,39 +103,36 @@ floorplan and scan target check, and the model's tests. `make dplace` builds to 
 
 `make signoff` rebuilds to GDS and the hand-off views (`make views`, each view with its own check; document
 *JSC integration notes*), runs the sign-off command, and then the project's own scripts (`make signoff-scripts`:
-clock slew, skew and insertion, trunk report, scan flush, four-state reset simulation, utilization, and the
-end-of-life setup report on sign-off's parasitics). `make views-faults` shows each view check failing on a damaged
-copy, and `make signoff-scripts-faults` does the same for the own scripts. The sign-off figures in
-`runs/signoff.csv` were recorded with `signoff run signoff/jsc.toml -j 7 -D layout=<folder> --record` on a copy of
-run r25's layout outputs (run sf15).
+clock slew, skew and insertion, trunk report, scan flush, four-state reset simulation, utilization, the routed
+netlist's equivalence with the placed one, and the end-of-life setup report on sign-off's parasitics). `make
+views-faults` shows each view check failing on a damaged copy, and `make signoff-scripts-faults` does the same for
+the own scripts. The sign-off figures in `runs/signoff.csv` were recorded with `signoff run signoff/jsc.toml -j 7 -D
+layout=<folder> --record` on a copy of run r27's layout outputs (run sf17).
 
 ## Open items
 
-- Die area: the bounding box is 4.841 mm2, 6.2% over the 4.557 mm2 goal (runs r25 and sf15). No arrangement of the
-  eight macros fits the locked outline with the routing room that their pins need and the snap room that the search
-  keeps; without that room the west column fits it (4.549 mm2), but that outline and three between it and 4.841 mm2
-  overflowed global routing or missed setup by 2.7 to 4.9 ns at global route (runs o11 to o14, *Outline recovery*).
-  The row in `signoff/pending` gives the figure and this bound.
-- `clk` insertion at ss meets its limit by 0.058 ns (3.442 ns, run r25). The latest registers are the ghost fit's
-  gated ones, and the latest branch of this tree moved by 0.04 to 0.35 ns with small changes of placement or of the
-  tree's settings (runs y1 to y3, z0 to z2, h2 to h10), so a change upstream of the tree stage can take it over
-  the limit again.
-- The Liberty model at ss is 24.6 ps pessimistic on the hold of `sample_in_frame_start` against a 25 ps tolerance
-  (run r25); the cause inside the model was not found. Outputs agree within 9.1 ps once compared with flat timing
-  that derates the block's wires as a top derates the model's arcs.
-- Run r23 (commit 97093b7) had ten DRC markers of rule ct.1_b (sign-off run sf12, SIGNOFF FAIL): the router reached
-  five set pins of one reset tree net through li1 vias beside the cells' own contacts. The detailed route stage now
-  routes such nets again (commit 87a39f9, run r24).
-- Setup at ss is met by 0.248 ns and hold at ff by 0.095 ns (run sf15). Paths through the SRAMs rest on their typical timing
-  view, which sign-off scales by the kit cells' slow-to-typical ratio (a derate over 2 at ss), so they are estimates,
-  as are the macros' power and IR drop.
-- Sign-off's RTL comparison is not a full proof: 928 of 33,332 compare points (the ghost solver's partial products)
-  rest on 20,000 random cycles (run sf15; 924 in runs sf11 and sf13). The project's own equivalence run proves the placed netlist equal
-  to the RTL at every output and macro pin, which covers them, but on the routed netlist it ends without an answer
-  (run eq22, 1,506 s, exit 2), since the clock gate copies of the tree stage have no partner in the RTL.
-- `scan_en` is left to the placer's buffering (about 1,200 cells); a kept tree for it could not meet the flow's
-  4.8 ns budget into the clock gates (run o7). The flow's own routed report counts paths from `scan_en` into the
-  register port and the clock gates, which the sign-off modes hold constant; they are not repaired away.
+- Die area: the bounding box is 4.841 mm2, 6.2% over the 4.557 mm2 goal (runs r27 and sf17). Without the snap room
+  across a turned macro the column arrangement fits the locked outline (4.549 mm2), but there the band's south edge
+  has 860 tracks through its five openings, as the global router counts them, for 1,132 to 1,158 nets of lanes 1
+  and 2, the output queue, the register port and lane 0's channel. Three attempts moved the overflow between the
+  openings and none routed (runs q1 to q3, *Locked outline and release 1.2*). The row in `signoff/pending` gives the
+  figure and this limit.
+- `clk` insertion at ss is 3.373 ns (run e3), 0.127 ns inside the 3.5 ns limit, against an aim of 3.15 ns. The same
+  tree reached 3.173 ns on r25's placement (trial m20), so the latest branch still moves with the placement by
+  about 0.2 ns. A gate net routed with much more wire than its span read 173.9 ps at tt in one trial (m24), over
+  the 150 ps limit; the release reads 110 ps, and the risk is not bounded by more than one run a setting.
+- `scan_en` is held in both sign-off modes, so its tree is timed only in the flow, against one 40 ns shift period
+  with 16 ns outside; the tester must change it at least one period ahead of an edge (*JSC integration notes*,
+  Scan). Its tree saves 469 cells but uses a quarter more wire than the placer's buffering did (173 against 137 mm,
+  runs e1 and r25).
+- Setup at ss is met by 0.431 ns and hold at ff by 0.096 ns (run sf17). Paths through the SRAMs rest on their typical
+  timing view, which sign-off scales by the kit cells' slow-to-typical ratio (a derate over 2 at ss), so they are
+  estimates, as are the macros' power and IR drop.
+- Sign-off's RTL comparison is not a full proof: 920 of 33,332 compare points (the ghost solver's partial products)
+  rest on 20,000 random cycles (run sf17). The project's own equivalence runs prove the placed netlist equal to the
+  RTL at every output and macro pin, with scan held off, and the routed netlist equal to the placed one register by
+  register with scan free, each clock gate copy paired with its original's inputs. A copy's latch may power up
+  unlike its original's until the clock's first low phase, which neither run compares.
 - Sign-off's equivalence compares the final netlist with scan held off (`scan_en` = 0); the chains are checked by the
   own scan flush.
 - A SHEAR write during streaming pauses the sample input for up to 8 cycles (JSC interface, Sample streams).
