@@ -416,3 +416,8 @@ placed one passed on e3, and ``make views-faults`` and ``make signoff-scripts-fa
 The delay cells nearly doubled (1,110 to 2,008), since the gated branches are now faster and the early ones are
 evened out to them. Power rose by 4.4 mW, and the clock tree has 1,039 more cells; the share of each was not
 measured.
+
+Run r28 is ``make signoff`` from a clean checkout of commit c9becdd, which holds sf17's figures, with an empty
+``build/`` and ``HOME``. It reproduced r27's layout to the byte, and its sign-off command (run sf18) ended in
+SIGNOFF OPEN with 28 checks passed, only the die-area goal open, and the record check within 2% of sf17's figures
+(18 of 18).

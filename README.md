@@ -28,7 +28,7 @@ since the die area stays pending (`signoff/pending`).
 | clock closure | 65ae614 | r22 | sf11 | SIGNOFF OPEN | die area 5.310 mm2 |
 | 1.1 candidate | 87a39f9 | r24 | sf13 | SIGNOFF OPEN | die area 4.841 mm2; `clk` insertion 3.687 ns, clock-tree slew 0.413 ns at ss, Liberty view at ss (own scripts) |
 | 1.1 | 8e74693 | r26 (= r25 at 746501f) | sf16 (sf15 recorded) | SIGNOFF OPEN | die area 4.841 mm2 |
-| 1.2 | e46f53c | r27 (= e3) | sf17 | SIGNOFF OPEN | die area 4.841 mm2 |
+| 1.2 | c9becdd | r28 (= r27 at e46f53c, = e3) | sf18 (sf17 recorded) | SIGNOFF OPEN | die area 4.841 mm2 |
 
 Each release rebuilds from its commit with `make signoff` from a clean checkout. For 65ae614 that took 76 minutes
 with `THREADS=8` and agreed with the records. For 87a39f9 `make signoff` stops at the Liberty view check before the
@@ -39,7 +39,10 @@ the figures with those of r24; sf15 recorded them on r25's layout. For 8e74693 `
 `THREADS=8` (run r26): SIGNOFF OPEN with 28 checks passed and only `die_area_um2` open, the record check within 2%
 of `runs/signoff.csv`, and all 7 own scripts passing. For e46f53c `make gds views` took 22 minutes with
 `THREADS=8` (run r27) and reproduced e3's layout to the byte; sf17 recorded the sign-off figures on it, and the own
-scripts, `make views-faults` and `make signoff-scripts-faults` passed on e3 and r27.
+scripts, `make views-faults` and `make signoff-scripts-faults` passed on e3 and r27. For c9becdd, which holds those
+figures, `make signoff` from a clean checkout with an empty `build/` and `HOME` (run r28) reproduced r27's layout to
+the byte, and its sign-off command (run sf18) ended in SIGNOFF OPEN with 28 checks passed and only `die_area_um2`
+open, with the record check within 2% of `runs/signoff.csv` (18 of 18).
 
 ## Targets
 
