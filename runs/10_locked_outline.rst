@@ -420,4 +420,4 @@ measured.
 Run r28 is ``make signoff`` from a clean checkout of commit c9becdd, which holds sf17's figures, with an empty
 ``build/`` and ``HOME``. It reproduced r27's layout to the byte, and its sign-off command (run sf18) ended in
 SIGNOFF OPEN with 28 checks passed, only the die-area goal open, and the record check within 2% of sf17's figures
-(18 of 18).
+(18 of 18). The whole run took 82 minutes, and all 8 own scripts passed in it.

@@ -179,5 +179,5 @@ m27,e46f53c,detailed route,,,,0,,4841443,"m20 with gate twins over 0.15 ns: 3.22
 e3,e46f53c,detailed route,0.431,0.000,0.103,0,,4841443,"e2 with a clkbuf_8 at the clk pin as the port's only load and the scan_en leaf nets that gate copies join given back to the repairs: no slew miss; own scripts: clk insertion 3.373 ns at ss (1.907 tt, 1.295 ff), skew 0.427 ns, tree slew 0.347 ns, clock pins 110 ps at tt, 2,474 trunk nets, scan and reset pass, utilization 55.2%, routed netlist equal to the placed one; 68,220 cells"
 r27,e46f53c,detailed route,0.431,0.000,0.103,0,0,4841443,"make gds views THREADS=8 from a clean checkout with empty build/ and HOME, 22 minutes: e3's layout to the byte; views pass (Liberty ss 7.7 ps, tt 4.7 ps, ff 1.3 ps); make views-faults and make signoff-scripts-faults caught every fault, the routed equivalence faults included"
 sf17,e46f53c,sign-off,0.431,0.000,0.096,0,0,4841443,"signoff run -j 7 -D layout=build/release_r27 --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; setup +0.782 ns in shift mode; DRC and LVS clean; IR 0.052%; power 154.3 mW; 920 of 33,332 compare points on random cycles"
-r28,c9becdd,detailed route,0.431,0.000,0.103,0,0,4841443,"make signoff THREADS=8 from a clean checkout of c9becdd with empty build/ and HOME: r27's layout to the byte (DEF and netlists); views pass"
+r28,c9becdd,detailed route,0.431,0.000,0.103,0,0,4841443,"make signoff THREADS=8 from a clean checkout of c9becdd with empty build/ and HOME, 82 minutes: r27's layout to the byte (DEF and netlists); views pass; own scripts all 8 pass (clk insertion 3.373 ns, routed netlist equal to the placed one, end-of-life setup +0.431 and +0.782 ns)"
 sf18,c9becdd,sign-off,0.431,0.000,0.096,0,0,4841443,"the sign-off command inside r28's make signoff: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; record check 18 of 18 within 2% of sf17's figures; lock not applicable outside the project's folder"

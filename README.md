@@ -42,7 +42,8 @@ of `runs/signoff.csv`, and all 7 own scripts passing. For e46f53c `make gds view
 scripts, `make views-faults` and `make signoff-scripts-faults` passed on e3 and r27. For c9becdd, which holds those
 figures, `make signoff` from a clean checkout with an empty `build/` and `HOME` (run r28) reproduced r27's layout to
 the byte, and its sign-off command (run sf18) ended in SIGNOFF OPEN with 28 checks passed and only `die_area_um2`
-open, with the record check within 2% of `runs/signoff.csv` (18 of 18).
+open, with the record check within 2% of `runs/signoff.csv` (18 of 18); the whole run took 82 minutes, and all 8
+own scripts passed in it.
 
 ## Targets
 
