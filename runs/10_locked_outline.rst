@@ -195,7 +195,7 @@ scan free.
 
    * - Run
      - Result
-   * - r25, routed against placed
+   * - eq25: r25, routed against placed
      - equal, 48,657 compare points, 11,291 registers and gate latches paired, 354 copies of 7 gates, 4 s
    * - r25, a copy's enable moved to another gate's
      - caught: a difference at the copy's data and input points
@@ -214,7 +214,7 @@ time the same path and clock. On the model's side the early ``A1`` to ``X`` arc 
 (``a22o_1``), a mux whose ``B1`` is ``A1`` inverted, was 26.6 ps shorter, since the model's writer times a gate's
 inputs that carry one signal as switching together; flat timing, as sign-off's, takes them one at a time. The hold
 table's fall constraint at zero slews read 1.416 ns against 1.390 ns. The models are now written with the inputs
-timed one at a time (commits 758fee3 and 9104e02). On r25's views:
+timed one at a time (commits 758fee3 and 9104e02). On r25's views (run v3):
 
 .. list-table::
    :header-rows: 1

@@ -181,3 +181,25 @@ r27,e46f53c,detailed route,0.431,0.000,0.103,0,0,4841443,"make gds views THREADS
 sf17,e46f53c,sign-off,0.431,0.000,0.096,0,0,4841443,"signoff run -j 7 -D layout=build/release_r27 --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; setup +0.782 ns in shift mode; DRC and LVS clean; IR 0.052%; power 154.3 mW; 920 of 33,332 compare points on random cycles"
 r28,c9becdd,detailed route,0.431,0.000,0.103,0,0,4841443,"make signoff THREADS=8 from a clean checkout of c9becdd with empty build/ and HOME, 82 minutes: r27's layout to the byte (DEF and netlists); views pass; own scripts all 8 pass (clk insertion 3.373 ns, routed netlist equal to the placed one, end-of-life setup +0.431 and +0.782 ns)"
 sf18,c9becdd,sign-off,0.431,0.000,0.096,0,0,4841443,"the sign-off command inside r28's make signoff: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; record check 18 of 18 within 2% of sf17's figures; lock not applicable outside the project's folder"
+m1,e46f53c,clock tree,,,,,,4841443,"m0 with a halving inverter within 100 um of its driver merged into it: 3.358 ns; twins climbed to the heads"
+m2,e46f53c,clock tree,,,,,,4841443,"m1 within 200 um: 3.554 ns"
+m4,e46f53c,clock tree,,,,,,4841443,"m0 with inverted gates within 150 um of their driver moved to its input, no gate inverter: 3.270 ns"
+m5,e46f53c,clock tree,,,,,,4841443,"m0 with a third-halving inverter within 100 um of its driver moved onto the driver's input: 3.207 ns"
+m6,e46f53c,clock tree,,,,,,4841443,"m5 for second and third halvings: 3.903 ns"
+m7,e46f53c,clock tree,,,,,,4841443,"m3 and m4: 3.170 ns"
+m8,e46f53c,clock tree,,,,,,4841443,"m7 with trunk twins over 0.27 ns: 3.237 ns"
+m9,e46f53c,clock tree,,,,,,4841443,"the shared-repeater code with sharing off: m0's figures exactly"
+m12,e46f53c,clock tree,,,,,,4841443,"m11 and m4: 3.034 ns"
+m13,e46f53c,clock tree,,,,,,4841443,"m11 with gate groups of 12 registers: 2.911 ns"
+m14,e46f53c,clock tree,,,,,,4841443,"m11 with a clkinv_8 gate inverter: 2.902 ns"
+m15,e46f53c,clock tree,,,,,,4841443,"m11 and m5 within 40 um: 3.018 ns"
+m16,e46f53c,clock tree,,,,,,4841443,"m11 with gate twins over 0.17 ns: 2.921 ns"
+m17,e46f53c,clock tree,,,,,,4841443,"m11 with chains shared within 200 um: 2.944 ns"
+m19,e46f53c,clock tree,,,,,,4841443,"m18 with trunk twins over 0.27 ns: 3.126 ns"
+m21,e46f53c,clock tree,,,,,,4841443,"m18 with the delay cells aiming 0.15 ns under the latest register: 2.987 ns, skew 0.547 ns"
+m26,e46f53c,clock tree,,,,,,4841443,"the final scripts and settings (m20's): 2.936 ns; 7_cts.odb equal to m20's to the byte"
+m28,e46f53c,detailed route,,,,,,4841443,"m27 with a 0.10 ns aim: stopped by a signal from outside the run and not repeated; no figure"
+m29,e46f53c,clock tree,,,,,,4841443,"m26 with the first-halving parts at the pin: 3.014 ns"
+m30,e46f53c,clock tree,,,,,,4841443,"m26 with repeater steps of 1,100 um instead of 800: 2.997 ns"
+v3,758fee3,views,,,,,,4841443,"r25's views with a gate's inputs timed one at a time: Liberty at ss 5.2 ps in hold (24.6 before), 9.1 ps in setup; tt 2.4 ps, ff 1.5 ps; the damaged-arc fault caught"
+eq25,295a394,equivalence,,,,,,4841443,"r25's routed netlist against its placed netlist, gate copies paired: equal, 48,657 compare points, 4 s; a copy on another gate's enable and a cell with two inputs traded both caught; a 1 or 2 s budget gave no answer (exit 2)"

@@ -68,7 +68,7 @@ own scripts passed in it.
 | static IR drop | <= 2% a rail | 0.052% on VDD and 0.048% on VSS, fed over the 65 met5 pin shapes of each (SRAM power an estimate) | e46f53c, sf17 | met |
 | DRC, LVS | clean | DRC clean on the merged GDS, LVS clean | e46f53c, sf17 | met |
 | coverage, mutants | 90% lines and branches; mutants at the bars | 99.9% lines, 99.6% branches; 27 of 30 mutants, 20 of 20 in control logic | e46f53c, sf17 | met |
-| equivalence | netlists equal to the RTL | sign-off's comparison passed, 920 of 33,332 points on random cycles; own proofs: placed netlist against the RTL, routed against placed (48,657 points on r25) | e46f53c, sf17 and e3 | met |
+| equivalence | netlists equal to the RTL | sign-off's comparison passed, 920 of 33,332 points on random cycles; own proofs: placed netlist against the RTL, routed against placed (equal on e3 and r28; 48,657 points on r25, run eq25) | e46f53c, sf17, e3 and r28; 295a394, eq25 | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | all pass; the Liberty models agree with flat timing within 7.7 ps at ss, 4.7 ps at tt and 1.3 ps at ff (tolerance 25 ps) | e46f53c, r27 | met |
 
 Figures from "own script" come from `make signoff-scripts` on the layout of the run named; the rest from the sign-off
