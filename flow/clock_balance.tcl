@@ -117,13 +117,14 @@ proc even_out_tree {rounds {estimate 1}} {
   if {$estimate} {
     estimate_parasitics -placement
   }
-  # on placement estimates the aim is set CTS_BALANCE_MARGIN below the latest register, since the delay
-  # cells that the port's net takes make the latest branches early by about that much, and routing made
-  # the branches evened out to the full aim 0.25 ns later than the latest register (run m18)
+  # on placement estimates the aim is set CTS_BALANCE_MARGIN below the latest register: routing made the
+  # branches evened out to the full aim 0.25 ns later than the latest register (run m18), and with an aim
+  # 0.08 ns below, the routed tree's latest register came 0.084 ns past the latest without delay cells (run
+  # k0), where with 0.20 ns it was the latest without them (run k1); on the extracted wires the aim is
+  # CTS_ROUTED_BALANCE_MARGIN below the latest register, since branches evened out to the flow's latest read
+  # up to 0.07 ns past the latest without delay cells in sign-off's extraction (run k7)
   set target [tree_latency $root]
-  if {$estimate} {
-    set target [expr {$target - $::env(CTS_BALANCE_MARGIN)}]
-  }
+  set target [expr {$target - ($estimate ? $::env(CTS_BALANCE_MARGIN) : $::env(CTS_ROUTED_BALANCE_MARGIN))}]
   set added_cells {}
   for {set round 0} {$round < $rounds} {incr round} {
     if {$estimate} {

@@ -428,7 +428,8 @@ puts "clock trunk: [llength $trunk_sinks] sinks, $trunk_taps taps, $gate_leaves 
 # repeaters
 # a trunk branch longer than CTS_TRUNK_BRANCH um of path round the macros gets repeaters in equal steps along
 # that path; long steps take less time a millimetre (runs t8 and t10), and an inverter drives 800 um in about
-# 0.25 ns at ss (run t30), but a trunk net over about 1 mm in all passes the 0.40 ns slew limit at ss
+# 0.25 ns at ss (run t30); a trunk net over about 1 mm in all passed the 0.40 ns slew limit at ss (run t30),
+# but with the trunk's twins, nets of up to 1.3 mm stayed at 0.36 ns routed (run k9)
 
 # length of the shortest tree through some points, in straight lines
 proc tree_length {points} {

@@ -147,21 +147,28 @@ export CTS_TREE_INVERTER = sky130_fd_sc_hd__clkinv_16
 # the heads at the pin, on the port's own net, are buffers with a fifth of the inverter's input load, since
 # the port is driven by a buf_2
 export CTS_TRUNK_HEAD = sky130_fd_sc_hd__clkbuf_16
-# the only load of the port's net, ahead of the heads, so that the port's weak driver sees one small input
-export CTS_PIN_BUFFER = sky130_fd_sc_hd__clkbuf_8
+# the only load of the port's net, ahead of the heads, so that the port's weak driver sees one small input;
+# a clkbuf_8 drove the heads' net (0.05 pF) at 0.22 ns of slew, and a clkbuf_16 there took the routed tree's
+# latest register 0.09 ns earlier (runs k2 and k7)
+export CTS_PIN_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_LEAF_INVERTER = sky130_fd_sc_hd__clkinv_8
 export CTS_GATE_INVERTER = sky130_fd_sc_hd__clkinv_8
 export CTS_SRAM_INVERTER = sky130_fd_sc_hd__clkinv_8
 # a trunk branch longer than CTS_TRUNK_BRANCH um of path round the macros gets repeaters, and a trunk net
 # with more than CTS_TRUNK_NET um of wire is split; a trunk net whose loads see more than CTS_TRUNK_SLEW ns on
-# placement estimates at ss gets a twin of its driver, since routed trunk nets read about 15% slower
-export CTS_TRUNK_BRANCH = 800
-export CTS_TRUNK_NET = 1000
+# placement estimates at ss gets a twin of its driver, since routed trunk nets read about 15% slower; with
+# steps of 800 um the branches with two repeaters were the latest (half of their registers past 3.00 ns at ss
+# routed without delay cells, against 2.51 ns with one, run k0), and steps of 1,000 um with nets of up to
+# 1,300 um took the latest register without delay cells 0.09 ns earlier (runs k1 and k2)
+export CTS_TRUNK_BRANCH = 1000
+export CTS_TRUNK_NET = 1300
 export CTS_TRUNK_SLEW = 0.30
 # loads of one trunk net whose repeater steps lie within CTS_TRUNK_SHARE um of each other share the chain
 export CTS_TRUNK_SHARE = 100
-# the delay cells aim this many ns below the latest register on placement estimates
-export CTS_BALANCE_MARGIN = 0.08
+# the delay cells aim this many ns below the latest register on placement estimates, and this many below it
+# on the extracted wires after routing (flow/clock_balance.tcl gives the runs)
+export CTS_BALANCE_MARGIN = 0.20
+export CTS_ROUTED_BALANCE_MARGIN = 0.08
 export CLOCK_TRUNK_RULE = clock_trunk
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.15
