@@ -277,7 +277,7 @@ ROLE_$(TYPICAL_CORNER) = typical
 ROLE_$(FAST_CORNER) = fast
 OWN_CHECKS = check-clock-slew check-clock-skew check-clock-trunks check-scan check-reset check-utilization \
 	equivalence-routed
-.PHONY: signoff signoff-scripts signoff-scripts-faults $(OWN_CHECKS)
+.PHONY: signoff signoff-scripts signoff-scripts-faults clock-branches $(OWN_CHECKS)
 
 signoff: gds $(FINAL).def views
 	status=0; signoff run signoff/$(DESIGN_NAME).toml || status=$$?; \
@@ -312,6 +312,16 @@ check-clock-slew: $(CLOCK_REPORTS)
 
 check-clock-skew: $(CLOCK_REPORTS)
 	$(PYTHON) signoff/checks/clock_skew.py $^ | tee $(CHECKS)/clock_skew.txt
+
+# the latest clk arrivals at ss with and without the delay cells, by repeaters on the way (a report, not a check)
+$(CHECKS)/clock_branches.txt: $(FINAL).def $(CHECKS)/parasitics/$(SLOW_CORNER).spef scripts/clock_branches.tcl \
+		scripts/clock_branches.py constraints/func.sdc $(SDC_INPUTS)
+	SIGNOFF_CORNER=$(SLOW_CORNER) SIGNOFF_ROLE=slow CHECK_MODE=func CHECK_DEF=$< \
+		CHECK_SPEF=$(CHECKS)/parasitics/$(SLOW_CORNER).spef CHECK_OUT=$(CHECKS)/clock_branches.list \
+		openroad -threads 1 -no_splash -exit scripts/clock_branches.tcl > $(CHECKS)/clock_branches.log 2>&1
+	$(PYTHON) scripts/clock_branches.py $(CHECKS)/clock_branches.list > $@
+clock-branches: $(CHECKS)/clock_branches.txt
+	@cat $<
 
 check-clock-trunks: $(FINAL).def
 	@mkdir -p $(CHECKS)
