@@ -715,3 +715,58 @@ Arrangements in the L), given only the requirements and the specification, found
      - low
      - Text corrected; the locked goal stands.
      - specification
+
+Clock insertion margin and release 1.3
+--------------------------------------
+
+Reading release 1.2's clock tree on its routed layout (run r27) with ``make clock-branches``, and trials k0 to k9 on
+its placement, gave the findings below. The runs are recorded in *Clock insertion margin and release 1.3*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The latest register (3.373 ns at ss) sat behind a delay cell that the routed rounds put in, 0.084 ns past
+       the latest register without delay cells (3.289 ns). The routed rounds aim at the flow's latest register,
+       and the flow's extraction and sign-off's read different branches as the latest.
+     - high
+     - The routed rounds aim 0.08 ns under the flow's latest register, and the tree stage's 0.20 ns under the
+       latest on estimates. In k9 and r29 the latest register is the latest without delay cells.
+     - trials k0, k1, k7, k9; run r29
+   * - 2
+     - Without delay cells the latest branches were those with two trunk repeaters (3.00 ns at the median against
+       2.51 ns with one), since a step of 800 um put two repeaters on every path of 1.6 to 2.4 mm.
+     - high
+     - Repeaters every 1,000 um, and trunk nets split over 1,300 um of wire.
+     - trials k2, k9
+   * - 3
+     - The ``clkbuf_8`` pin buffer drove the heads' net of about 0.05 pF at 0.22 ns of slew, which every branch
+       carried.
+     - medium
+     - A ``clkbuf_16`` at the pin (0.14 ns of slew); the latest register came 0.09 ns earlier.
+     - trial k7
+   * - 4
+     - With one repeater fewer, a head at the pin drives a 700 um net at 0.358 ns of slew, and the tree's largest
+       slew at ss rose from 0.347 to 0.363 ns against the 0.40 ns limit.
+     - medium
+     - Not changed; the own slew script and sign-off hold every tree pin at every corner. Kept as a weakness.
+     - trial k9, run r29
+   * - 5
+     - A gate inverter (``clkinv_8``) drove 16 copies of its gate at 0.259 ns of slew and was on the latest path of
+       r27 without delay cells, since gate inverters are held only to the trunk's 0.30 ns.
+     - low
+     - Holding gate inverters to the gates' 0.17 ns moved no latest register (k4) and changed nothing on the
+       release's tree (k6); not kept. The branch is not the latest in r29.
+     - trials k4, k6
+   * - 6
+     - The 0.374 ns margin is measured on the release placement alone; the earlier movement of 0.04 to 0.35 ns came
+       from other placements and settings.
+     - medium
+     - None; kept as a weakness. Each release's own skew script measures the margin on its layout.
+     - run r29

@@ -5,7 +5,7 @@ JSC is delivered as a hard block for the processor's top level. It is an L-shape
 quarter is left free for the spectral block, with eight SRAM macros inside, signals on met1 to met4 and a power grid
 on met4 and met5 whose met5 straps are the block's supply pins. The top places it with the spectral block in its
 notch, feeds its two clocks and resets, joins its supply pins with its own met5 grid and times it by its Liberty
-model. The figures below are those of flow run r27 at commit e46f53c with sign-off run sf17, and change with the
+model. The figures below are those of flow run r29 at commit baf6aac with sign-off run sf19, and change with the
 layout.
 
 Views
@@ -50,19 +50,20 @@ copy of its view, which the check must refuse.
      - port budgets of each mode, constraints of the block in a flat top run
      - read on the layout with no object unmatched
 
-``jsc_physical.v`` holds every cell with its supply pins, 152,035 instances in r27. ``jsc.v`` leaves out the fill,
-decap and tap cells and any antenna diode that is on no net (83,740 of them), which leaves 68,295 instances. The SPEF
-views are extracted as sign-off extracts them, with the same rules and cut resistances. All 71,884 nets of two pins
+``jsc_physical.v`` holds every cell with its supply pins, 152,253 instances in r29. ``jsc.v`` leaves out the fill,
+decap and tap cells and any antenna diode that is on no net (84,914 of them), which leaves 67,339 instances. The SPEF
+views are extracted as sign-off extracts them, with the same rules and cut resistances. All 70,923 nets of two pins
 or more are annotated in each.
 
-The Liberty models are written in function mode, one corner a session, with the corner's end-of-life derates
-loaded, and with a gate's inputs timed one at a time, as sign-off's timer takes them. Their setup and hold checks carry the derates, but their delay arcs (clock to output and clock-tree paths)
+The Liberty models are written in function mode, one corner a session with only that corner's libraries loaded, so
+that each model carries its own corner's delays (the shortest clock-to-output arc is 0.509 ns at ss and 0.205 ns at
+ff in r29), with the corner's end-of-life derates loaded, and with a gate's inputs timed one at a time, as sign-off's timer takes them. Their setup and hold checks carry the derates, but their delay arcs (clock to output and clock-tree paths)
 come out without them. The top therefore applies the derates to the block's instance as to its own cells, and the
 check times the model the same way. Since the top's cell derate of 1.113 then falls on the block's wires inside a
 clock-to-output arc too, where the layout derates them by 1.05, the outputs are compared with a flat run whose nets
 take the cell derate, and the inputs with the flat run as the layout is timed.
 
-.. list-table:: Model against flat timing of the layout, largest difference over 670 port checks, run r27
+.. list-table:: Model against flat timing of the layout, largest difference over 670 port checks, run r29
    :header-rows: 1
 
    * - Corner
@@ -70,16 +71,16 @@ take the cell derate, and the inputs with the flat run as the layout is timed.
      - Hold
      - Tolerance
    * - ss_100C_1v60
-     - 7.7 ps (``sample_out_data[19]``)
-     - 3.2 ps
+     - 7.7 ps (``scan_out[1]``)
+     - 4.4 ps
      - 25 ps
    * - tt_025C_1v80
-     - 4.7 ps
-     - 1.8 ps
+     - 2.0 ps
+     - 1.7 ps
      - 25 ps
    * - ff_n40C_1v95
-     - 1.3 ps
-     - 1.2 ps
+     - 1.4 ps
+     - 1.6 ps
      - 25 ps
 
 The largest setup differences are pessimistic. The models of release 1.1 were written with the inputs of a gate
@@ -188,21 +189,21 @@ Clocks and resets
    * - ``clk``, core
      - 12.0 ns
      - 40.0 ns
-     - 3.373, 1.907, 1.295 ns
+     - 3.126, 1.773, 1.207 ns
    * - ``reg_clk``, register port, asynchronous to ``clk``
      - 50.0 ns
      - 40.0 ns
-     - 0.939, 0.523, 0.351 ns
+     - 0.924, 0.518, 0.348 ns
 
 Insertion is the latest register or SRAM clock pin with the derates, from an input driven by
-``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.427 ns at ss, 0.275 ns at tt and 0.198 ns at ff. Its insertion
-at ss meets the 3.5 ns goal of JSC specification, section Clock tree, by 0.127 ns (3.040 ns without the derates). The
-Liberty models give the latency as clock-tree path arcs by input slew, without the derates (2.44 to 3.25 ns for
+``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.383 ns at ss, 0.247 ns at tt and 0.177 ns at ff. Its insertion
+at ss meets the 3.5 ns goal of JSC specification, section Clock tree, by 0.374 ns (2.818 ns without the derates). The
+Liberty models give the latency as clock-tree path arcs by input slew, without the derates (2.25 to 2.99 ns for
 ``clk`` at ss over the table's input slews), and the top balances its own registers on the block's ports to them.
 Each clock must reach its pin within the clock-path transition limit of 0.40 ns.
 
-Inside the block the ``clk`` tree stays within that limit at every corner: at most 0.347 ns at ss, and the register
-and SRAM clock pins see at most 0.187 ns at ss.
+Inside the block the ``clk`` tree stays within that limit at every corner: at most 0.363 ns at ss, and the register
+and SRAM clock pins see at most 0.197 ns at ss.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is synchronized inside in its own domain. Each
 must be held low for at least 200 ns (four ``reg_clk`` cycles), alone or with the other. Either may be asserted alone,

@@ -752,7 +752,7 @@ has a small tree of its own near the register port, built by the tree builder.
      - Cell
      - Place and loads
    * - pin buffer
-     - ``clkbuf_8``
+     - ``clkbuf_16``
      - at the ``clk`` pin, the port's only load
    * - head
      - ``clkbuf_16``
@@ -766,8 +766,8 @@ has a small tree of its own near the register port, built by the tree builder.
        800 um apart
    * - repeaters
      - ``clkinv_16``
-     - in equal steps along any trunk branch longer than 800 um, shared by the loads of one net whose steps lie
-       within 100 um of each other, and at the middle of the longest branch of a net with more than 1,000 um of
+     - in equal steps along any trunk branch longer than 1,000 um, shared by the loads of one net whose steps lie
+       within 100 um of each other, and at the middle of the longest branch of a net with more than 1,300 um of
        wire
    * - tap, or clock gate
      - ``clkinv_16``, or ``sdlclkp_4``
@@ -804,7 +804,7 @@ The clock-pin slew at the typical corner is held to 150 ps by sign-off, which is
 A leaf with 24 registers and 200 um of wire gives 0.17 to 0.19 ns at the slow corner, and a register more than 120 um from
 its group gets a leaf of its own. Every other pin of the tree is held to 0.40 ns at every corner. Routed trunk nets
 carry 10 to 40% more capacitance than their placement estimates, so trunk nets are built to 0.30 ns on the
-estimates, and a net with more than 1,000 um of wire is split.
+estimates, and a net with more than 1,300 um of wire is split.
 
 Insertion delay at the slow corner follows from the number of cells from the port to a register and the delay of
 each at ss_100C_1v60 with the 1.113 late derate. From the kit's Liberty, an inverter stage is much faster than a
@@ -815,10 +815,12 @@ which took 0.275 ns to charge the 0.041 pF input of an inverting root and passed
 A ``clkbuf_16`` has a fifth of that input, so each half's head is a ``clkbuf_16`` on the port's own net, which
 keeps the parity of the root and inverting head that it replaces and takes one stage off every branch. With the
 heads, their copies and the delay cells ahead of early heads on the port's net, that net carried 0.023 to 0.057 pF
-as the placement moved, and the heads' inputs saw 0.35 to 0.46 ns of slew at ss (runs r25 and e1). A ``clkbuf_8``
-at the pin is therefore the port's only load (0.004 pF) and drives the heads, which delays every branch alike.
+as the placement moved, and the heads' inputs saw 0.35 to 0.46 ns of slew at ss (runs r25 and e1). A pin buffer
+is therefore the port's only load and drives the heads, which delays every branch alike. It is a ``clkbuf_16``
+(0.007 pF): a ``clkbuf_8`` drove the heads' net of about 0.05 pF at 0.22 ns of slew, and the ``clkbuf_16``, at
+0.14 ns, made the latest register 0.09 ns earlier (trials k2 and k7).
 
-A register is seven to ten cells from the port: the pin buffer, the head, the first-halving inverter, up to three
+A register is six to nine cells from the port: the pin buffer, the head, the first-halving inverter, up to two
 repeaters, the second and third halvings, and a tap and a leaf, or a gate's inverter and a copy of the gate. With trunk nets of 0.15 to 0.35 pF each
 inverter stage takes 0.25 to 0.48 ns with the derate. On the west-column floorplan the clock pin sits in the
 channel between lane 1's macros, near the middle of the band, and the farthest sinks (the template macro and the
@@ -826,22 +828,31 @@ ghost fit's gated registers in the south and southwest) are 2.0 to 2.4 mm away a
 and a leaf buffer behind it the gated branches were the latest, since the two took 0.75 ns (0.88 ns with the gate's
 inverter) where a tap and its leaf take about 0.56 ns, so each gate now drives its registers through copies of
 itself, about 0.45 ns. In release 1.1 the latest register arrived at 3.15 ns on placement estimates and 3.44 ns
-routed (run r25); with the copies and the pin buffer it arrives at 3.00 ns and 3.37 ns (run e3). The buffer tree
-of the earlier layouts, with 0.4 to 0.6 ns a stage, put the latest register at 5.79 ns.
+routed (run r25); with the copies and the pin buffer it arrives at 3.00 ns and 3.37 ns (run e3). Branches with two
+repeaters were then the latest (3.00 ns at the median without delay cells, against 2.51 ns with one repeater), so
+repeaters now stand every 1,000 um rather than every 800 um, and trunk nets are split over 1,300 um rather than
+1,000 um; with that and the ``clkbuf_16`` at the pin the latest register arrives at 2.85 ns on placement estimates
+and 3.13 ns routed (trial k9, release run r29). The buffer tree of the earlier layouts, with 0.4 to 0.6 ns a stage,
+put the latest register at 5.79 ns.
 
 The tree aims at 3.15 ns of insertion at ss with the derates in the routed check, 0.35 ns inside the 3.5 ns limit,
 since small changes of placement or of the tree's settings moved the latest branch by 0.04 to 0.35 ns (runs y1 to
-y3, z0 to z2, h2 to h10). On r25's placement the gate copies, shared repeaters and lower aim reached 3.17 ns (trial
-m20), and on the release placement, which
-the ``scan_en`` tree moved, 3.37 ns, so the aim is not met there.
+y3, z0 to z2, h2 to h10). Release 1.2 reached 3.37 ns on its placement (run e3). Release 1.3 meets the aim on the
+same placement at 3.126 ns (run r29), 0.374 ns inside the limit, with the latest register the latest without delay
+cells too. Only that placement was measured, so the margin is shown against the movement of earlier runs, not
+against a new one.
 
 Skew is at most 0.6 ns with the macros' clock pins counted, measured as the spread of the latest arrivals at ss with
 the derates and at the other corners without aging. Taps and gates that come early are evened out with delay cells:
 a branch whose latest register is early by more than 1.5 times a cell's delay gets that cell, and the rest of the
-gap is left to the next of up to six rounds. On placement estimates the aim is 0.08 ns under the latest register,
-since branches evened out to the full aim ended up to 0.25 ns past it once routed. A delay cell that makes its branch later than the aim, or drives its
-load at more than 0.30 ns, is taken out again. After routing, two more rounds on the extracted wires, at 1.5 and
-then 1.2 times a cell's delay, take up what routing changed.
+gap is left to the next of up to six rounds. On placement estimates the aim is 0.20 ns under the latest register,
+since branches evened out to the full aim ended up to 0.25 ns past it once routed (trial m18), and with an aim
+0.08 ns under it the routed tree's latest register was 0.084 ns past the latest without delay cells (trial k0). A
+delay cell that makes its branch later than the aim, or drives its load at more than 0.30 ns, is taken out again.
+After routing, two more rounds on the extracted wires, at 1.5 and then 1.2 times a cell's delay, take up what
+routing changed. They aim 0.08 ns under the flow's latest register, since the flow's extraction and sign-off's read
+different branches as the latest, and rounds aimed at the flow's latest put the latest register 0.07 ns past the
+latest without delay cells in sign-off's extraction (trial k7).
 
 Reset and scan enable distribution
 ----------------------------------

@@ -203,3 +203,15 @@ m29,e46f53c,clock tree,,,,,,4841443,"m26 with the first-halving parts at the pin
 m30,e46f53c,clock tree,,,,,,4841443,"m26 with repeater steps of 1,100 um instead of 800: 2.997 ns"
 v3,758fee3,views,,,,,,4841443,"r25's views with a gate's inputs timed one at a time: Liberty at ss 5.2 ps in hold (24.6 before), 9.1 ps in setup; tt 2.4 ps, ff 1.5 ps; the damaged-arc fault caught"
 eq25,295a394,equivalence,,,,,,4841443,"r25's routed netlist against its placed netlist, gate copies paired: equal, 48,657 compare points, 4 s; a copy on another gate's enable and a cell with two inputs traded both caught; a 1 or 2 s budget gave no answer (exit 2)"
+k0,50b5122,detailed route,0.431,0.000,0.103,0,,4841443,"release 1.2's flow on a copy of r27's 6_dplace.odb (the trials k0 to k9 ran the tree stage, global and detailed route at 4 threads with settings on the make command line): r27's DEF and netlist to the byte; clock-branches: latest 3.373 ns at ss behind a routed delay cell, 3.289 ns without delay cells, two-repeater branches 3.004 ns at the median against 2.514 ns with one"
+k1,50b5122,detailed route,0.207,0.000,0.105,0,,4841443,"k0 with CTS_BALANCE_MARGIN=0.20: own check 3.310 ns at ss, the latest without delay cells too; flow's routed setup +0.207 ns"
+k2,50b5122,detailed route,0.340,0.000,0.099,0,,4841443,"k1 with CTS_TRUNK_BRANCH=1000 CTS_TRUNK_NET=1300: own check 3.289 ns, 3.217 ns without delay cells; 62 repeaters and twins against 86"
+k3,50b5122,clock tree,,,,,,4841443,"k1 with any net that drives a clock gate held to 0.17 ns (trial script): the rule twinned trunk repeaters that drive gates and the latest register on estimates came 0.10 ns later than k1's; stopped in global route"
+k4,50b5122,detailed route,0.554,0.000,0.098,0,,4841443,"k1 with gate inverters held to 0.17 ns (trial script): own check 3.320 ns, 3.299 ns without delay cells; not kept"
+k5,50b5122,detailed route,0.340,0.000,0.099,0,,4841443,"k2 with delay cells past the latest register without delay cells taken out before the routed rounds (trial script): none was, layout equal to k2's to the byte; not kept"
+k6,50b5122,detailed route,0.340,0.000,0.099,0,,4841443,"k5 with k4's gate-inverter aim: layout equal to k5's to the byte; not kept"
+k7,50b5122,detailed route,0.531,0.000,0.106,0,,4841443,"k2 with CTS_PIN_BUFFER=sky130_fd_sc_hd__clkbuf_16: own check 3.196 ns at ss, 3.127 ns without delay cells (the routed rounds overshoot by 0.07 ns)"
+k8,50b5122,detailed route,0.526,0.000,0.109,0,,4841443,"k9 with CTS_TRUNK_SLEW=0.27: tree stage 2.932 ns on estimates (k7 2.853), own check 3.161 ns; not kept"
+k9,50b5122,detailed route,0.537,0.000,0.108,0,,4841443,"k7 with the routed rounds aimed 0.08 ns under the flow's latest register (trial copy of baf6aac's balance script): own scripts: clk insertion 3.126 ns at ss (1.773 tt, 1.207 ff), the latest without delay cells too, skew 0.383 ns, tree slew 0.363 ns, clock pins 116 ps at tt, 1,688 trunk nets pass; 1,268 delay cells against 2,008; 67,261 cells"
+r29,baf6aac,detailed route,0.537,0.000,0.108,0,0,4841443,"make gds views THREADS=8 from a clean checkout with empty build/ and HOME, 25 minutes: k9's layout to the byte on r27's placement; views pass (Liberty ss 7.7 ps, tt 2.0 ps, ff 1.6 ps); own scripts pass (clk insertion 3.126 ns, skew 0.383 ns, tree slew 0.363 ns, clock pins 116 ps at tt, 1,688 trunk nets, scan, reset, utilization 54.4%, routed netlist equal to the placed one); make views-faults and make signoff-scripts-faults caught every fault; 67,261 cells"
+sf19,baf6aac,sign-off,0.538,0.000,0.104,0,0,4841443,"signoff run -j 7 -D layout=build/release_r29 --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; setup +0.538 ns in both modes (a reg_clk to clk path under its bound, clk paths +0.602 ns at end of life); DRC and LVS clean; IR 0.053% and 0.048%; power 150.4 mW; 921 of 33,332 compare points on random cycles"
