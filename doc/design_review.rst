@@ -753,10 +753,12 @@ its placement, gave the findings below. The runs are recorded in *Clock insertio
      - trial k7
    * - 4
      - With one repeater fewer, a head at the pin drives a 700 um net at 0.358 ns of slew, and the tree's largest
-       slew at ss rose from 0.347 to 0.363 ns against the 0.40 ns limit.
-     - medium
-     - Not changed; the own slew script and sign-off hold every tree pin at every corner. Kept as a weakness.
-     - trial k9, run r29
+       slew at ss rose from 0.347 to 0.363 ns against the 0.40 ns limit. On r25's placement the same settings left
+       two pins at 0.454 and 0.441 ns, where twins had climbed to a head with four generations of them.
+     - high
+     - Not changed in the release, whose layout passes; the own slew script and sign-off hold every tree pin at
+       every corner, so a new placement is taken only with their result. Kept as an open weakness.
+     - trials k9, k10; run r29
    * - 5
      - A gate inverter (``clkinv_8``) drove 16 copies of its gate at 0.259 ns of slew and was on the latest path of
        r27 without delay cells, since gate inverters are held only to the trunk's 0.30 ns.
@@ -765,8 +767,10 @@ its placement, gave the findings below. The runs are recorded in *Clock insertio
        release's tree (k6); not kept. The branch is not the latest in r29.
      - trials k4, k6
    * - 6
-     - The 0.374 ns margin is measured on the release placement alone; the earlier movement of 0.04 to 0.35 ns came
-       from other placements and settings.
+     - The 0.374 ns margin is measured on the release placement; the earlier movement of 0.04 to 0.35 ns came from
+       other placements and settings.
      - medium
-     - None; kept as a weakness. Each release's own skew script measures the margin on its layout.
-     - run r29
+     - Measured on r25's placement as well: 3.236 ns, a margin of 0.264 ns, so the latest branch moves by about
+       0.11 ns between the two. Each release's own skew script measures the margin on its layout; kept as a
+       weakness.
+     - run r29, trial k10

@@ -839,8 +839,9 @@ The tree aims at 3.15 ns of insertion at ss with the derates in the routed check
 since small changes of placement or of the tree's settings moved the latest branch by 0.04 to 0.35 ns (runs y1 to
 y3, z0 to z2, h2 to h10). Release 1.2 reached 3.37 ns on its placement (run e3). Release 1.3 meets the aim on the
 same placement at 3.126 ns (run r29), 0.374 ns inside the limit, with the latest register the latest without delay
-cells too. Only that placement was measured, so the margin is shown against the movement of earlier runs, not
-against a new one.
+cells too. On release 1.1's placement the same tree reaches 3.236 ns (trial k10), so the margin holds there at
+0.264 ns but not at the aim, and two of its trunk pins passed the 0.40 ns slew limit; a new placement is therefore
+taken only with the own clock scripts' result.
 
 Skew is at most 0.6 ns with the macros' clock pins counted, measured as the spread of the latest arrivals at ss with
 the derates and at the other corners without aging. Taps and gates that come early are evened out with delay cells:

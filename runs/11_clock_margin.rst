@@ -3,8 +3,8 @@ Clock insertion margin and release 1.3
 
 Release 1.2 (run r27) met the 3.5 ns ``clk`` insertion limit at ss with the derates by 0.127 ns (3.373 ns), against
 an aim of 3.15 ns, 0.35 ns inside the limit (*JSC specification*, Clock tree). This record covers where the latest
-branches spent their time on the release placement, the trials k0 to k9 on that placement, and release 1.3, which
-takes the changes.
+branches spent their time on the release placement, the trials k0 to k9 on that placement, trial k10 on release
+1.1's placement, and release 1.3, which takes the changes.
 
 Where the time went
 -------------------
@@ -182,6 +182,39 @@ The release takes k9's settings (commit baf6aac). With one repeater fewer on the
 drives a 700 um net to its repeater, at 0.358 ns of slew, and that pin is the tree's largest slew at ss (0.363 ns
 against 0.40 ns, where r27 had 0.347 ns).
 
+On another placement
+--------------------
+
+Trial k10 ran the tree stage, global and detailed route of baf6aac on a copy of r25's placement (release 1.1), at 4
+threads, to see how far the margin moves with the placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, own check at ss on the routed layout
+     - r29 (release placement)
+     - k10 (r25's placement)
+   * - ``clk`` insertion with the derates
+     - 3.126 ns
+     - 3.236 ns
+   * - latest without delay cells
+     - 3.126 ns
+     - 3.236 ns
+   * - largest clock-tree slew
+     - 0.363 ns
+     - 0.454 ns at ``clk_trunk_1_2_4_twin567_twin755/A`` and 0.441 ns at the output of a head's fourth twin, two
+       pins over the 0.40 ns limit
+   * - flow's routed setup, hold
+     - +0.537, +0.108 ns
+     - +0.242, +0.106 ns
+
+On r25's placement the margin is 0.264 ns, so the latest branch still moves by about 0.11 ns with the placement, and
+the tree breaks the slew limit: the tree stage already read 0.423 ns there on estimates, since the twins that the
+longer trunk nets called for climbed to the heads (a head with four generations of twins) and the four rounds of
+the slew repair ended with the net still over its aim. The release layout passes at 0.363 ns, but the settings of
+baf6aac are not shown to hold the slew limit on another placement; a new placement needs the own slew script's
+result before it is taken.
+
 Release 1.3
 -----------
 
@@ -252,3 +285,10 @@ placed DEF of r29 equals r27's), and every view check passed. Sign-off run sf19 
 Scan flush (8 of 8 chains), four-state reset on the RTL and the synthesized netlist, utilization and the routed
 netlist's equivalence with the placed one passed on r29, and ``make views-faults`` and ``make signoff-scripts-faults``
 caught every fault on it. The end-of-life setup report on sf19's parasitics reads +0.538 ns in both modes.
+
+Run r30 is ``make signoff`` from a clean checkout of commit 632e374, which holds sf19's figures, with an empty
+``build/`` and ``HOME``. It reproduced r29's DEF and netlists to the byte (the GDS differs only in its header's
+date), and its sign-off command (run sf20) ended in SIGNOFF OPEN with 28 checks passed, only the die-area goal open,
+and the record check within 2% of sf19's figures (18 of 18). The whole run took 81 minutes, and all 8 own scripts
+passed in it: clock slew, skew and trunks, scan flush, reset, utilization, the routed netlist's equivalence with the
+placed one, and the end-of-life setup report (+0.538 ns in both modes).

@@ -215,3 +215,6 @@ k8,50b5122,detailed route,0.526,0.000,0.109,0,,4841443,"k9 with CTS_TRUNK_SLEW=0
 k9,50b5122,detailed route,0.537,0.000,0.108,0,,4841443,"k7 with the routed rounds aimed 0.08 ns under the flow's latest register (trial copy of baf6aac's balance script): own scripts: clk insertion 3.126 ns at ss (1.773 tt, 1.207 ff), the latest without delay cells too, skew 0.383 ns, tree slew 0.363 ns, clock pins 116 ps at tt, 1,688 trunk nets pass; 1,268 delay cells against 2,008; 67,261 cells"
 r29,baf6aac,detailed route,0.537,0.000,0.108,0,0,4841443,"make gds views THREADS=8 from a clean checkout with empty build/ and HOME, 25 minutes: k9's layout to the byte on r27's placement; views pass (Liberty ss 7.7 ps, tt 2.0 ps, ff 1.6 ps); own scripts pass (clk insertion 3.126 ns, skew 0.383 ns, tree slew 0.363 ns, clock pins 116 ps at tt, 1,688 trunk nets, scan, reset, utilization 54.4%, routed netlist equal to the placed one); make views-faults and make signoff-scripts-faults caught every fault; 67,261 cells"
 sf19,baf6aac,sign-off,0.538,0.000,0.104,0,0,4841443,"signoff run -j 7 -D layout=build/release_r29 --record: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; setup +0.538 ns in both modes (a reg_clk to clk path under its bound, clk paths +0.602 ns at end of life); DRC and LVS clean; IR 0.053% and 0.048%; power 150.4 mW; 921 of 33,332 compare points on random cycles"
+k10,baf6aac,detailed route,0.242,0.000,0.106,0,,4841443,"baf6aac's tree stage, global and detailed route on a copy of r25's placement (release 1.1), 4 threads: own check 3.236 ns at ss, the latest without delay cells too; two tree pins over 0.40 ns at ss (0.454 ns at clk_trunk_1_2_4_twin567_twin755/A, 0.441 ns at a head's fourth twin), 0.423 ns already on estimates at the tree stage; not a release"
+r30,632e374,detailed route,0.537,0.000,0.108,0,0,4841443,"make signoff THREADS=8 from a clean checkout of 632e374 with empty build/ and HOME, 81 minutes: r29's DEF and netlists to the byte; views pass; own scripts all 8 pass (clk insertion 3.126 ns, routed netlist equal to the placed one, end-of-life setup +0.538 ns in both modes)"
+sf20,632e374,sign-off,0.538,0.000,0.104,0,0,4841443,"the sign-off command inside r30's make signoff: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; record check 18 of 18 within 2% of sf19's figures; lock not applicable outside the project's folder"

@@ -9,7 +9,8 @@ macros) at 83.3 MHz, closed to a long-life grade with an end-of-life derate in e
 ![routed layout, run r29](runs/r29_routed.png)
 
 Release 1.3 is the layout of flow run r29, built by `make gds views` from a clean checkout of commit baf6aac with an
-empty `build/` and `HOME`, and equal to the byte to that of trial k9. It keeps release 1.2's placement and changes
+empty `build/` and `HOME`, equal to the byte to that of trial k9, and rebuilt to the byte by `make signoff` from a
+clean checkout of commit 632e374 (run r30). It keeps release 1.2's placement and changes
 only the `clk` tree, whose insertion at ss is now 3.126 ns, 0.374 ns inside the 3.5 ns limit and within the aim of
 3.15 ns (*Clock insertion margin and release 1.3*). Its macros stand as in release 1.1: a west column (the templates and lane 0), the bins against the notch and lanes 1 and 2 as turned
 pairs along the north band, in a bounding box of 4.841 mm2 against the locked goal of 4.557 mm2. Three attempts at
@@ -30,7 +31,7 @@ since the die area stays pending (`signoff/pending`).
 | 1.1 candidate | 87a39f9 | r24 | sf13 | SIGNOFF OPEN | die area 4.841 mm2; `clk` insertion 3.687 ns, clock-tree slew 0.413 ns at ss, Liberty view at ss (own scripts) |
 | 1.1 | 8e74693 | r26 (= r25 at 746501f) | sf16 (sf15 recorded) | SIGNOFF OPEN | die area 4.841 mm2 |
 | 1.2 | c9becdd | r28 (= r27 at e46f53c, = e3) | sf18 (sf17 recorded) | SIGNOFF OPEN | die area 4.841 mm2 |
-| 1.3 | baf6aac | r29 (= k9) | sf19 (recorded) | SIGNOFF OPEN | die area 4.841 mm2 |
+| 1.3 | 632e374 | r30 (= r29 at baf6aac, = k9) | sf20 (sf19 recorded) | SIGNOFF OPEN | die area 4.841 mm2 |
 
 Each release rebuilds from its commit with `make signoff` from a clean checkout. For 65ae614 that took 76 minutes
 with `THREADS=8` and agreed with the records. For 87a39f9 `make signoff` stops at the Liberty view check before the
@@ -47,8 +48,10 @@ the byte, and its sign-off command (run sf18) ended in SIGNOFF OPEN with 28 chec
 open, with the record check within 2% of `runs/signoff.csv` (18 of 18); the whole run took 82 minutes, and all 8
 own scripts passed in it. For baf6aac `make gds views` took 25 minutes with `THREADS=8` (run r29) and reproduced
 trial k9's layout to the byte; sf19 recorded the sign-off figures on it, and the own scripts, `make views-faults` and
-`make signoff-scripts-faults` passed on r29. A clean-checkout `make signoff` of the commit that holds those figures
-is the release's last step.
+`make signoff-scripts-faults` passed on r29. For 632e374, which holds those figures, `make signoff` from a clean
+checkout with an empty `build/` and `HOME` (run r30) reproduced r29's DEF and netlists to the byte, and its sign-off
+command (run sf20) ended in SIGNOFF OPEN with 28 checks passed and only `die_area_um2` open, with the record check
+within 2% of `runs/signoff.csv` (18 of 18); the whole run took 81 minutes, and all 8 own scripts passed in it.
 
 ## Targets
 
@@ -127,10 +130,12 @@ layout=<folder> --record` on a copy of run r29's layout outputs (run sf19). `mak
   and 2, the output queue, the register port and lane 0's channel. Three attempts moved the overflow between the
   openings and none routed (runs q1 to q3, *Locked outline and release 1.2*). The row in `signoff/pending` gives the
   figure and this limit.
-- `clk` insertion at ss is 3.126 ns (run r29), 0.374 ns inside the 3.5 ns limit and within the aim of 3.15 ns, but
-  the margin is measured on the release placement alone; release 1.2's tree moved by about 0.2 ns between r25's
-  placement and its own (trial m20, run e3). With one repeater fewer on the long paths a head at the pin drives a
-  700 um net, and the tree's largest slew at ss rose from 0.347 to 0.363 ns against 0.40 ns. A gate net routed with
+- `clk` insertion at ss is 3.126 ns (run r29), 0.374 ns inside the 3.5 ns limit and within the aim of 3.15 ns. On
+  release 1.1's placement the same tree settings give 3.236 ns, and two trunk pins at 0.454 and 0.441 ns of slew,
+  over the 0.40 ns limit, where twins climbed to a head (trial k10). The settings are therefore not shown to hold
+  on another placement, and a new one is taken only with the own clock scripts' result. With one repeater fewer on
+  the long paths a head at the pin drives a 700 um net, and the release tree's largest slew at ss rose from 0.347
+  to 0.363 ns against 0.40 ns. A gate net routed with
   much more wire than its span read 173.9 ps at tt in one trial (m24), over the 150 ps limit; the release reads
   116 ps, and the risk is not bounded by more than one run a setting.
 - `scan_en` is held in both sign-off modes, so its tree is timed only in the flow, against one 40 ns shift period
