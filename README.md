@@ -64,7 +64,7 @@ within 2% of `runs/signoff.csv` (18 of 18); the whole run took 81 minutes, and a
 | throughput | >= 990 samples a lane per 1000 cycles | 1000 | baf6aac, sf19 `test=workload` | met |
 | cells | 37,000 planned | 49,979 at synthesis, 67,261 in the routed report with scan, trees and repair | baf6aac, r29 | size corrected |
 | outline | L, 1.6:1, box at most 4.557 mm2 (46% of the free core) | 2,781.2 x 1,740.8 um, 4.841 mm2, 6.2% over; cells fill 54.4% of the free core (own script) | baf6aac, r29 and sf19 | missed |
-| pins | by side | all 341 signal pins on their sides, `clk` in lane 1's read channel | baf6aac, CI | met |
+| pins | by side | all 341 signal pins on their sides, `clk` in lane 1's read channel (placement unchanged since release 1.2) | c3688ae, CI | met |
 | layers | signals met1 to met4, grid met4 and met5 | as set; sign-off routing check passed | baf6aac, sf19 | met |
 | max transition, data | 0.75 ns | no pin over, every corner | baf6aac, sf19 | met |
 | max transition, clock tree | 0.40 ns | at most 0.363 ns at ss, 0.227 ns at tt, 0.163 ns at ff (own script) | baf6aac, r29 | met |
