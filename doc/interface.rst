@@ -199,8 +199,8 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x4A53_0103
-     - block identifier
+     - 0x4A53_0104
+     - block code 0x4A53 in bits 31:16, register map revision in bits 15:0 (0x0103 up to release 1.3)
    * - 0x0001
      - CONTROL
      - RW
@@ -307,6 +307,11 @@ Register map
      - RO
      - 0
      - unwrapped metrology phase U, signed, 2^-16 fringe
+   * - 0x0016
+     - STEP_CLAMPS
+     - RO, a write clears
+     - 0
+     - coefficient moves limited by COEF_STEP at output scan starts, saturating (from release 1.4)
    * - 0x0020 + 2(h - 1)
      - COEF_A[h], h = 1 to 8
      - RW
@@ -342,6 +347,16 @@ Register map
      - RO
      - memory
      - ghost bin w / 2, re at even w, im at odd w
+
+ID gives the block code (ASCII "JS") in bits 31:16, the register map's major revision in bits 15:8 and its minor
+revision in bits 7:0. Release 1.4 reads revision 1.4 (0x4A53_0104), since it adds STEP_CLAMPS and keeps every other
+address and field. Releases 1.0 to 1.3 read 0x4A53_0103.
+
+STEP_CLAMPS (from release 1.4) counts, at each output scan start, every coefficient whose move toward its staged
+value COEF_STEP limited, that is every coefficient whose staged and active values differ by more than COEF_STEP. It
+counts at most 16 a scan start, and a coefficient that the later COEF_LIMIT clamp changes is not counted for that.
+Like the other counters it is cleared by any write, saturates at 2^32 - 1, and is cleared when a clear and a count
+meet in one cycle. A core reset clears it.
 
 Configuration registers take effect at once, with these exceptions. Staged coefficients become active only at an
 output scan start, moving by at most COEF_STEP. ZPD_FRAME is fixed for a frame two input frames before it is sent.

@@ -298,7 +298,8 @@ Scan boundaries
 
 Let input frame K produce an output scan-start frame. Because D is at least 2, this is known when beat 0 of input
 frame K - 2 is accepted. At that acceptance the active coefficient set is updated from the staged set, each value
-moving toward its staged value by at most COEF_STEP and then being clamped to plus or minus COEF_LIMIT. ZPD_FRAME
+moving toward its staged value by at most COEF_STEP and then being clamped to plus or minus COEF_LIMIT. From
+release 1.4, STEP_CLAMPS counts each coefficient whose move COEF_STEP limited there. ZPD_FRAME
 takes the offset that the metrology front end measured in the previous scan at the same point. A set staged later
 waits for the following scan start. The harmonic sum for frame K is formed after this point, two frames ahead of use,
 and is ready before beat 0 of frame K can be accepted.
@@ -955,3 +956,8 @@ Bits outside a register's field are dropped before saturation, so BASE_DELAY tak
 to 62, and LOOP_GAIN the smaller of bits 15:0 and 0x4000. Writes to staged coefficients are not clamped to
 COEF_LIMIT, which applies when the set becomes active. When a counter is cleared in the same cycle as it counts, the
 clear wins.
+
+STEP_CLAMPS (from release 1.4) compares each coefficient's staged and active values as the update uses them, one
+coefficient a core cycle in index order from the acceptance of beat 0, and counts one when they differ by more than
+COEF_STEP. Its counts for a scan start land within 20 core cycles of that acceptance, so a read in that time may
+see part of them.
