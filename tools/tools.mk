@@ -41,3 +41,9 @@ TOOL_VERSIONS = $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) $(SIM_TOOL)
 
 # constraints that matched nothing, as the timer reports them in the logs of the layout stages; false if any
 unmatched_constraints = ! grep -H -E '\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)' $(1)
+
+# a bench on RTL, with the cells' models and a default time scale: $(call simulate_timed,list,top,log)
+simulate_timed = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) --timescale 1ns/1ps > $(3) 2>&1
+
+# the router's own repair of an ECO's new paths, sourced by the ECO stage
+export ECO_REPAIR_TCL = tools/eco_repair.tcl
