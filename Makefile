@@ -279,9 +279,13 @@ OWN_CHECKS = check-clock-slew check-clock-skew check-clock-trunks check-scan che
 	equivalence-routed
 .PHONY: signoff signoff-scripts signoff-scripts-faults clock-branches $(OWN_CHECKS)
 
+# release 1.3, then the ECO on its routed database, each with its sign-off and own scripts
 signoff: gds $(FINAL).def views
 	status=0; signoff run signoff/$(DESIGN_NAME).toml || status=$$?; \
-	$(MAKE) --no-print-directory signoff-scripts; exit $$status
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory eco || exit 1; \
+	signoff run signoff/jsc_eco1.toml || status=$$?; \
+	$(MAKE) --no-print-directory eco-scripts || status=1; exit $$status
 
 signoff-scripts:
 	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -394,3 +398,4 @@ signoff-scripts-faults: $(FINAL).def $(CHECKS)/parasitics/$(TYPICAL_CORNER).spef
 	$(MAKE) --no-print-directory equivalence-routed-faults
 
 include flow/views.mk
+include flow/eco.mk
