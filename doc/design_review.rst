@@ -774,3 +774,57 @@ its placement, gave the findings below. The runs are recorded in *Clock insertio
        0.11 ns between the two. Each release's own skew script measures the margin on its layout; kept as a
        weakness.
      - run r29, trial k10
+
+ECO 1 plan review
+-----------------
+
+The plan of the first functional ECO (STEP_CLAMPS and ID revision 1.4 on release 1.3's routed database) was given
+with the requirements to a reviewer who had no part in it. The plan's own estimates had put the read data change on
+paths with several ns of slack, the counter's flops on two or three leaves and all new flops on one chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The read data change joins the block's latest path: ``held_address[1]`` to ``access_rdata[12]`` has
+       +0.538 ns at ss with the derates (run sf19), and bits 8, 6 and 3 +0.755 to +0.801 ns. An ``or2_1`` after the
+       old next state costs about 0.63 ns there, and a gate placed toward the counter adds its wire; a repair of new
+       cells alone cannot win it back. Bit 8's register stands at x = 1,299 um, outside the plan's range.
+     - high
+     - The gates between each bit's old and new next state are placed at its register, the address decode by the
+       held access and its taps on the release's strongest copies; the change is synthesized for a third of the
+       period, and the router's repair sizes the change's cells and buffers the nets of its paths with every start
+       cell held. Registering the selects in ``clk``, as proposed, would change the RTL's timing and was not taken.
+     - runs g9 to g15, the ECO's flow run and sign-off run (end-of-life setup on all 32 bits)
+   * - 2
+     - Thirty-four clock pins on the two or three nearest leaves take leaves of 21 and 22 registers to 38 and 39,
+       about 0.165 ns of clock-pin slew at tt against 150 ps.
+     - medium
+     - No leaf is given more than eight new pins or taken over 24 registers, the specification's leaf size.
+     - own clock slew, skew and insertion scripts on the ECO layout
+   * - 3
+     - All 34 flops on one chain make it 1,581 or 1,582 flops long, a spread of 34 or 35 against the floorplan
+       check's 31.6.
+     - medium
+     - At most half the new flops go to one chain, at the nearest links; two chains share them.
+     - the ECO's stitching record and the scan flush on the ECO layout
+   * - 4
+     - The counter's planned centre (715.8, 704.8) um lies inside ``u_lane_0.u_macro_a``, and the strip east of it
+       is full.
+     - low
+     - The counter's site is chosen from the routed wires, clear of the macros and their channels, at the nearest
+       place with no more wire round it than the median place: (830, 870) um.
+     - runs g2 to g6; the ECO's placement check (no start cell moved)
+   * - 5
+     - A comparison of the unsigned step with the signed difference would count a difference of zero at
+       COEF_STEP = 0x100, and an ECO module sharing the mistake would still pass equivalence.
+     - low
+     - The change compares the 17-bit signed difference with the step widened by a zero bit, as the clamp does.
+     - model tests, and the stepclamps bench run, whose first scan start has every staged coefficient equal to its
+       active one at COEF_STEP = 0x100
