@@ -65,9 +65,9 @@ reason = "outside reset pins, released through the reset synchronizers"
 [frozen]
 start = "build/jsc/jsc_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# the change's registers (new sinks of the clk tree), its gates and buffers, and the fill put back round them
-except = ["u_timing.add_limited*", "u_timing.u_step_clamps.*", "u_registers.u_file.clear_step_clamps*", "eco_step_clamps.*"]
-reason = "STEP_CLAMPS: the counter, its clear strobe and the limit flag are new registers on existing clk leaves, and the comparator, decode and read data gates are new cells"
+# the change's registers, new sinks of the clk tree
+except = ["u_timing.add_limited*", "u_timing.u_step_clamps.*", "u_registers.u_file.clear_step_clamps*"]
+reason = "STEP_CLAMPS: the counter, its clear strobe and the limit flag are new registers, hung on existing clk leaves without rebuilding the tree"
 
 [[goal]]
 figure = "cells_moved"
@@ -77,10 +77,12 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# the change's 318 cells, a buffer for each long net of the change and the repair's cells; the router also rips up
+# and routes again the neighbours of the nets that it routes (specification, Functional ECO 1)
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 600
 
 [[goal]]
 figure = "nets_rerouted"
-max = 600
+max = 3000
