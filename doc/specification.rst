@@ -908,6 +908,85 @@ gives:
    * - static IR drop
      - 0.052% on VDD, 0.048% on VSS
 
+Functional ECO 1
+----------------
+
+Release 1.4 is release 1.3 with one functional change, made as an ECO on release 1.3's routed database: the
+STEP_CLAMPS counter at 0x0016 and ID revision 1.4 (*Order of events*, Registers, and the interface document's register
+map). Release 1.3 stays buildable from the same sources and scripts, and the change lives in patches that the build
+applies to a copy of the RTL, model, testbench and case generator.
+
+Logic
+~~~~~
+
+In the RTL, the timing model registers ``add_limited`` beside the step stage's ``add_change`` (the move was clamped
+by COEF_STEP at a switch), and a saturating counter of the block's ``ghost_counter`` type counts ``add_valid`` and
+``add_limited`` together, with the clear strobe from the register file winning. The register file gains the strobe
+``clear_step_clamps`` and the read entry at 0x16, and its identifier constant reads 0x4A53_0104.
+
+The ECO's cells come from a separate netlist of the change alone, synthesized from a module that holds exactly the new
+logic: the comparator and ``add_limited``, the counter, the strobe and its address decode, and the read data
+register's next state written as a change of the old next state. Writing the 32-bit saturating increment by hand
+was not worth its risk, and synthesis maps the change with the kit's cells and the release's settings. The module is
+synthesized for a third of the clock period, since its cells go into the gaps of a finished layout with longer wires
+than synthesis assumes.
+
+The read data change is exact in every state, not only in reachable ones, so sign-off's register-by-register
+comparison can hold it. Both addresses lie in the low region, where the read data register loads on every held
+access and the old read value of 0x0016 is zero. Each bit's new next state is the old one ORed with the counter bit
+on a read of 0x0016, and bits 0 and 1 are masked and bit 2 set on a read of 0x0000.
+
+Joins
+~~~~~
+
+The change's ports are joined by query to named registers of the start database: the step stage
+(``u_timing.step_switch``, ``step_difference``, ``sweep_step``, ``add_valid``), the held access
+(``u_registers.access_valid``, ``held_write``, ``held_address``), and the D pins of ``u_registers.u_file.access_rdata``,
+whose old nets become the change's inputs. A new input reads the copy of its register's output (through buffers and
+pairs of inverters) whose pins lie nearest, and within 300 um the one with the strongest driver, since the read data
+path starts at the held address. The address decode reads the deepest copies of the held access, which the
+release's buffers carry toward the read data. Registers take the RTL's names, and every other new cell, the
+repair's too, an ``eco_step_clamps`` prefix.
+
+Placement
+~~~~~~~~~
+
+Every start cell is locked while the new cells are legalized, and fill is taken out only within 40 um of the new
+cells and put back after routing. Each read data bit's last gate stands at its register, since the old next state is
+the block's latest path (a ``reg_clk`` to ``clk`` path bounded to 12 ns). The comparator and the other readers of
+the step stage settle among its registers, and the address decode by the held access, so that only their own outputs
+cross to the counter. The counter and the strobe are laid out round a site chosen from the routed wires: the place
+nearest the read data registers whose wire within 50 um is no more than the median place's, clear of the macros and
+their channels, which is (830, 870) um. New cells get one site of room on each side. A net of a new cell with a load
+over 200 um away gets a ``buf_4`` at its driver.
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The new flops hang on the nearest ``clk`` leaf whose way from the port passes no clock gate, with at most eight new
+pins a leaf and no leaf over 24 registers. The tree is not rebuilt. The counter's enable is a mux in the flop's D
+path, not a clock gate, since a new gate would be a new branch of the tree with its own insertion, which the tree was
+not balanced for, to save the clock power of 34 flops out of 10,964. Reset and scan enable pins join the nearest net
+of the core reset tree and of the ``scan_en`` tree, eight new pins a net at most.
+
+The new flops are scan flops, stitched in at the nearest links between two ``clk`` scan flops that are no
+synchronizer stages, with at most half of them on one chain, so that the ``clk`` chains stay within the floorplan
+check's balance. The ECO writes the chains' new lengths as its stitching record, which the scan flush reads.
+
+Routing and repair
+~~~~~~~~~~~~~~~~~~
+
+The global router starts incrementally before the edits, and every net whose pins changed loses its wires: the new
+nets, the read data's old next-state nets, the tapped copies, the tree nets with new pins and the scan links. Kept
+nets (the reset tree) are released for the router and kept again. The router then repairs the change's paths on the
+extracted wires with every start cell held in place and at its size, and every start net kept but those that the
+change reads or drives; the tree nets stay kept. The release's route stage follows: li1 vias inside pins are
+mended, fill goes back, and the router's own check must count no violation.
+
+The change adds 525 cells, against a first estimate of 400 that counted neither its buffers nor the repair's cells,
+and the detailed router routes 2,620 nets again, since it rips up the neighbours of each net that it routes. The
+ECO's sign-off holds them to 600 and 3,000, and to no start cell moved, resized or removed.
+
 Order of events
 ---------------
 

@@ -93,7 +93,7 @@ $(ECO_FINAL).png: $(ECO_STAMPS)/eco_picture.hash
 $(eval $(call eco_inputs,cells_picture,$(ECO_FINAL).def flow/picture_eco.tcl flow/picture_eco_view.tcl))
 $(ECO)/eco_cells.png: export PICTURE_DEF = $(ECO_FINAL).def
 $(ECO)/eco_cells.png: export PICTURE_PNG = $@
-$(ECO)/eco_cells.png: export PICTURE_RESOLUTION = 0.6
+$(ECO)/eco_cells.png: export PICTURE_RESOLUTION = 1.5
 $(ECO)/eco_cells.png: export PICTURE_CELLS = u_timing.add_limited* u_timing.u_step_clamps.* u_registers.u_file.clear_step_clamps* eco_step_clamps.*
 $(ECO)/eco_cells.png: $(ECO_STAMPS)/eco_cells_picture.hash
 	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture_eco.tcl > $(ECO_LOGS)/cells_picture.log 2>&1
