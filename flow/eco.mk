@@ -63,7 +63,7 @@ $(ECO)/site.tcl: $(ECO_STAMPS)/eco_site.hash
 
 # the ECO stage on the routed database
 $(eval $(call eco_inputs,layout,$(OUT)/9_route.odb $(ECO)/change.v $(ECO)/site.tcl flow/eco_step_clamps.tcl $(ECO_REPAIR_TCL) \
-	scripts/pin_vias.py $(ROUTE_INPUTS)))
+	$(TRUNK_ROUTING_TCL) scripts/pin_vias.py signoff/checks/clock_trunks.py $(ROUTE_INPUTS)))
 $(ECO)/9_eco.odb $(ECO_FINAL).def $(ECO_FINAL).v &: export INPUT_ODB = $(OUT)/9_route.odb
 $(ECO)/9_eco.odb $(ECO_FINAL).def $(ECO_FINAL).v &: export ECO_NETLIST = $(ECO)/change.v
 $(ECO)/9_eco.odb $(ECO_FINAL).def $(ECO_FINAL).v &: export ECO_SITE = $(ECO)/site.tcl

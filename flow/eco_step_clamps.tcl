@@ -10,6 +10,12 @@ foreach {layer ohms} $cut_resistances {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# clock trunks to their layers and length, as in the release's route stages, since the router also routes again the
+# neighbours of the nets it routes; without it a trunk net took 1.2 um of met2 (run r32)
+if {[info exists ::env(TRUNK_ROUTING_TCL)]} {
+  source $::env(TRUNK_ROUTING_TCL)
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -1049,6 +1055,46 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $renamed cells added by the repair"
 
+
+# clock trunks that the router took off their layers are routed again alone; held to their layers, the router still
+# routed a trunk net again as a neighbour with 1.2 um of met2 (runs r32, g16)
+proc trunk_flags {def} {
+  write_def $def
+  catch {exec python3 signoff/checks/clock_trunks.py --def $def --lef $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(MACRO_LEFS) \
+    --report $def.txt} output
+  if {![regexp -line {^clock trunks: (PASS|FAIL)} $output]} {
+    error "eco: the trunk check did not run: $output"
+  }
+  set nets {}
+  foreach {-> name} [regexp -all -inline -line {^FLAG (\S+):} $output] {
+    lappend nets $name
+  }
+  return [lsort -unique $nets]
+}
+set trunk_def $::env(REPORT_DIR)/eco_trunks.def
+set nets [trunk_flags $trunk_def]
+if {[llength $nets]} {
+  global_route -start_incremental
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend kept $net
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  foreach net [lsort -unique $kept] {
+    $net setDoNotTouch 1
+  }
+  set left [trunk_flags $trunk_def]
+  if {[llength $left]} {
+    error "eco: clock trunks off their layers are left on [join $left {, }]"
+  }
+}
+puts "clock trunks: [llength $nets] nets routed again"
+file delete $trunk_def $trunk_def.txt
 
 # li1 vias inside a pin's met1 shape, mended as in the release's route stage
 proc pin_via_nets {def} {
