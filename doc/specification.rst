@@ -980,7 +980,9 @@ The global router starts incrementally before the edits, and every net whose pin
 nets, the read data's old next-state nets, the tapped copies, the tree nets with new pins and the scan links. Kept
 nets (the reset tree) are released for the router and kept again. The router then repairs the change's paths on the
 extracted wires with every start cell held in place and at its size, and every start net kept but those that the
-change reads or drives; the tree nets stay kept. The release's route stage follows: li1 vias inside pins are
+change reads or drives; the tree nets stay kept. Clock trunks are held to their layers as in the release's route
+stages, and a trunk net that the router still takes off them, as it routes the neighbours of each net again, is
+routed again alone until the own trunk script passes. The release's route stage follows: li1 vias inside pins are
 mended, fill goes back, and the router's own check must count no violation.
 
 The change adds 525 cells, against a first estimate of 400 that counted neither its buffers nor the repair's cells,

@@ -218,3 +218,25 @@ sf19,baf6aac,sign-off,0.538,0.000,0.104,0,0,4841443,"signoff run -j 7 -D layout=
 k10,baf6aac,detailed route,0.242,0.000,0.106,0,,4841443,"baf6aac's tree stage, global and detailed route on a copy of r25's placement (release 1.1), 4 threads: own check 3.236 ns at ss, the latest without delay cells too; two tree pins over 0.40 ns at ss (0.454 ns at clk_trunk_1_2_4_twin567_twin755/A, 0.441 ns at a head's fourth twin), 0.423 ns already on estimates at the tree stage; not a release"
 r30,632e374,detailed route,0.537,0.000,0.108,0,0,4841443,"make signoff THREADS=8 from a clean checkout of 632e374 with empty build/ and HOME, 81 minutes: r29's DEF and netlists to the byte; views pass; own scripts all 8 pass (clk insertion 3.126 ns, routed netlist equal to the placed one, end-of-life setup +0.538 ns in both modes)"
 sf20,632e374,sign-off,0.538,0.000,0.104,0,0,4841443,"the sign-off command inside r30's make signoff: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; record check 18 of 18 within 2% of sf19's figures; lock not applicable outside the project's folder"
+g1,cae3013,detailed route,-8.165,,,0,,4841443,"first ECO stage on a copy of release 1.3's routed database (change synthesized at 12 ns, 256 cells, no counter site, no buffers): routed clean in 13 minutes, but the counter spread over 800 um and its paths missed by 8.2 ns at ss (0.22 pF, 2.0 ns slew on count[1]); not kept"
+g2,cae3013,detailed route,,,,,,4841443,"counter site at the macro edge (776, 706) um, 33 buffers on long nets, 480 nets routed again: 1,200 violations after 14 minutes of detailed routing at the strip east of lane 0's macro; stopped"
+g3,cae3013,detailed route,,,,,,4841443,"site (590, 610) um in the channel between the template macro and lane 0: 12 to 50 violations after 25 minutes, all at the site; stopped"
+g4,cae3013,detailed route,,,,,,4841443,"site (590, 550) um, 60 um clear of every macro halo: 944 violations after 15 minutes; stopped (37,318 um of wire within 50 um of the site against a median of 30,498)"
+g5,cae3013,detailed route,,,,,,4841443,"g4 with two sites of padding on each new cell (trial copy, 6 threads): 40 to 56 violations after 12 minutes, at the site; stopped"
+g6,cae3013,detailed route,,,,,,4841443,"site from the routed wires (830, 870) um, padding 2, fill taken out within 20 um: cells legalized up to 296 um from their aims, 70 to 80 violations after 14 minutes; stopped"
+g7,cae3013,placement,,,,,,4841443,g6 with fill taken out within 40 um: counter cells collapsed on the site point and legalized up to 271 um away; stopped after placement
+g8,cae3013,detailed route,-6.806,,0.108,0,0,4841443,"counter laid out round the site in a walk order, padding 1: routed clean in 12 minutes; counter paths -6.8 ns (20 levels of the 6 ns synthesis on 0.02 to 0.06 pF nets); g8b with padding 2: -8.6 ns"
+g9,cae3013,detailed route,-2.500,,0.108,0,0,4841443,"change synthesized at 4 ns (318 cells, 11 levels): counter -2.5 ns, and held_address[12] -> access_rdata[9] -1.77 ns, the held address's own net carrying the decode's far load (0.379 pF, 2.9 ns slew)"
+g10,cae3013,placement,,,,,,4841443,"buffers at the held address's nearest pins: legalized up to 2,509 um away (no room by the register port); stopped after placement"
+g11,cae3013,detailed route,-0.732,,0.111,0,0,4841443,"address decode kept by the held access, router's repair of the change's paths with every start cell and net held (routed -2.48 ns, repaired -0.73 ns at access_rdata[2], whose first change gate stood away from the register)"
+g12,cae3013,detailed route,0.067,0.000,0.108,0,0,4841443,"every gate between a read data bit's old and new next state at its register, taps on the strongest copy within 300 um: setup +0.067 ns, but 62 pins over the flow's slew limit (add_valid 2.22 ns, a far scan link 2.37 ns)"
+r31,cae3013,detailed route,0.537,0.000,0.108,0,0,4841443,"make gds THREADS=6 from a clean checkout with empty build/ and HOME, 12.6 minutes: release 1.3's final and placed DEF, netlists and synthesis equal to r29's to the byte; GDS differs in its header date"
+g13,cae3013,detailed route,0.125,0.000,0.108,0,0,4841443,"readers of the step stage kept by it, half the new flops a chain at most, repair cells renamed: +0.125 ns; sweep_step[4] at 0.82 ns and the decode's repaired long nets up to 1.29 ns of slew"
+g14,cae3013,detailed route,0.183,0.000,0.108,0,0,4841443,a buf_2 of its own at each start register that the change reads: the buffers were legalized up to 206 um away and took step_difference's nets to 1.00 ns; not kept
+g15,cae3013,detailed route,0.188,0.000,0.108,0,0,4841443,"g13 with the repair free to buffer the start nets that the change reads or drives (tree nets kept): setup +0.188 ns, hold +0.108 ns on the flow's extraction, no pin over the flow's slew or capacitance limit, 525 cells added (168 by the repair), no start cell moved"
+r32,9fbd6d1,detailed route,0.188,0.000,0.108,0,0,4841443,"make eco THREADS=8 in r31's checkout after a pull of 9fbd6d1, 5.3 minutes: g15's DEF and netlist to the byte; release 1.4 (ECO 1) layout"
+sf21,cbd8de2,sign-off,,,,,,4841443,"signoff run signoff/jsc_eco1.toml -j 7 --record on r32 in its checkout: 27 checks passed (frozen 7 of 7 with the 34 new registers excepted, equiv, rtl with 919 of 33,434 points on random cycles, slack, electrical, LVS, gatesim, mutants), stopped during DRC once the own trunk script had failed on r32; nothing recorded"
+g16,80c2ae8,detailed route,0.194,0.000,0.108,0,0,4841443,"g15 with the clock trunks held to their layers from the start of the stage: the same trunk net still took 1.2 um of met2 (own trunk script); setup +0.194 ns, hold +0.108 ns"
+g17,80c2ae8,detailed route,0.194,0.000,0.108,0,0,4841443,"g16 with a trunk net that the trunk script flags routed again alone (one net): the trunk script passes; setup +0.194 ns, hold +0.108 ns on the flow's extraction; 525 cells added"
+r33,d0afb6a,detailed route,0.194,0.000,0.108,0,0,4841443,"make eco THREADS=8 in r31's checkout after a pull of d0afb6a, 6.8 minutes: g17's DEF and netlist to the byte; release 1.4 (ECO 1)"
+sf22,91998c3,sign-off,0.195,0.000,0.104,0,0,4841443,"signoff run signoff/jsc_eco1.toml -j 7 --record on r33 in its checkout, 44 minutes: SIGNOFF OPEN, 29 checks passed, only the die-area goal open; frozen 7 of 7 (34 new registers excepted as new clock-tree sinks; 524 cells added, 0 moved, removed or resized, 2,602 nets routed again); setup +0.195 ns in both modes (a reg_clk to clk read data path), hold +0.104 ns; DRC and LVS clean; IR 0.053% and 0.048%; power 150.6 mW; bench 11 runs, coverage 99.9%/99.6%, mutants 28 of 30 and 20 of 20; equiv passed, rtl with 919 of 33,434 points on random cycles; figures recorded as jsc-eco1"
