@@ -96,7 +96,7 @@ read data bits are the block's worst paths: ``held_address[1]`` to ``access_rdat
 and 8 +0.218 to +0.290 ns, against +0.538 ns and +0.755 to +0.801 ns in release 1.3. Each passes one more gate, which
 stands at its register. The counter's, comparator's and strobe's paths are not among the worst of the ``clk`` group,
 whose worst (a lane's) has +0.599 ns. Hold at ff is +0.104 ns, as in release 1.3. The excerpt is in
-``eco1_eol_setup_excerpt.txt``.
+``eco1_eol_setup_excerpt.txt``, and the trunk report's in ``eco1_clock_trunks_excerpt.txt``.
 
 Before and after
 ----------------
