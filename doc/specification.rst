@@ -985,8 +985,9 @@ stages, and a trunk net that the router still takes off them, as it routes the n
 routed again alone until the own trunk script passes. The release's route stage follows: li1 vias inside pins are
 mended, fill goes back, and the router's own check must count no violation.
 
-The change adds 525 cells, against a first estimate of 400 that counted neither its buffers nor the repair's cells,
-and the detailed router routes 2,620 nets again, since it rips up the neighbours of each net that it routes. The
+In release 1.4 (run r33, sign-off run sf22) the change adds 524 cells, against a first estimate of 400 that counted
+neither its buffers nor the repair's cells, and the detailed router routes 2,602 nets again, since it rips up the
+neighbours of each net that it routes. The
 ECO's sign-off holds them to 600 and 3,000, and to no start cell moved, resized or removed.
 
 Order of events

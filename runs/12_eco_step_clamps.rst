@@ -86,7 +86,7 @@ insertion (3.128 ns at ss with the derates, skew 0.385 ns), the trunk report (1,
 met4), the scan flush through all eight chains at the ECO's stitching record (1,547 to 1,565 flops on ``clk``, 99 on
 ``reg_clk``), the four-state reset simulation on the patched RTL and its synthesis, utilization (54.7%), the counter's
 own bench (41 of 90 clears met an increment), and end-of-life setup on sf22's parasitics. The own proof of the ECO
-netlist against the patched RTL did not end (below).
+netlist against the patched RTL did not end (run eq33, below).
 
 New paths
 ---------
@@ -109,7 +109,7 @@ Before and after
      - Release 1.4 (r33, sf22)
    * - cells in the routed report, without fill
      - 67,261
-     - 67,786 (524 added by the ECO, as sign-off counts them)
+     - 67,785 (524 added by the ECO, as sign-off counts them)
    * - registers
      - 10,930
      - 10,964
@@ -149,8 +149,8 @@ What was not run or stays open
 
 - The die area stays 6.2% over the goal, as in release 1.3; ECO 1 keeps the outline, and its configuration has its
   own pending row with the same reason.
-- The own proof of the ECO netlist against the patched RTL (``make eco-equivalence``) ended INCONCLUSIVE at its
-  30-minute budget: the routed netlist's clock gate copies have no partner in the RTL, and 1,148 registers stayed
+- The own proof of the ECO netlist against the patched RTL (``make eco-equivalence``, run eq33 on r33, the same
+  script by hand in r33's checkout) ended INCONCLUSIVE at its 30-minute budget: the routed netlist's clock gate copies have no partner in the RTL, and 1,148 registers stayed
   unpaired. Release 1.3's own chain pairs the copies in a routed-against-placed proof, for which the ECO has no
   placed netlist. It stays in ``make eco-scripts`` as a failing check; sign-off's equiv and rtl checks pass.
 - ``make signoff`` was not run as one command over both layouts; its parts were run one by one: r31 (``make gds``),

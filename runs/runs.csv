@@ -240,3 +240,4 @@ g16,80c2ae8,detailed route,0.194,0.000,0.108,0,0,4841443,"g15 with the clock tru
 g17,80c2ae8,detailed route,0.194,0.000,0.108,0,0,4841443,"g16 with a trunk net that the trunk script flags routed again alone (one net): the trunk script passes; setup +0.194 ns, hold +0.108 ns on the flow's extraction; 525 cells added"
 r33,d0afb6a,detailed route,0.194,0.000,0.108,0,0,4841443,"make eco THREADS=8 in r31's checkout after a pull of d0afb6a, 6.8 minutes: g17's DEF and netlist to the byte; release 1.4 (ECO 1)"
 sf22,91998c3,sign-off,0.195,0.000,0.104,0,0,4841443,"signoff run signoff/jsc_eco1.toml -j 7 --record on r33 in its checkout, 44 minutes: SIGNOFF OPEN, 29 checks passed, only the die-area goal open; frozen 7 of 7 (34 new registers excepted as new clock-tree sinks; 524 cells added, 0 moved, removed or resized, 2,602 nets routed again); setup +0.195 ns in both modes (a reg_clk to clk read data path), hold +0.104 ns; DRC and LVS clean; IR 0.053% and 0.048%; power 150.6 mW; bench 11 runs, coverage 99.9%/99.6%, mutants 28 of 30 and 20 of 20; equiv passed, rtl with 919 of 33,434 points on random cycles; figures recorded as jsc-eco1"
+eq33,d0afb6a,equivalence,,,,,,4841443,"tools/equivalence.sh on r33's ECO netlist against the patched RTL, scan held off, 4 threads, 26 minutes: INCONCLUSIVE (exit 2) at the 30-minute budget; 1,148 registers without a partner, the routed netlist's clock gate copies among them; make eco-equivalence runs the same script and stays a failing own check"

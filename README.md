@@ -40,7 +40,7 @@ the rest from sign-off run sf22, excerpted in the run record *ECO 1 and release 
 | register clock, scan shift | 50 ns, 40 ns | both modes timed at every corner | d0afb6a, sf22 | met |
 | latency without contention | <= 13 cycles | 13, asserted on every beat in every bench run | d0afb6a, sf22 | met |
 | throughput | >= 990 samples a lane per 1000 cycles | 1000 | d0afb6a, sf22 `test=workload` | met |
-| cells | 37,000 planned | 50,349 at synthesis of the patched RTL, 67,786 in the routed report; the ECO added 524 | d0afb6a, r33 and sf22 | size corrected |
+| cells | 37,000 planned | 50,349 at synthesis of the patched RTL, 67,785 in the routed report; the ECO added 524 | d0afb6a, r33 and sf22 | size corrected |
 | ECO 1 goals | no start cell moved or removed; at most 600 cells added and 3,000 nets routed again | 0 moved, 0 removed, 0 resized; 524 added; 2,602 routed again; [frozen] 7 of 7 | d0afb6a, sf22 | met |
 | outline | L, 1.6:1, box at most 4.557 mm2 (46% of the free core) | 2,781.2 x 1,740.8 um, 4.841 mm2, 6.2% over; cells fill 54.7% of the free core (own script) | d0afb6a, r33 and sf22 | missed |
 | pins | by side | all 341 signal pins on their sides, unchanged by the ECO ([frozen] pins and pin order) | d0afb6a, sf22 | met |
@@ -55,7 +55,7 @@ the rest from sign-off run sf22, excerpted in the run record *ECO 1 and release 
 | static IR drop | <= 2% a rail | 0.053% on VDD and 0.048% on VSS (SRAM power an estimate) | d0afb6a, sf22 | met |
 | DRC, LVS | clean | DRC clean on the merged GDS, LVS clean | d0afb6a, sf22 | met |
 | coverage, mutants | 90% lines and branches; mutants at the bars | 99.9% lines, 99.6% branches on the patched RTL; 28 of 30 mutants, 20 of 20 in control logic | d0afb6a, sf22 | met |
-| equivalence | netlists equal to the RTL | sign-off's equiv (ECO netlist against the patched RTL's synthesis) and rtl passed, 919 of 33,434 points on random cycles; the own proof of the ECO netlist against the patched RTL ran out of its budget | d0afb6a, sf22 and r33 | open (own proof) |
+| equivalence | netlists equal to the RTL | sign-off's equiv (ECO netlist against the patched RTL's synthesis) and rtl passed, 919 of 33,434 points on random cycles; the own proof of the ECO netlist against the patched RTL ran out of its budget | d0afb6a, sf22, r33 and eq33 | open (own proof) |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | GDS, DEF and netlist of the ECO layout; the timing views are release 1.3's, not rebuilt for ECO 1 | d0afb6a, r33 | open |
 
 ## Layout of the repository
@@ -106,9 +106,10 @@ in `runs/signoff.csv` were recorded with `--record`: release 1.3's in run sf19, 
   south edge has 860 tracks through its five openings, as the global router counts them, for 1,132 to 1,158 nets.
   Three attempts moved the overflow between the openings and none routed (runs q1 to q3, *Locked outline and release
   1.2*). Both configurations have a row in `signoff/pending` with the figure and this limit.
-- ECO 1's own proof of its netlist against the patched RTL (`make eco-equivalence`) ends INCONCLUSIVE at its 30-minute
-  budget, since the routed netlist's clock gate copies have no partner in the RTL (1,148 registers unpaired). It stays
-  in `make eco-scripts`, which therefore fails. Sign-off's equiv and rtl checks pass on the ECO netlist.
+- ECO 1's own proof of its netlist against the patched RTL (`make eco-equivalence`) ended INCONCLUSIVE at its
+  30-minute budget (run eq33 on r33), since the routed netlist's clock gate copies have no partner in the RTL (1,148
+  registers unpaired). It stays in `make eco-scripts`, which therefore fails. Sign-off's equiv and rtl checks pass on
+  the ECO netlist.
 - `make signoff` over both layouts was not run as one command; its parts were (runs r31, r33, sf22 and the own
   scripts on r33). Release 1.3's sign-off stands from runs r30 and sf20.
 - ECO 1 has no timing views of its own; `make views` writes release 1.3's.
