@@ -275,17 +275,13 @@ RC_$(FAST_CORNER) = min
 ROLE_$(SLOW_CORNER) = slow
 ROLE_$(TYPICAL_CORNER) = typical
 ROLE_$(FAST_CORNER) = fast
-OWN_CHECKS = check-clock-slew check-clock-skew check-clock-trunks check-scan check-reset check-utilization \
-	equivalence-routed
+OWN_CHECKS = check-clock-slew check-clock-skew check-clock-trunks check-scan check-reset check-counter \
+	check-utilization equivalence-routed
 .PHONY: signoff signoff-scripts signoff-scripts-faults clock-branches $(OWN_CHECKS)
 
-# release 1.3, then the ECO on its routed database, each with its sign-off and own scripts
 signoff: gds $(FINAL).def views
 	status=0; signoff run signoff/$(DESIGN_NAME).toml || status=$$?; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	$(MAKE) --no-print-directory eco || exit 1; \
-	signoff run signoff/jsc_eco1.toml || status=$$?; \
-	$(MAKE) --no-print-directory eco-scripts || status=1; exit $$status
+	$(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
 
 signoff-scripts:
 	@failed=; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
@@ -363,6 +359,12 @@ check-reset: $(OUT)/synth.v $(SIM_MODELS)
 	$(call reset_run,rtl,$(VERILOG_FILES),$(CHECKS)/reset)
 	$(call reset_run,synth,$(OUT)/synth.v,$(CHECKS)/reset)
 
+# STEP_CLAMPS saturation and a clear meeting a count, on the RTL, by a bench that looks inside the counter
+check-counter: $(SIM_MODELS)
+	$(call file_list,$(CHECKS)/counter/files.f,$(SIM_MODELS) $(VERILOG_FILES) tb/step_clamps_tb.sv)
+	$(call simulate_timed,$(CHECKS)/counter/files.f,step_clamps_tb,$(CHECKS)/counter/simulation.log)
+	grep '^STEP_CLAMPS BENCH' $(CHECKS)/counter/simulation.log && grep -q '^STEP_CLAMPS BENCH PASS' $(CHECKS)/counter/simulation.log
+
 # each check shown a fault that it must catch: $(call caught,fault,command)
 caught = if $(2); then echo "signoff-scripts-faults: the $(1) went unnoticed"; exit 1; \
 	else echo "signoff-scripts-faults: the $(1) was caught"; fi
@@ -398,4 +400,3 @@ signoff-scripts-faults: $(FINAL).def $(CHECKS)/parasitics/$(TYPICAL_CORNER).spef
 	$(MAKE) --no-print-directory equivalence-routed-faults
 
 include flow/views.mk
-include flow/eco.mk

@@ -44,7 +44,8 @@
       "+test=offsets +seed=1",
       "+test=metrology +seed=1",
       "+test=sync +seed=1",
-      "+test=registers +seed=1"
+      "+test=registers +seed=1",
+      "+test=stepclamps +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

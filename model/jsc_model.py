@@ -142,7 +142,10 @@ class JscModel:
         step = self.coef_step
         limit = self.coef_limit
         for index in range(16):
-            change = min(max(self.staged[index] - self.active[index], -step), step)
+            difference = self.staged[index] - self.active[index]
+            if abs(difference) > step:
+                self._count("STEP_CLAMPS")
+            change = min(max(difference, -step), step)
             self.active[index] = min(max(self.active[index] + change, -limit), limit)
 
         pending = self.metrology_frontend.take_pending()

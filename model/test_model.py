@@ -337,6 +337,104 @@ def test_step_and_limit_clamp():
     assert model.read(reg.coef_b(8)) == (-5000) & 0xFFFFFFFF
 
 
+def stage(model, values):
+    for index, value in values.items():
+        model.write(reg.COEF_BASE + index, value & 0xFFFF)
+
+
+def scan_starts(model, count, first=0, length=3):
+    """Scans of a few frames with D = 2, so that each switch is at the beat 0 of its own scan start."""
+    for number in range(count):
+        for offset in range(length):
+            run_frame(model, first + number * length + offset, scan=(offset == 0))
+    return first + count * length
+
+
+def test_step_clamps_counts_moves_beyond_step():
+    model = JscModel()
+    model.write(reg.BASE_DELAY, 2)
+    model.write(reg.COEF_STEP, 100)
+    stage(model, {0: 101, 1: 100, 2: -101, 3: -100, 4: 50, 5: -99, 6: -5000, 7: 0x7FFF})
+    k = scan_starts(model, 1)
+    assert model.read(reg.STEP_CLAMPS) == 4
+    assert model.active[:8] == [100, 100, -100, -100, 50, -99, -100, 100]
+
+    # the moves left over are within the step, the two far ones still limited
+    k = scan_starts(model, 1, k)
+    assert model.read(reg.STEP_CLAMPS) == 6
+    assert model.active[:8] == [101, 100, -101, -100, 50, -99, -200, 200]
+    stage(model, {0: 201, 2: -202})
+    scan_starts(model, 1, k)
+    assert model.read(reg.STEP_CLAMPS) == 9
+    assert model.active[0] == 201 and model.active[2] == -201
+
+
+def test_step_clamps_with_zero_step():
+    model = JscModel()
+    model.write(reg.BASE_DELAY, 2)
+    model.write(reg.COEF_STEP, 0)
+    stage(model, {3: 1, 9: -1, 15: 1000})
+    scan_starts(model, 3)
+    assert model.read(reg.STEP_CLAMPS) == 9
+    assert model.active == [0] * 16
+
+
+def test_step_clamps_ignore_the_limit_clamp():
+    model = JscModel()
+    model.write(reg.BASE_DELAY, 2)
+    model.write(reg.COEF_STEP, 0x7FFF)
+    model.write(reg.COEF_LIMIT, 100)
+    stage(model, {0: 500, 1: -32768, 2: 0x7FFF})
+    k = scan_starts(model, 1)
+    assert model.read(reg.STEP_CLAMPS) == 1
+    assert model.active[:3] == [100, -100, 100]
+
+    # a full-scale move is within a step of 0xFFFF
+    model.write(reg.COEF_LIMIT, 0x7FFF)
+    model.write(reg.COEF_STEP, 0xFFFF)
+    stage(model, {0: 0x7FFF, 1: 0x7FFF, 2: -0x7FFF})
+    k = scan_starts(model, 1, k)
+    stage(model, {0: -32768, 1: -32768, 2: 0x7FFF})
+    scan_starts(model, 1, k)
+    assert model.read(reg.STEP_CLAMPS) == 1
+    assert model.active[:3] == [-32767, -32767, 0x7FFF]
+
+
+def test_step_clamps_count_only_at_the_switch():
+    model = JscModel()
+    delay = 6
+    model.write(reg.BASE_DELAY, delay)
+    model.write(reg.COEF_STEP, 10)
+    stage(model, {5: 11, 6: -11, 7: 10})
+    for k in range(12):
+        run_frame(model, k)
+    assert model.read(reg.STEP_CLAMPS) == 0
+
+    scan = 12
+    for k in range(scan, scan + delay - 2):
+        run_frame(model, k, scan=(k == scan))
+        assert model.read(reg.STEP_CLAMPS) == 0
+    model.beat(0, True, False)
+    assert model.read(reg.STEP_CLAMPS) == 2
+
+
+def test_step_clamps_saturate_and_clear():
+    model = JscModel()
+    model.write(reg.BASE_DELAY, 2)
+    model.write(reg.COEF_STEP, 0)
+    stage(model, {0: 1, 1: 2, 2: 3})
+    model.counters["STEP_CLAMPS"] = 0xFFFFFFFE
+    k = scan_starts(model, 2)
+    assert model.read(reg.STEP_CLAMPS) == 0xFFFFFFFF
+
+    model.write(reg.STEP_CLAMPS, 0x1234)
+    assert model.read(reg.STEP_CLAMPS) == 0
+    k = scan_starts(model, 1, k)
+    assert model.read(reg.STEP_CLAMPS) == 3
+    model.reset_core()
+    assert model.read(reg.STEP_CLAMPS) == 0
+
+
 def test_switch_happens_two_frames_before_output_scan_start():
     model = JscModel()
     delay = 6
@@ -633,14 +731,14 @@ def test_gain_of_one_is_stored_as_half():
 def test_register_reset_values():
     model = JscModel()
     expected = {
-        reg.ID: 0x4A530103, reg.CONTROL: 0, reg.STATUS: 0, reg.BASE_DELAY: 32, reg.PHASE_STEP: 0,
+        reg.ID: 0x4A530104, reg.CONTROL: 0, reg.STATUS: 0, reg.BASE_DELAY: 32, reg.PHASE_STEP: 0,
         reg.COEF_STEP: 0x100, reg.COEF_LIMIT: 0x7FFF, reg.LOOP_GAIN: 0, reg.GHOST_SHIFT: 0,
         reg.ZPD_START: 0, reg.ZPD_FRAME: 0, reg.ZPD_MEASURED: 0, reg.I_OFFSET: 0, reg.Q_OFFSET: 0,
         reg.I_GAIN: 0x4000, reg.Q_GAIN: 0x4000, reg.PHASE: 0,
     }
     for address, value in expected.items():
         assert model.read(address) == value, hex(address)
-    for address in list(reg.COUNTERS) + list(range(0x20, 0x70)) + [0x16, 0x1F, 0x70, 0xFF, 0x400, 0xFFFF]:
+    for address in list(reg.COUNTERS) + list(range(0x20, 0x70)) + [0x17, 0x1F, 0x70, 0xFF, 0x400, 0xFFFF]:
         assert model.read(address) == 0, hex(address)
 
 
@@ -669,9 +767,9 @@ def test_register_fields_and_saturation():
     model.write(reg.coef_a(2), 0x12345)
     assert model.read(reg.coef_a(2)) == 0x2345
 
-    for address in (reg.ID, reg.STATUS, reg.ZPD_MEASURED, reg.PHASE, reg.active_a(1), 0x16, 0x500):
+    for address in (reg.ID, reg.STATUS, reg.ZPD_MEASURED, reg.PHASE, reg.active_a(1), 0x17, 0x500):
         model.write(address, 0xFFFFFFFF)
-    assert model.read(reg.ID) == 0x4A530103
+    assert model.read(reg.ID) == 0x4A530104
     assert model.read(reg.STATUS) == 0
     assert model.read(reg.PHASE) == 0
     assert model.read(reg.active_a(1)) == 0

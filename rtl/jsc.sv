@@ -103,11 +103,13 @@ module jsc (
   logic              clear_ghost_discards;
   logic              clear_fit_count;
   logic              clear_fit_skips;
+  logic              clear_step_clamps;
   logic [31:0]       clamp_count;
   logic [31:0]       frame_errors;
   logic [31:0]       ghost_discards;
   logic [31:0]       fit_count;
   logic [31:0]       fit_skips;
+  logic [31:0]       step_clamps;
   logic              fit_busy;
   logic              window_valid;
   logic              scan_active;
@@ -201,6 +203,7 @@ module jsc (
     .cfg_shear         (cfg_shear),
     .shear_write       (shear_write),
     .clear_clamp_count (clear_clamp_count),
+    .clear_step_clamps (clear_step_clamps),
     .coef_write        (coef_write),
     .coef_index        (coef_index),
     .coef_wdata        (coef_wdata),
@@ -223,6 +226,7 @@ module jsc (
     .active_coef       (active_coef),
     .zpd_frame         (zpd_frame),
     .clamp_count       (clamp_count),
+    .step_clamps       (step_clamps),
     .scan_active       (scan_active)
   );
 
@@ -383,11 +387,13 @@ module jsc (
     .clear_ghost_discards (clear_ghost_discards),
     .clear_fit_count      (clear_fit_count),
     .clear_fit_skips      (clear_fit_skips),
+    .clear_step_clamps    (clear_step_clamps),
     .clamp_count          (clamp_count),
     .frame_errors         (frame_errors),
     .ghost_discards       (ghost_discards),
     .fit_count            (fit_count),
     .fit_skips            (fit_skips),
+    .step_clamps          (step_clamps),
     .fit_busy             (fit_busy),
     .window_valid         (window_valid),
     .scan_active          (scan_active),

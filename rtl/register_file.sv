@@ -50,11 +50,13 @@ module register_file (
   output logic                  clear_ghost_discards,
   output logic                  clear_fit_count,
   output logic                  clear_fit_skips,
+  output logic                  clear_step_clamps,
   input  logic [31:0]           clamp_count,
   input  logic [31:0]           frame_errors,
   input  logic [31:0]           ghost_discards,
   input  logic [31:0]           fit_count,
   input  logic [31:0]           fit_skips,
+  input  logic [31:0]           step_clamps,
   input  logic                  fit_busy,
   input  logic                  window_valid,
   input  logic                  scan_active,
@@ -64,7 +66,7 @@ module register_file (
   input  logic [31:0]           phase_u
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4A53_0103;
+  localparam logic [31:0] ID_VALUE = 32'h4A53_0104;
 
   // address decode
   logic        low_region;
@@ -155,6 +157,7 @@ module register_file (
       clear_ghost_discards <= 1'b0;
       clear_fit_count <= 1'b0;
       clear_fit_skips <= 1'b0;
+      clear_step_clamps <= 1'b0;
     end else begin
       coef_write <= write_strobe && coef_region;
       shear_write <= write_strobe && shear_region;
@@ -164,6 +167,7 @@ module register_file (
       clear_ghost_discards <= write_strobe && low_region && offset == 6'h12;
       clear_fit_count <= write_strobe && low_region && offset == 6'h13;
       clear_fit_skips <= write_strobe && low_region && offset == 6'h14;
+      clear_step_clamps <= write_strobe && low_region && offset == 6'h16;
     end
   end
 
@@ -227,6 +231,7 @@ module register_file (
         6'h13: read_value = fit_count;
         6'h14: read_value = fit_skips;
         6'h15: read_value = phase_u;
+        6'h16: read_value = step_clamps;
         default: begin
           if (offset[5:4] == 2'b10) begin
             read_value = {{16{staged_coef[offset[3:0]][15]}}, staged_coef[offset[3:0]]};

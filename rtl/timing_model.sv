@@ -11,6 +11,7 @@ module timing_model (
   input  logic [47:0][15:0]    cfg_shear,
   input  logic                 shear_write,
   input  logic                 clear_clamp_count,
+  input  logic                 clear_step_clamps,
 
   // staged coefficient writes
   input  logic                 coef_write,
@@ -42,6 +43,7 @@ module timing_model (
   output logic [15:0][15:0]    active_coef,
   output logic [15:0]          zpd_frame,
   output logic [31:0]          clamp_count,
+  output logic [31:0]          step_clamps,
   output logic                 scan_active
 );
 
@@ -221,6 +223,7 @@ module timing_model (
   logic [3:0]         add_index;
   logic signed [16:0] add_change;
   logic [15:0]        add_active;
+  logic               add_limited;
 
   assign step_limit = $signed({1'b0, sweep_step});
 
@@ -248,7 +251,17 @@ module timing_model (
     add_index <= step_index;
     add_change <= step_change;
     add_active <= step_active;
+    add_limited <= step_switch && (step_difference > step_limit || step_difference < -step_limit);
   end
+
+  // moves limited by the step
+  ghost_counter u_step_clamps (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (clear_step_clamps),
+    .increment (add_valid && add_limited),
+    .count     (step_clamps)
+  );
 
   // step added
   logic               limit_valid;

@@ -80,7 +80,8 @@ GHOST_DISCARDS = 0x0012
 FIT_COUNT = 0x0013
 FIT_SKIPS = 0x0014
 PHASE = 0x0015
-COUNTERS = (CLAMP_COUNT, FRAME_ERRORS, GHOST_DISCARDS, FIT_COUNT, FIT_SKIPS)
+STEP_CLAMPS = 0x0016
+COUNTERS = (CLAMP_COUNT, FRAME_ERRORS, GHOST_DISCARDS, FIT_COUNT, FIT_SKIPS, STEP_CLAMPS)
 
 WINDOW_VALID = 1 << 1
 SCAN_ACTIVE = 1 << 2
@@ -185,8 +186,8 @@ class Case:
     def read_either(self, addr, first, second, mask=0xFFFFFFFF):
         self.op(OP_READ, EITHER, addr, first, (second << 32) | mask)
 
-    def read_range(self, addr, low, high):
-        self.op(OP_READ, RANGE, addr, low, (high << 32) | 0xFFFFFFFF)
+    def read_range(self, addr, low, high, background=False):
+        self.op(OP_READ, RANGE | (BACKGROUND if background else 0), addr, low, (high << 32) | 0xFFFFFFFF)
 
     def read_after_reset(self, addr, acked_value, pending_value, either=False):
         flags = COND | (COND_EITHER if either else 0)
@@ -426,7 +427,7 @@ def final_reads(case):
     case.idle(60)
     case.read_status()
     case.read_clamps()
-    for addr in (FRAME_ERRORS, GHOST_DISCARDS, FIT_COUNT, FIT_SKIPS, ZPD_FRAME, ZPD_MEASURED, PHASE):
+    for addr in (FRAME_ERRORS, GHOST_DISCARDS, FIT_COUNT, FIT_SKIPS, STEP_CLAMPS, ZPD_FRAME, ZPD_MEASURED, PHASE):
         case.read(addr)
     for h in range(1, 9):
         case.read(active(h, 0))
@@ -1184,7 +1185,7 @@ def test_registers(case):
              ZPD_FRAME, ZPD_MEASURED, I_OFFSET, Q_OFFSET, I_GAIN, Q_GAIN, *COUNTERS, PHASE]
     arrays = [coef(h, p) for h in range(1, 9) for p in (0, 1)] + [active(h, p) for h in range(1, 9) for p in (0, 1)]
     arrays += [shear(c) for c in range(48)]
-    unmapped = [0x0016, 0x001F, 0x0070, 0x00FF, 0x0400, 0x1000, 0x8000, 0xFFFF]
+    unmapped = [0x0017, 0x001F, 0x0070, 0x00FF, 0x0400, 0x1000, 0x8000, 0xFFFF]
 
     # reset values
     for addr in plain + arrays + unmapped:
@@ -1235,6 +1236,8 @@ def test_registers(case):
     case.write(LOOP_GAIN, 0x1000)
     case.ghost_set(random_bins(rng, 256), fit=True)
     case.read(FIT_COUNT)
+    # a full-scale negative move is one more than the largest step
+    case.write(coef(4, 1), 0x8000)
     dropped_beats(case, rng, 3)
     run_scans(case, signal, [36, 40])
     case.beat(pack_beat([1, 2, 3, 4]), True, False)
@@ -1252,6 +1255,191 @@ def test_registers(case):
     case.read(ID)
 
 
+def stepclamps_scan(case, signal, length, hooks=None):
+    """One scan at full rate; hooks run before the beat (frame offset, beat) is sent."""
+    hooks = hooks or {}
+    start = case.frame + 1
+    for k in range(start, start + length):
+        samples = signal.frame(k)
+        for b in range(12):
+            if (k - start, b) in hooks:
+                hooks[(k - start, b)]()
+            case.beat(pack_beat(samples[4 * b:4 * b + 4]), b == 0, b == 0 and k == start)
+        case.frame += 1
+    case.scan_frames.append(start)
+
+
+def stage_set(case, values):
+    for index, value in values.items():
+        case.write(0x0020 + index, u16(value))
+
+
+def signed_active(case, index):
+    value = case.model.read(0x0030 + index)
+    return value - (1 << 32) if value >> 31 else value
+
+
+def test_stepclamps(case):
+    rng = case.rng
+    signal = Signal(rng, amplitude=9000)
+    counts = []
+    delay = 4
+    switch = delay - 2
+
+    def setup():
+        case.write(BASE_DELAY, delay)
+        case.write(PHASE_STEP, rng.randrange(1 << 24))
+        for channel in range(48):
+            case.write(shear(channel), u16(rng.randint(-200, 200)))
+
+    def scan(length=5, hooks=None):
+        before = case.model.read(STEP_CLAMPS)
+        stepclamps_scan(case, signal, length, hooks)
+        counts.append(case.model.read(STEP_CLAMPS) - before)
+
+    def between(reads=(STEP_CLAMPS,)):
+        for addr in reads:
+            case.read(addr)
+
+    def near_step(step, index):
+        base = signed_active(case, index)
+        offset = rng.choice((step + 1, step, max(step - 1, 0), step + rng.randint(2, 400), rng.randint(0, step)))
+        return max(-32768, min(32767, base + rng.choice((-1, 1)) * offset))
+
+    case.mode(gap=0, stall=0)
+    case.read(ID)
+    case.read(STEP_CLAMPS)
+    setup()
+
+    # no staged change, then moves on both sides of the step
+    scan()
+    between()
+    case.write(COEF_STEP, 0x0100)
+    stage_set(case, {0: 0x101, 1: -0x101, 2: 0x100, 3: -0x100, 4: 0xFF, 5: -0xFF, 6: 0x2345, 7: -0x3000})
+    scan()
+    between()
+    scan()
+    between([STEP_CLAMPS] + [0x0030 + index for index in range(8)])
+
+    # no count without an output scan start
+    stage_set(case, {8: 0x1000, 9: -0x1000})
+    run_scans(case, signal, [6], first_scan=False)
+    between([STEP_CLAMPS, active(5, 0)])
+    scan()
+    between()
+
+    # COEF_STEP = 0: every difference counts, nothing moves
+    case.write(COEF_STEP, 0)
+    stage_set(case, {index: signed_active(case, index) + rng.choice((-2, -1, 0, 1, 2)) for index in range(16)})
+    for _ in range(2):
+        scan()
+        between([STEP_CLAMPS, active(1, 0), active(1, 1)])
+
+    # large steps, full scale both ways, one harmonic at a time to keep tau in range
+    for step, values in ((0x7FFF, {0: -32768, 1: 32767}), (0xFFFF, {0: 32767, 1: -32768}),
+                         (0xFFFF, {0: -32768, 1: 32767}), (0x8000, {0: 32767, 1: -2}), (0x8000, {0: -1, 1: 0})):
+        case.write(COEF_STEP, step)
+        stage_set(case, {index: 0 for index in range(2, 16)})
+        stage_set(case, values)
+        scan()
+        between([STEP_CLAMPS, active(1, 0), active(1, 1)])
+    stage_set(case, {0: 0, 1: 0})
+    case.write(COEF_STEP, 0x7FFF)
+    scan()
+
+    # the limit clamp alone does not count
+    case.write(COEF_STEP, 0x0200)
+    case.write(COEF_LIMIT, 0x0080)
+    stage_set(case, {0: 0x0150, 1: -0x0200, 2: 0x0201, 3: -0x0201})
+    scan()
+    between([STEP_CLAMPS, active(1, 0), active(2, 0)])
+    case.write(COEF_LIMIT, 0x7FFF)
+
+    # a clear between scans
+    case.write(STEP_CLAMPS, rng.getrandbits(32))
+    between()
+
+    # random sets close to the step
+    for step in (0x0001, 0x0040, 0x0100, 0x0100, 0x0400, 0x1000):
+        case.write(COEF_STEP, step)
+        stage_set(case, {index: near_step(step, index) for index in range(16)})
+        scan(length=rng.randint(4, 7))
+        between()
+
+    # clears and reads racing the counting window, sent a few beats either side of the switch point
+    for frame, beat, kind in ((switch - 1, 3, "clear"), (switch - 1, 6, "clear"), (switch - 1, 9, "clear"),
+                              (switch, 0, "clear"), (switch, 3, "clear"), (switch, 6, "clear"),
+                              (switch, 9, "clear"), (switch - 1, 8, "read"), (switch, 0, "read"),
+                              (switch, 4, "read")):
+        case.write(COEF_STEP, 0)
+        stage_set(case, {index: signed_active(case, index) + rng.choice((-3, 3)) for index in range(16)})
+        before = case.model.read(STEP_CLAMPS)
+
+        def race():
+            if kind == "clear":
+                case.write(STEP_CLAMPS, rng.getrandbits(32), background=True, model=False)
+            else:
+                case.read_range(STEP_CLAMPS, before, before + 16, background=True)
+
+        scan(hooks={(frame, beat): race})
+        case.sync()
+        case.idle(24)
+        if kind == "clear":
+            case.read_range(STEP_CLAMPS, 0, counts[-1])
+            case.write(STEP_CLAMPS, 0)
+        between()
+
+    # first access after each kind of reset, with a count standing
+    for number, kind in enumerate((CORE, REGISTER, BOTH, CORE, REGISTER, BOTH)):
+        case.mark(500 + number)
+        case.write(COEF_STEP, 0)
+        stage_set(case, {index: signed_active(case, index) + 1 for index in range(0, 16, 3)})
+        scan()
+        between()
+        case.reset(kind, AFTER_CYCLES, rng.randint(0, 40), MIN_RESET_PS + rng.randrange(200_000))
+        case.reset_wait()
+        if kind != REGISTER:
+            case.core_reset_model()
+        order = (STEP_CLAMPS, ID) if number < 3 else (ID, STEP_CLAMPS)
+        for addr in order:
+            first_access(case, addr)
+        case.sync()
+        if kind != REGISTER:
+            setup()
+
+    # core reset while the update counts
+    for number, edges in enumerate((5, 12)):
+        case.mark(600 + number)
+        case.write(COEF_STEP, 0)
+        stage_set(case, {index: 0x0100 + index for index in range(16)})
+        scan(length=delay)
+        between()
+
+        # frames from the switch on are fillers, which the testbench drops once the reset has fired
+        start = case.frame + 1
+        for k in range(start, start + switch + 3):
+            if k == start + switch:
+                case.reset(CORE, AFTER_CYCLES, edges, MIN_RESET_PS)
+            case.frame_beats(signal.frame(k), scan_start=k == start, filler=k >= start + switch)
+        case.reset_wait()
+        case.core_reset_model()
+        first_access(case, STEP_CLAMPS)
+        first_access(case, ID)
+        case.sync()
+        setup()
+        scan()
+        between([STEP_CLAMPS] + [0x0030 + index for index in range(16)])
+        case.write(COEF_STEP, 0)
+        stage_set(case, {index: 0x0010 for index in range(0, 16, 2)})
+        scan()
+        scan()
+        between()
+
+    case.drain()
+    final_reads(case)
+    print(f"  step clamps counted at each scan start: {counts}")
+
+
 TESTS = {
     "workload": (test_workload, [1]),
     "backpressure": (test_backpressure, [1]),
@@ -1262,6 +1450,7 @@ TESTS = {
     "metrology": (test_metrology, [1]),
     "sync": (test_sync, [1]),
     "registers": (test_registers, [1]),
+    "stepclamps": (test_stepclamps, [1]),
 }
 
 
