@@ -139,11 +139,11 @@ Ports
 Sample streams
 --------------
 
-The input and output streams carry beats of four channels, twelve beats a frame (see the specification, section
-Data format). At full rate the input accepts three beats in every four cycles. The output stream carries exactly one
-beat for every accepted input beat, in order, and beat b of the output frame sent for input frame k holds the
-channels of beat b resampled at grid point k - D. Its latency is at most 13 cycles from the edge that accepts the
-input beat to the edge after which the output beat is valid, while the output FIFO is empty and
+The input and output streams carry beats of four channels, twelve beats a frame (see the specification, section Data
+format). At full rate the input accepts three beats in every four cycles. The output stream carries exactly one beat
+for every accepted input beat that is not dropped, in order, and beat b of the output frame sent for input frame k
+holds the channels of beat b resampled at grid point k - D. Its latency is at most 13 cycles from the edge that
+accepts the input beat to the edge after which the output beat is valid, while the output FIFO is empty and
 ``sample_out_ready`` is 1. ``sample_out_data`` and its flags are held while ``sample_out_valid`` is 1 and
 ``sample_out_ready`` is 0.
 
@@ -165,9 +165,10 @@ therefore exact only while the sample input is not held off.
 Ghost bins
 ----------
 
-``ghost_in_ready`` is 1 at most every second cycle, and 0 during a core reset and while a fit runs. A set of exactly
-256 bins, ending with ``ghost_in_last``, is stored. After a core reset the bins up to and including the next
-``ghost_in_last`` are accepted and dropped.
+``ghost_in_ready`` is 1 in every cycle while no bin is offered and 0 in the cycle after each accepted bin, so bins
+are taken at most every second cycle. It is 0 during a core reset and while a fit runs. A set of exactly 256 bins,
+ending with ``ghost_in_last``, is stored. After a core reset the bins up to and including the next ``ghost_in_last``
+are accepted and dropped.
 
 Register port
 -------------
@@ -180,10 +181,11 @@ the others zero-extended.
 
 ``reg_ack`` stays 0 while either domain is in reset, as the register side sees it. A core reset reaches that side
 through a synchronizer, so an acknowledge can still rise up to three ``reg_clk`` edges after ``rst_n`` falls, for an
-access done just before, whose effect the reset then undoes. An access is answered after the core leaves reset, and a
-request that was pending when the core reset is retried then and acknowledged once. A request in progress when
+access done just before, whose effect the reset then undoes. An access is answered after the core leaves reset, and
+a request that was pending when the core reset is retried then and acknowledged once. A request in progress when
 ``reg_rst_n`` falls may or may not take effect. After a reset ends, each side waits five cycles of its own clock
-before it takes a request, so that its synchronizers have refilled.
+before it takes a request, so that its synchronizers have refilled. A request that the host still holds when
+``reg_rst_n`` rises is taken as a new access once the port has waited its five cycles.
 
 Register map
 ------------
@@ -210,8 +212,8 @@ Register map
      - STATUS
      - RO
      - 0
-     - bit 0 FIT_BUSY, bit 1 WINDOW_VALID (64 frames written since the core reset), bit 2 SCAN_ACTIVE (an output
-       scan has started since the core reset), bit 3 FRAME_SYNC (the sample input is in frame sync)
+     - bit 0 FIT_BUSY, bit 1 WINDOW_VALID, bit 2 SCAN_ACTIVE, bit 3 FRAME_SYNC (the sample input is in frame
+       sync)
    * - 0x0003
      - BASE_DELAY
      - RW
@@ -246,7 +248,7 @@ Register map
      - ZPD_START
      - RW
      - 0
-     - signed phase loaded into the unwrapped phase at each input scan start, 2^-16 fringe
+     - signed phase loaded into the unwrapped phase at each input scan start, bits 31:0, 2^-16 fringe
    * - 0x000A
      - ZPD_FRAME
      - RW
@@ -336,12 +338,12 @@ Register map
      - SHEAR[c], c = 0 to 47
      - RW
      - 0
-     - shear scale sigma_c of channel c, signed, 2^-16 sample a frame
+     - shear scale sigma_c of channel c, signed, bits 15:0, 2^-16 sample a frame
    * - 0x0100 + w
      - TEMPLATE[w], w = 0 to 255
      - RW
      - memory
-     - template t entry i at w = 16t + i, re in 15:0, im in 31:16
+     - template t entry i at w = 16t + i, signed re in 15:0, signed im in 31:16
    * - 0x0200 + w
      - BINS[w], w = 0 to 511
      - RO
@@ -352,6 +354,10 @@ ID gives the block code (ASCII "JS") in bits 31:16, the register map's major rev
 revision in bits 7:0. Release 1.4 reads revision 1.4 (0x4A53_0104), since it adds STEP_CLAMPS and keeps every other
 address and field. Releases 1.0 to 1.3 read 0x4A53_0103.
 
+In STATUS, WINDOW_VALID is set at the acceptance of beat 0 of input frame 63 after a core reset, the first frame
+whose output is not forced to 0. SCAN_ACTIVE is set one cycle after the acceptance of beat 0 of the input frame whose
+output frame carries the first ``sample_out_scan_start``. Both stay set until the next core reset.
+
 STEP_CLAMPS (from release 1.4) counts, at each output scan start, every coefficient whose move toward its staged
 value COEF_STEP limited, that is every coefficient whose staged and active values differ by more than COEF_STEP. It
 counts at most 16 a scan start, and a coefficient that the later COEF_LIMIT clamp changes is not counted for that.
@@ -360,8 +366,10 @@ meet in one cycle. A core reset clears it.
 
 Configuration registers take effect at once, with these exceptions. Staged coefficients become active only at an
 output scan start, moving by at most COEF_STEP. ZPD_FRAME is fixed for a frame two input frames before it is sent.
-BASE_DELAY may be changed only while the sample input is idle, and the output of the next 64 frames is not defined
-after a change.
+ZPD_START is read 20 cycles after the acceptance of beat 0 of an input scan-start frame, so a write that lands up to
+19 cycles after that acceptance reaches that scan. BASE_DELAY may be changed only while the sample input is idle.
+After a change, the samples and ``sample_out_scan_start`` of the next 64 output frames, and the CLAMP_COUNT counts
+of their slots, are not defined, while ``sample_out_frame_start`` and the beat count are as specified.
 
 Shared resources
 ----------------
@@ -394,3 +402,7 @@ Shared resources
      - held until the core leaves reset, then done once
    * - any register access during a register-port reset
      - not acknowledged, may or may not take effect
+   * - any other register access while a fit runs
+     - not held
+   * - an access after a register-port reset that abandoned a held template or bins access
+     - waits, as that access would have, until the fit ends

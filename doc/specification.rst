@@ -162,8 +162,8 @@ emits one corrected sample a cycle. The channel rate is then 3 x 83.3 MHz / 48 =
 
 The output unit holds a FIFO of 16 beats behind the output register at the notch, 17 beats in all.
 ``sample_in_ready`` admits a beat only while every accepted beat that has not reached the output unit, every beat
-held there and the new one fit in those 17 places. Back-pressure from the spectral block therefore reaches the input
-without stopping a lane, and lanes never stall.
+held there and the new one fit in those 17 places. It is registered, so it may be 0 while a place is still free.
+Back-pressure from the spectral block therefore reaches the input without stopping a lane, and lanes never stall.
 
 Frame synchronization
 ~~~~~~~~~~~~~~~~~~~~~
@@ -297,12 +297,14 @@ Scan boundaries
 ~~~~~~~~~~~~~~~
 
 Let input frame K produce an output scan-start frame. Because D is at least 2, this is known when beat 0 of input
-frame K - 2 is accepted. At that acceptance the active coefficient set is updated from the staged set, each value
-moving toward its staged value by at most COEF_STEP and then being clamped to plus or minus COEF_LIMIT. From
-release 1.4, STEP_CLAMPS counts each coefficient whose move COEF_STEP limited there. ZPD_FRAME
-takes the offset that the metrology front end measured in the previous scan at the same point. A set staged later
-waits for the following scan start. The harmonic sum for frame K is formed after this point, two frames ahead of use,
-and is ready before beat 0 of frame K can be accepted.
+frame K - 2 is accepted. From that acceptance the active set is updated from the staged set one coefficient a core
+cycle in register order (a_1, b_1, a_2, ... b_8). Coefficient i takes its staged value as it stands i cycles after
+the acceptance, moves toward it by at most COEF_STEP and is then clamped to plus or minus COEF_LIMIT, with COEF_STEP
+and COEF_LIMIT as they stand at the acceptance. A value staged after its coefficient's turn waits for the next scan
+start. From release 1.4, STEP_CLAMPS counts each coefficient whose move COEF_STEP limited there. ZPD_FRAME takes the
+offset that the metrology front end measured in the previous scan at the same point, and keeps its value when there
+is no pending offset. The harmonic sum for frame K is formed after this point, two frames ahead of use, and is ready
+before beat 0 of frame K can be accepted.
 
 The coefficients of a scan therefore change only at its first output frame, and the last D output frames of a scan,
 which leave while the next input scan has begun, still use that scan's set, phase and ZPD offset.
@@ -316,32 +318,37 @@ The front end receives the laser's I/Q pair and turns it into fringe phase:
 
    I' = sat16(((I - I_OFFSET) * I_GAIN) >>> 14)           I_GAIN in Q2.14, likewise for Q
 
-The arctangent is a vectoring CORDIC on x = I', y = Q' with 18-bit internal values. If x < 0, x and y are negated and
-z starts at 0x8000, else at 0. For i = 0 to 13, if y >= 0 then x += y >>> i, y -= x >>> i, z += A[i], otherwise the
-signs are reversed. A[i] = round(atan(2^-i) / 2 pi x 65536), and the phase is z mod 2^16 in turns.
+The arctangent is a vectoring CORDIC on x = I', y = Q' with 18-bit internal values. If x < 0, x and y are negated
+and z starts at 0x8000, else at 0. For i = 0 to 13, if y >= 0 then x += y >>> i, y -= x >>> i, z += A[i], with x and
+y both from the values before the step, otherwise the signs are reversed. A[i] = round(atan(2^-i) / 2 pi x 65536),
+and the phase is z mod 2^16 in turns.
 
 Successive phases are unwrapped: d = phi - phi_prev taken as a signed 16-bit value, U = U + d, with U a signed 32-bit
 phase in units of 2^-16 fringe. The first pair after a core reset only sets phi_prev.
 
 The phase alone gives no origin, so the host programs ZPD_START, the phase of the scan-start frame relative to ZPD.
-At the acceptance of beat 0 of each input scan-start frame, U is loaded with ZPD_START. The ZPD marker is the first
-pair of the scan after which U changes sign. At the marker the measured ZPD offset is the index, within the scan, of
-the latest input frame whose beat 0 was accepted before the pair (the scan-start frame has index 0). The offset is
-exact only while the sample input is not held off, because a stalled sample stream no longer marks time. The measured
-offset becomes the shear term's n_zpd at the next output scan start.
+At the acceptance of beat 0 of each input scan-start frame, U is loaded with ZPD_START. The load travels with the
+pairs through the front end's 20-cycle pipeline and takes ZPD_START as it stands 20 cycles after that acceptance, so
+a ZPD_START write that lands up to 19 cycles after the acceptance reaches that scan. The ZPD marker is the first
+pair of the scan after which U changes sign, that is, after which bit 31 of U changes. At the marker the measured
+ZPD offset is the index, within the scan, of the latest input frame whose beat 0 was accepted before the pair (the
+scan-start frame has index 0). The offset is exact only while the sample input is not held off, because a stalled
+sample stream no longer marks time. The measured offset becomes the shear term's n_zpd at the next output scan
+start.
 
-The front end takes 20 cycles from a pair to its phase. A marker among the pairs of the last 20 cycles before the next
-scan start still updates ZPD_MEASURED, but it is not in the offset that the next scan takes, and two scan starts
-within 20 cycles give no offset. Scans are far longer, and the ZPD lies near the middle of a scan.
+The front end takes 20 cycles from a pair to its phase. A marker on a pair taken fewer than 20 cycles before the
+acceptance of the next scan start's beat 0, or at it, still updates ZPD_MEASURED, but it is not in the offset that
+the next scan takes, and two scan starts within 20 cycles give no offset. Scans are far longer, and the ZPD lies
+near the middle of a scan.
 
 Ghost fit
 ---------
 
 The spectral block returns 256 ghost bins a scan (64 bits each, re in 31:0, im in 63:32). They are written into the
-bins macro as two words a bin (re at word 2i, im at 2i + 1), so ``ghost_in_ready`` admits one bin every two cycles.
-A set ends with ``ghost_in_last``. A set of other than 256 bins is discarded and counted in GHOST_DISCARDS, and bins
-beyond the 256th are not written. The fit runs after a complete set only when CONTROL.FIT_ENABLE is set, which the
-host does after loading the templates.
+bins macro as two words a bin (re at word 2i, im at 2i + 1), so ``ghost_in_ready`` admits at most one bin every two
+cycles. A set ends with ``ghost_in_last``. A set of other than 256 bins is discarded and counted in GHOST_DISCARDS,
+and bins beyond the 256th are not written. CONTROL.FIT_ENABLE is read when a set completes, and the fit runs only
+when it is set, which the host does after loading the templates.
 
 The template memory holds 16 templates of 16 complex entries (re in 15:0, im in 31:16), template t at words 16t to
 16t + 15. Harmonic h uses template 2(h - 1) as its cosine template C and 2(h - 1) + 1 as its sine template S, and owns
@@ -390,13 +397,14 @@ side's crossing registers is never used, because it could strobe the register fi
 Resets
 ------
 
-A core reset (``rst_n``) alone returns every ``clk``-domain register to its reset value: configuration, coefficients,
-counters, pipelines and the FIFO. Memories keep their contents. While it lasts, ``sample_in_ready``,
-``ghost_in_ready`` and ``sample_out_valid`` are 0 and register accesses wait. Afterwards the sample input drops beats
-until the next ``sample_in_frame_start``, the phase and the frame count wait for the next scan start, the first 63
-input frames give zero samples, and the ghost input drops bins up to and including the next ``ghost_in_last``. A
-register request that was pending when the core reset is retried once the core leaves reset and then acknowledged
-once. Any earlier effect of it was undone by the reset.
+A core reset (``rst_n``) alone returns every ``clk``-domain register to its reset value: configuration,
+coefficients, counters, pipelines and the FIFO. Memories keep their contents. While it lasts, ``sample_in_ready``,
+``ghost_in_ready`` and ``sample_out_valid`` are 0 and register accesses wait. Afterwards the sample input drops
+beats until the next ``sample_in_frame_start``, the harmonic phase and the frame index within a scan wait for the
+next scan start, U is unwrapped from 0 from the first pair after the reset, the first 63 input frames give zero
+samples, and the ghost input drops bins up to and including the next ``ghost_in_last``. A register request that was
+pending when the core reset is retried once the core leaves reset and then acknowledged once. Any earlier effect of
+it was undone by the reset.
 
 A register-port reset (``reg_rst_n``) alone resets only the ``reg_clk`` side. Core state and traffic continue. A
 request in progress when it falls may or may not take effect, and ``reg_ack`` stays 0 until both domains are out of
@@ -1003,11 +1011,12 @@ its ``scan_start`` is ignored. Beats dropped while out of sync are not counted, 
 output scan index n and the frame index within an input scan start at the first scan start after a core reset, and
 the ZPD marker is not armed before it.
 
-At the acceptance of a beat 0 the steps are taken in this order: the pending ZPD offset is latched if the beat starts
-a scan, the unwrapped phase is loaded and the marker re-armed, the coefficients and ZPD_FRAME switch if frame k + 2
-starts an output scan, and the positions of frame k + 2 are then fixed. With D = 2 the pending offset latched at a
-scan start is used at the same edge. At every input scan start the pending offset becomes the offset measured in the
-scan that ends, or none if that scan had no marker, and it is cleared when the switch uses it.
+At the acceptance of a beat 0 the steps are taken in this order: the pending ZPD offset is latched if the beat
+starts a scan, the unwrapped phase is loaded (with ZPD_START as it stands 20 cycles later) and the marker re-armed,
+the coefficients and ZPD_FRAME switch if frame k + 2 starts an output scan, and the positions of frame k + 2 are
+then fixed. With D = 2 the pending offset latched at a scan start is used at the same edge. At every input scan
+start the pending offset becomes the offset measured in the scan that ends, or none if that scan had no marker, and
+it is cleared when the switch uses it.
 
 Positions
 ~~~~~~~~~
@@ -1020,16 +1029,17 @@ also in frames before the first scan and frames with k < 63, and not the slots t
 Metrology
 ~~~~~~~~~
 
-A pair taken at the same edge as a beat 0 belongs to the frame before it, and a scan start at that edge is loaded
-before the pair is applied. The measured offset saturates at 65,535.
+A pair taken at the same edge as a beat 0 that starts no scan belongs to the frame before it. A pair taken at the
+acceptance of a scan-start beat 0 is applied after the load, so a marker on it is the new scan's, with offset 0. The
+measured offset saturates at 65,535.
 
 Ghost fit
 ~~~~~~~~~
 
-Bins of a set that is later discarded are written to the bins memory as they arrive, up to 256. The set dropped after
-a core reset is not written. FIT_COUNT counts every fit, also one in which every harmonic is skipped. The fit reads
-the active set, gain, shift, step and limit when it stages its result, so a coefficient switch during a fit is seen
-by that fit.
+Bins of a set that is later discarded are written to the bins memory as they arrive, up to 256. The set dropped
+after a core reset is neither written nor counted in GHOST_DISCARDS. FIT_COUNT counts every fit, also one in which
+every harmonic is skipped. The fit reads the active set, gain, shift, step and limit when it stages its result, so a
+coefficient switch during a fit is seen by that fit.
 
 Registers
 ~~~~~~~~~
@@ -1039,7 +1049,6 @@ to 62, and LOOP_GAIN the smaller of bits 15:0 and 0x4000. Writes to staged coeff
 COEF_LIMIT, which applies when the set becomes active. When a counter is cleared in the same cycle as it counts, the
 clear wins.
 
-STEP_CLAMPS (from release 1.4) compares each coefficient's staged and active values as the update uses them, one
-coefficient a core cycle in index order from the acceptance of beat 0, and counts one when they differ by more than
-COEF_STEP. Its counts for a scan start land within 20 core cycles of that acceptance, so a read in that time may
-see part of them.
+STEP_CLAMPS (from release 1.4) compares each coefficient's staged and active values as the update in Scan boundaries
+uses them, and counts one when they differ by more than COEF_STEP. Its counts for a scan start land within 20 core
+cycles of that acceptance, so a read in that time may see part of them.
