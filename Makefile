@@ -400,3 +400,39 @@ signoff-scripts-faults: $(FINAL).def $(CHECKS)/parasitics/$(TYPICAL_CORNER).spef
 	$(MAKE) --no-print-directory equivalence-routed-faults
 
 include flow/views.mk
+
+# the step rule and fit settings tests on an earlier commit's RTL: each run must fail there at a check of the
+# testbench, whose first error is printed, and pass on this tree's RTL
+PREVIOUS_RTL ?= 4d237bb
+PREVIOUS = $(OUT)/previous
+REPAIR_RUNS = limitstep:1 limitstep:2 fitsettings:1 fitsettings:2 fitsettings:3 fitsettings:4 fitswitch:1 repairs:1
+# one run of the bench: $(call bench_run,folder,rtl files,test,seed,name)
+bench_run = $(call file_list,$(1)/$(5).f,$(CELL_MODELS) $(2) tb/jsc_tb.sv +test=$(3) +seed=$(4)) && \
+	{ $(call simulate_timed,$(1)/$(5).f,jsc_tb,$(1)/$(5).log) || true; }
+.PHONY: bench-previous
+bench-previous:
+	rm -rf $(PREVIOUS) && mkdir -p $(PREVIOUS)/current
+	git archive $(PREVIOUS_RTL) rtl | tar -x -C $(PREVIOUS)
+	@status=0; for run in $(REPAIR_RUNS); do \
+		test=$${run%:*}; seed=$${run#*:}; name=$${test}_$$seed; \
+		$(call bench_run,$(PREVIOUS),$(PREVIOUS)/rtl/*.sv,$$test,$$seed,$$name); \
+		first=$$(grep -m1 '^ERROR [0-9.]* ns ' $(PREVIOUS)/$$name.log || true); \
+		if grep -q "^case tests/cases/$$name:" $(PREVIOUS)/$$name.log && grep -q '^BENCH FAIL' $(PREVIOUS)/$$name.log \
+				&& [ -n "$$first" ]; then \
+			echo "bench-previous: $$name fails on $(PREVIOUS_RTL): $$first"; \
+		else \
+			echo "bench-previous: $$name does not fail on $(PREVIOUS_RTL) at a check, see $(PREVIOUS)/$$name.log"; status=1; \
+		fi; \
+		$(call bench_run,$(PREVIOUS)/current,$(VERILOG_FILES),$$test,$$seed,$$name); \
+		if grep -q "^case tests/cases/$$name:" $(PREVIOUS)/current/$$name.log \
+				&& grep -q '^BENCH PASS' $(PREVIOUS)/current/$$name.log \
+				&& ! grep -q '^ERROR\|^BENCH FAIL' $(PREVIOUS)/current/$$name.log; then \
+			echo "bench-previous: $$name passes on the working tree"; \
+		else \
+			echo "bench-previous: $$name does not pass on the working tree, see $(PREVIOUS)/current/$$name.log"; status=1; \
+		fi; \
+	done; \
+	if [ $$status = 0 ]; then \
+		echo "bench-previous: all $(words $(REPAIR_RUNS)) runs fail on $(PREVIOUS_RTL) and pass on the working tree"; \
+	fi; \
+	exit $$status

@@ -45,7 +45,8 @@
       "+test=metrology +seed=1",
       "+test=sync +seed=1",
       "+test=registers +seed=1",
-      "+test=stepclamps +seed=1"
+      "+test=stepclamps +seed=1",
+      "+test=repairs +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -358,18 +358,19 @@ In STATUS, WINDOW_VALID is set at the acceptance of beat 0 of input frame 63 aft
 whose output is not forced to 0. SCAN_ACTIVE is set one cycle after the acceptance of beat 0 of the input frame whose
 output frame carries the first ``sample_out_scan_start``. Both stay set until the next core reset.
 
-STEP_CLAMPS (from release 1.4) counts, at each output scan start, every coefficient whose move toward its staged
-value COEF_STEP limited, that is every coefficient whose staged and active values differ by more than COEF_STEP. It
-counts at most 16 a scan start, and a coefficient that the later COEF_LIMIT clamp changes is not counted for that.
-Like the other counters it is cleared by any write, saturates at 2^32 - 1, and is cleared when a clear and a count
-meet in one cycle. A core reset clears it.
+STEP_CLAMPS (from release 1.4) counts, at each output scan start, every coefficient whose move COEF_STEP limited,
+that is every coefficient whose staged value, clamped to COEF_LIMIT, differs from its active value by more than
+COEF_STEP. It counts at most 16 a scan start. Like the other counters it is cleared by any write, saturates at
+2^32 - 1, and is cleared when a clear and a count meet in one cycle. A core reset clears it.
 
 Configuration registers take effect at once, with these exceptions. Staged coefficients become active only at an
-output scan start, moving by at most COEF_STEP. ZPD_FRAME is fixed for a frame two input frames before it is sent.
-ZPD_START is read 20 cycles after the acceptance of beat 0 of an input scan-start frame, so a write that lands up to
-19 cycles after that acceptance reaches that scan. BASE_DELAY may be changed only while the sample input is idle.
-After a change, the samples and ``sample_out_scan_start`` of the next 64 output frames, and the CLAMP_COUNT counts
-of their slots, are not defined, while ``sample_out_frame_start`` and the beat count are as specified.
+output scan start, moving toward the staged value clamped to COEF_LIMIT by at most COEF_STEP. A ghost fit reads
+GHOST_SHIFT, LOOP_GAIN and COEF_STEP when it starts, and the active set and COEF_LIMIT when it stages its result.
+ZPD_FRAME is fixed for a frame two input frames before it is sent. ZPD_START is read 20 cycles after the acceptance
+of beat 0 of an input scan-start frame, so a write that lands up to 19 cycles after that acceptance reaches that
+scan. BASE_DELAY may be changed only while the sample input is idle. After a change, the samples and
+``sample_out_scan_start`` of the next 64 output frames, and the CLAMP_COUNT counts of their slots, are not defined,
+while ``sample_out_frame_start`` and the beat count are as specified.
 
 Shared resources
 ----------------

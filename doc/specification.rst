@@ -299,12 +299,13 @@ Scan boundaries
 Let input frame K produce an output scan-start frame. Because D is at least 2, this is known when beat 0 of input
 frame K - 2 is accepted. From that acceptance the active set is updated from the staged set one coefficient a core
 cycle in register order (a_1, b_1, a_2, ... b_8). Coefficient i takes its staged value as it stands i cycles after
-the acceptance, moves toward it by at most COEF_STEP and is then clamped to plus or minus COEF_LIMIT, with COEF_STEP
-and COEF_LIMIT as they stand at the acceptance. A value staged after its coefficient's turn waits for the next scan
-start. From release 1.4, STEP_CLAMPS counts each coefficient whose move COEF_STEP limited there. ZPD_FRAME takes the
-offset that the metrology front end measured in the previous scan at the same point, and keeps its value when there
-is no pending offset. The harmonic sum for frame K is formed after this point, two frames ahead of use, and is ready
-before beat 0 of frame K can be accepted.
+the acceptance, clamps it to plus or minus COEF_LIMIT and moves toward the result by at most COEF_STEP, with
+COEF_STEP and COEF_LIMIT as they stand at the acceptance. The limit acts on the target and not on the moved value,
+so a move never exceeds COEF_STEP, also after COEF_LIMIT is lowered below an active value. A value staged after its
+coefficient's turn waits for the next scan start. From release 1.4, STEP_CLAMPS counts each coefficient whose move
+COEF_STEP limited there. ZPD_FRAME takes the offset that the metrology front end measured in the previous scan at
+the same point, and keeps its value when there is no pending offset. The harmonic sum for frame K is formed after
+this point, two frames ahead of use, and is ready before beat 0 of frame K can be accepted.
 
 The coefficients of a scan therefore change only at its first output frame, and the last D output frames of a scan,
 which leave while the next input scan has begun, still use that scan's set, phase and ZPD offset.
@@ -921,8 +922,9 @@ Functional ECO 1
 
 Release 1.4 is release 1.3 with one functional change, made as an ECO on release 1.3's routed database: the
 STEP_CLAMPS counter at 0x0016 and ID revision 1.4 (*Order of events*, Registers, and the interface document's register
-map). Release 1.3 stays buildable from the same sources and scripts, and the change lives in patches that the build
-applies to a copy of the RTL, model, testbench and case generator.
+map). From release 1.5 the change stands in the RTL and the layout is built whole, so the ECO's patches, stage and
+sign-off configuration (``eco/``, ``flow/eco.mk``, ``signoff/jsc_eco1.toml``) are outside the build and run at
+commit afe0139. The rest of this section describes release 1.4's layout.
 
 Logic
 ~~~~~
@@ -1038,8 +1040,9 @@ Ghost fit
 
 Bins of a set that is later discarded are written to the bins memory as they arrive, up to 256. The set dropped
 after a core reset is neither written nor counted in GHOST_DISCARDS. FIT_COUNT counts every fit, also one in which
-every harmonic is skipped. The fit reads the active set, gain, shift, step and limit when it stages its result, so a
-coefficient switch during a fit is seen by that fit.
+every harmonic is skipped. The fit reads GHOST_SHIFT, LOOP_GAIN and COEF_STEP in the cycle in which it starts, and
+the active set and COEF_LIMIT in the cycle in which it stages its result, so every harmonic uses one value of each
+and a coefficient switch during a fit is seen by that fit.
 
 Registers
 ~~~~~~~~~
@@ -1049,6 +1052,6 @@ to 62, and LOOP_GAIN the smaller of bits 15:0 and 0x4000. Writes to staged coeff
 COEF_LIMIT, which applies when the set becomes active. When a counter is cleared in the same cycle as it counts, the
 clear wins.
 
-STEP_CLAMPS (from release 1.4) compares each coefficient's staged and active values as the update in Scan boundaries
-uses them, and counts one when they differ by more than COEF_STEP. Its counts for a scan start land within 20 core
-cycles of that acceptance, so a read in that time may see part of them.
+STEP_CLAMPS (from release 1.4) compares each coefficient's staged value, clamped to COEF_LIMIT, with its active
+value as the update in Scan boundaries uses them, and counts one when they differ by more than COEF_STEP. Its counts
+for a scan start land within 20 core cycles of that acceptance, so a read in that time may see part of them.

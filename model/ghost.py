@@ -67,7 +67,10 @@ def coefficient_step(q, gain, step):
 
 
 def ghost_update(solutions, active, staged, gain, step, limit):
-    """New staged set (16 values, a1, b1, a2, ...) and the number of skipped harmonics."""
+    """New staged set (16 values, a1, b1, a2, ...) and the number of skipped harmonics.
+
+    gain and step are those read at the fit's start, active and limit those standing when it stages the set.
+    """
     result = list(staged)
     skips = 0
     for h, solution in enumerate(solutions):

@@ -67,6 +67,7 @@ class JscModel:
             window.reset()
         self.metrology_frontend = MetrologyFrontend()
         self.ghost_dropping = True
+        self.fit = None
 
     # counters
 
@@ -139,14 +140,21 @@ class JscModel:
             self.scan_active = True
 
     def _switch(self):
+        """COEF_STEP and COEF_LIMIT are those standing at this beat 0.
+
+        The staged value is clamped to plus or minus COEF_LIMIT first, and that target is the one that the active
+        value moves toward by at most COEF_STEP, with no clamp after the step: no move exceeds the step, also when
+        COEF_LIMIT has been lowered below an active value. STEP_CLAMPS counts a coefficient whose target is more
+        than COEF_STEP away.
+        """
         step = self.coef_step
         limit = self.coef_limit
         for index in range(16):
-            difference = self.staged[index] - self.active[index]
+            target = min(max(self.staged[index], -limit), limit)
+            difference = target - self.active[index]
             if abs(difference) > step:
                 self._count("STEP_CLAMPS")
-            change = min(max(difference, -step), step)
-            self.active[index] = min(max(self.active[index] + change, -limit), limit)
+            self.active[index] += min(max(difference, -step), step)
 
         pending = self.metrology_frontend.take_pending()
         if pending is not None:
@@ -205,15 +213,20 @@ class JscModel:
 
     # ghost bins
 
-    def ghost(self, bins):
-        """One set of (re, im) bins ending with ghost_in_last; an enabled fit is applied at once.
+    def ghost(self, bins, defer=False):
+        """One set of (re, im) bins ending with ghost_in_last.
 
-        The fit uses the active set in effect at this call, so the call stands
-        for the edge where the fit writes the staged set. A register write in
-        that same edge must be passed after this call.
+        An enabled fit starts at the last bin of a complete set (fit_start) and stages its result at its end
+        (fit_end). Without defer the call stands for both edges, so nothing may happen between them that the fit
+        reads: a register write of GHOST_SHIFT, LOOP_GAIN, COEF_STEP or COEF_LIMIT, or a coefficient switch. With
+        defer the fit is left running, and the caller passes fit_end() where the fit writes the staged set, with the
+        writes and beats that the block takes in between passed before it. A register write in the edge that
+        stages must be passed after fit_end().
         """
         if not bins:
             raise ValueError("a ghost set holds at least its last bin")
+        if self.fit is not None:
+            raise RuntimeError("ghost bins while a fit runs: ghost_in_ready is low until it ends")
         if self.ghost_dropping:
             self.ghost_dropping = False
             return
@@ -225,24 +238,49 @@ class JscModel:
             self._count("GHOST_DISCARDS")
             return
         if self.fit_enable:
-            self._fit()
+            self.fit_start()
+            if not defer:
+                self.fit_end()
 
-    def _fit(self):
+    @property
+    def fit_busy(self):
+        return self.fit is not None
+
+    def fit_start(self):
+        """The core cycle that accepts the last bin of a complete set with CONTROL.FIT_ENABLE set.
+
+        GHOST_SHIFT, LOOP_GAIN and COEF_STEP are read here, once. The bins and templates are read while the fit
+        runs, but no bin arrives and every host access to the memories is held until it ends, so they are read
+        here too.
+        """
         stored = [(wrap_signed(self.bins[2 * i], 32), wrap_signed(self.bins[2 * i + 1], 32))
                   for i in range(BIN_COUNT)]
         templates = [unpack_template(word) for word in self.templates]
         solutions = ghost_solve(stored, templates, self.ghost_shift)
-        self.staged[:], skips = ghost_update(solutions, self.active, self.staged,
-                                             self.loop_gain, self.coef_step, self.coef_limit)
+        self.fit = (solutions, self.loop_gain, self.coef_step)
+
+    def fit_end(self):
+        """The cycle in which the fit writes the staged set.
+
+        Each harmonic that is not skipped becomes clamp(active + correction, -COEF_LIMIT, +COEF_LIMIT) with the
+        active set and COEF_LIMIT as they stand in this cycle, the corrections formed with the gain and step read at
+        the start. Skipped harmonics keep their staged values.
+        """
+        if self.fit is None:
+            raise RuntimeError("no fit is running")
+        solutions, gain, step = self.fit
+        self.fit = None
+        self.staged[:], skips = ghost_update(solutions, self.active, self.staged, gain, step, self.coef_limit)
         self._count("FIT_SKIPS", skips)
         self._count("FIT_COUNT")
 
     # register port
 
     def status(self):
-        """FIT_BUSY reads 0 because a fit completes within ghost()."""
+        """FIT_BUSY reads 1 between fit_start() and fit_end(), so 0 after a fit that ghost() ran at once."""
         window_valid = self.frame >= WINDOW_FRAMES
-        return (int(window_valid) << 1) | (int(self.scan_active) << 2) | (int(self.in_sync) << 3)
+        return (int(self.fit_busy) | (int(window_valid) << 1) | (int(self.scan_active) << 2)
+                | (int(self.in_sync) << 3))
 
     def read(self, address):
         """Register or memory read; returns the 32-bit reg_rdata pattern."""

@@ -4,7 +4,7 @@ import random
 import pytest
 
 from model import registers as reg
-from model.ghost import pack_template
+from model.ghost import coefficient_step, pack_template
 from model.jsc_model import (JscModel, channel_position, cordic, ghost_solve, lane_interpolate,
                              metrology_correct, mu_div6, pair_location, sine_table, timing_error)
 from model.timing import cosq, sinq
@@ -379,25 +379,109 @@ def test_step_clamps_with_zero_step():
     assert model.active == [0] * 16
 
 
-def test_step_clamps_ignore_the_limit_clamp():
+def test_step_clamps_count_against_the_clamped_target():
     model = JscModel()
     model.write(reg.BASE_DELAY, 2)
     model.write(reg.COEF_STEP, 0x7FFF)
     model.write(reg.COEF_LIMIT, 100)
     stage(model, {0: 500, 1: -32768, 2: 0x7FFF})
     k = scan_starts(model, 1)
-    assert model.read(reg.STEP_CLAMPS) == 1
+    # the staged values are clamped to the limit first, and the targets are within the step
+    assert model.read(reg.STEP_CLAMPS) == 0
     assert model.active[:3] == [100, -100, 100]
+
+    # a staged value far beyond the limit does not count once the active value stands at the limit
+    model.write(reg.COEF_STEP, 50)
+    stage(model, {0: 5000, 1: -150, 2: 120, 3: 500})
+    k = scan_starts(model, 1, k)
+    assert model.active[:4] == [100, -100, 100, 50]
+    assert model.read(reg.STEP_CLAMPS) == 1
 
     # a full-scale move is within a step of 0xFFFF
     model.write(reg.COEF_LIMIT, 0x7FFF)
     model.write(reg.COEF_STEP, 0xFFFF)
-    stage(model, {0: 0x7FFF, 1: 0x7FFF, 2: -0x7FFF})
+    stage(model, {0: 0x7FFF, 1: 0x7FFF, 2: -0x7FFF, 3: 0})
     k = scan_starts(model, 1, k)
     stage(model, {0: -32768, 1: -32768, 2: 0x7FFF})
     scan_starts(model, 1, k)
     assert model.read(reg.STEP_CLAMPS) == 1
     assert model.active[:3] == [-32767, -32767, 0x7FFF]
+
+
+def test_lowered_limit_moves_by_the_step():
+    # COEF_A[1] = 2000 at the reset step, then COEF_LIMIT = 1000 in mid scan
+    model = JscModel()
+    model.write(reg.BASE_DELAY, 2)
+    stage(model, {0: 2000, 1: -2000, 2: 900})
+    trace = []
+    k = 0
+    for _ in range(8):
+        k = scan_starts(model, 1, k)
+        trace.append(model.active[0])
+    assert trace == [256, 512, 768, 1024, 1280, 1536, 1792, 2000]
+    assert model.active[1] == -2000 and model.active[2] == 900
+    assert model.read(reg.STEP_CLAMPS) == 2 * 7 + 3
+
+    model.write(reg.COEF_LIMIT, 1000)
+    trace = []
+    for _ in range(5):
+        k = scan_starts(model, 1, k)
+        trace.append(tuple(model.active[:3]))
+    assert trace == [(1744, -1744, 900), (1488, -1488, 900), (1232, -1232, 900), (1000, -1000, 900),
+                     (1000, -1000, 900)]
+    assert model.read(reg.STEP_CLAMPS) == 2 * 7 + 3 + 2 * 3
+    assert model.read(reg.coef_a(1)) == 2000
+
+
+def test_step_and_limit_are_those_of_the_switch():
+    model = JscModel()
+    delay = 4
+    model.write(reg.BASE_DELAY, delay)
+    model.write(reg.COEF_STEP, 0x7FFF)
+    stage(model, {0: 3000})
+    for k in range(6):
+        run_frame(model, k, scan=(k == 0))
+    assert model.active[0] == 3000
+
+    # written after the switch of the next scan start's frame k = 6 + delay - 2: the old values still hold there
+    model.write(reg.COEF_LIMIT, 1000)
+    model.write(reg.COEF_STEP, 300)
+    for k in range(6, 6 + delay - 2):
+        run_frame(model, k, scan=(k == 6))
+    model.write(reg.COEF_STEP, 700)
+    model.beat(0, True, False)
+    assert model.active[0] == 2300
+    model.write(reg.COEF_STEP, 5)
+    assert model.active[0] == 2300
+
+
+def test_no_switch_moves_more_than_the_step():
+    generator = random.Random(11)
+    model = JscModel()
+    model.write(reg.BASE_DELAY, 2)
+    k = 0
+    for _ in range(300):
+        step = generator.choice((0, 1, 64, 300, 616, 0x7FFF, 0xFFFF, generator.randrange(0x10000)))
+        limit = generator.choice((0, 1, 1386, 0x7FFF, generator.randrange(0x8000)))
+        model.write(reg.COEF_STEP, step)
+        model.write(reg.COEF_LIMIT, limit)
+        if generator.random() < 0.5:
+            stage(model, {index: generator.randint(-32768, 32767) for index in range(16)})
+        before = list(model.active)
+        clamps = model.read(reg.STEP_CLAMPS)
+        k = scan_starts(model, 1, k)
+        counted = 0
+        for index in range(16):
+            target = min(max(model.staged[index], -limit), limit)
+            assert abs(model.active[index] - before[index]) <= step
+            if abs(target - before[index]) <= step:
+                assert model.active[index] == target
+            else:
+                counted += 1
+                assert abs(model.active[index] - before[index]) == step
+                assert abs(target - model.active[index]) == abs(target - before[index]) - step
+            assert -32768 <= model.active[index] <= 32767
+        assert model.read(reg.STEP_CLAMPS) == clamps + counted
 
 
 def test_step_clamps_count_only_at_the_switch():
@@ -659,6 +743,119 @@ def test_ghost_set_handling_and_memories():
     model.reset_core()
     assert model.read(reg.template(17)) == 0xDEADBEEF
     assert model.read(reg.bins(2)) == 9
+
+
+def small_templates(generator):
+    return [(generator.randint(-31, 31), generator.randint(-31, 31)) for _ in range(256)]
+
+
+def fit_model(generator, templates, shift=14):
+    model = JscModel()
+    load_templates(model, templates)
+    for address, value in ((reg.LOOP_GAIN, 0x4000), (reg.COEF_STEP, 0xFFFF), (reg.GHOST_SHIFT, shift),
+                           (reg.CONTROL, 1), (reg.BASE_DELAY, 2)):
+        model.write(address, value)
+    model.ghost([(0, 0)])
+    stage(model, {index: generator.randint(-2048, 2047) for index in range(16)})
+    scan_starts(model, 1)
+    stage(model, {index: generator.randint(-2048, 2047) for index in range(16)})
+    return model
+
+
+def fit_expected(model, bins, templates, shift, gain, step, limit, active):
+    solutions = ghost_solve(bins, templates, shift)
+    return [min(max(active[index] + coefficient_step(solutions[index // 2][index % 2], gain, step), -limit), limit)
+            for index in range(16)]
+
+
+def fit_bins(generator, templates, size=150000):
+    error = [generator.randint(-size, size) for _ in range(16)]
+    bins = []
+    for h in range(8):
+        for i in range(32):
+            c = templates[32 * h + i % 16]
+            s = templates[32 * h + 16 + i % 16]
+            bins.append(tuple(error[2 * h] * c[part] + error[2 * h + 1] * s[part] for part in (0, 1)))
+    return bins
+
+
+def test_fit_reads_gain_shift_and_step_at_its_start():
+    generator = random.Random(12)
+    templates = small_templates(generator)
+    for address, value in ((reg.LOOP_GAIN, 0x1000), (reg.GHOST_SHIFT, 12), (reg.COEF_STEP, 200)):
+        model = fit_model(random.Random(13), templates)
+        bins = fit_bins(generator, templates)
+        active = list(model.active)
+        model.ghost(bins, defer=True)
+        assert model.fit_busy and model.read(reg.STATUS) & 1
+        assert model.read(reg.FIT_COUNT) == 0
+        model.write(address, value)
+        model.fit_end()
+        assert not model.fit_busy and not model.read(reg.STATUS) & 1
+        assert model.read(reg.FIT_COUNT) == 1
+        expected = fit_expected(model, bins, templates, 14, 0x4000, 0xFFFF, 0x7FFF, active)
+        assert model.staged == expected
+
+        # the same write before the start is read by the fit
+        model = fit_model(random.Random(13), templates)
+        model.write(address, value)
+        model.ghost(bins)
+        assert model.staged != expected
+
+
+def test_fit_stages_with_the_limit_and_active_set_of_its_end():
+    generator = random.Random(14)
+    templates = small_templates(generator)
+    model = fit_model(generator, templates)
+    bins = fit_bins(generator, templates)
+    model.ghost(bins, defer=True)
+    model.write(reg.COEF_LIMIT, 300)
+    model.fit_end()
+    expected = fit_expected(model, bins, templates, 14, 0x4000, 0xFFFF, 300, model.active)
+    assert model.staged == expected
+    assert max(abs(value) for value in model.staged) == 300
+
+    # a switch during the fit: the staged set is the active set of the end plus the corrections
+    model = fit_model(generator, templates, shift=24)
+    bins = fit_bins(generator, templates, 30000000)
+    model.ghost(bins, defer=True)
+    before = list(model.active)
+    scan_starts(model, 1, 10)
+    assert model.active != before
+    active = list(model.active)
+    model.fit_end()
+    assert model.staged == fit_expected(model, bins, templates, 24, 0x4000, 0xFFFF, 0x7FFF, active)
+    assert model.staged != fit_expected(model, bins, templates, 24, 0x4000, 0xFFFF, 0x7FFF, before)
+
+
+def test_fit_skipped_harmonic_keeps_the_staged_value_of_its_end():
+    generator = random.Random(15)
+    templates = small_templates(generator)
+    templates[32 * 7 + 16:32 * 8] = templates[32 * 7:32 * 7 + 16]
+    model = fit_model(generator, templates)
+    model.ghost(fit_bins(generator, templates), defer=True)
+    model.write(reg.coef_a(8), 1234)
+    model.write(reg.coef_a(1), 4321)
+    model.fit_end()
+    assert model.read(reg.FIT_SKIPS) == 1
+    assert model.read(reg.coef_a(8)) == 1234
+    assert model.read(reg.coef_a(1)) != 4321
+
+
+def test_fit_runs_one_at_a_time():
+    generator = random.Random(16)
+    templates = small_templates(generator)
+    model = fit_model(generator, templates)
+    with pytest.raises(RuntimeError):
+        model.fit_end()
+    model.ghost(fit_bins(generator, templates), defer=True)
+    with pytest.raises(RuntimeError):
+        model.ghost([(1, 1)] * 256)
+    staged = list(model.staged)
+    model.reset_core()
+    assert not model.fit_busy
+    assert model.read(reg.FIT_COUNT) == 0
+    assert staged != [0] * 16 and model.staged == [0] * 16
 
 
 def closed_loop(gain_word, scans=40, gain_override=None):

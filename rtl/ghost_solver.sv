@@ -70,11 +70,14 @@ module ghost_solver (
   localparam logic [3:0] SOLVE_NUMERATOR = 4'd9;
   localparam logic [3:0] QUOTIENT = 4'd10;
 
-  logic [3:0] state;
-  logic [6:0] step;
-  logic [2:0] harmonic;
-  logic       second;
-  logic       numerator_sign;
+  logic [3:0]  state;
+  logic [6:0]  step;
+  logic [2:0]  harmonic;
+  logic        second;
+  logic        numerator_sign;
+  logic [5:0]  fit_shift;
+  logic [15:0] fit_gain;
+  logic [15:0] fit_step;
 
   // operation issue
   logic [2:0] issue_kind;
@@ -148,7 +151,7 @@ module ghost_solver (
       end
 
       SCALE_B1, SCALE_B2: begin
-        if (step[5:0] == shift) begin
+        if (step[5:0] == fit_shift) begin
           issue_kind = OP_STORE;
           issue_argument = state == SCALE_B2 ? TO_B2 : TO_B1;
           state_last = 1'b1;
@@ -218,6 +221,15 @@ module ghost_solver (
       default: begin
       end
     endcase
+  end
+
+  // shift, gain and step are read once, at the start of the fit
+  always_ff @(posedge clk) begin
+    if (state == IDLE && start) begin
+      fit_shift <= shift;
+      fit_gain <= loop_gain;
+      fit_step <= coef_step;
+    end
   end
 
   // sequencer
@@ -333,7 +345,7 @@ module ghost_solver (
       Y_A12: y_operand = y_upper[2] ? {{3{a12[29]}}, a12[29:16]} : {1'b0, a12[15:0]};
       Y_B1: y_operand = y_upper[2] ? {b1[31], b1[31:16]} : {1'b0, b1[15:0]};
       Y_B2: y_operand = y_upper[2] ? {b2[31], b2[31:16]} : {1'b0, b2[15:0]};
-      Y_GAIN: y_operand = {1'b0, loop_gain};
+      Y_GAIN: y_operand = {1'b0, fit_gain};
       default: begin
         if (y_upper[2]) begin
           y_operand = {template_data[31], template_data[31:16]};
@@ -455,7 +467,7 @@ module ghost_solver (
   logic               change_valid;
 
   assign change_raw = $signed(accumulator[33:15]);
-  assign step_limit = $signed({3'd0, coef_step});
+  assign step_limit = $signed({3'd0, fit_step});
 
   always_ff @(posedge clk) begin
     if (kind[5] == OP_UPDATE) begin
@@ -469,31 +481,11 @@ module ghost_solver (
     end
   end
 
-  // active plus change, then limit clamp into the result chain, a1 first
-  logic [3:0]          coefficient_index;
-  logic signed [18:0]  updated;
-  logic                updated_valid;
-  logic signed [18:0]  coef_bound;
-  logic [15:0]         limited;
-  logic [15:0][15:0]   result;
-
-  always_ff @(posedge clk) begin
-    if (change_valid) begin
-      updated <= $signed({{3{active_coef[coefficient_index][15]}}, active_coef[coefficient_index]}) + change;
-    end
-  end
-
-  assign coef_bound = $signed({4'd0, coef_limit});
-
-  always_comb begin
-    if (updated > coef_bound) begin
-      limited = coef_bound[15:0];
-    end else if (updated < -coef_bound) begin
-      limited = -coef_bound[15:0];
-    end else begin
-      limited = updated[15:0];
-    end
-  end
+  // the changes enter the result chain, a1 first; the fit adds them to the active set and clamps to the limit
+  // as it stages, so the active set and the limit are read in the cycle that writes the staged set
+  logic [3:0]         coefficient_index;
+  logic               updated_valid;
+  logic [15:0][17:0]  result;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -512,17 +504,31 @@ module ghost_solver (
   end
 
   always_ff @(posedge clk) begin
-    if (updated_valid) begin
-      result <= {limited, result[15:1]};
+    if (change_valid) begin
+      result <= {change, result[15:1]};
     end
   end
 
   assign done = updated_valid && coefficient_index == 4'd15;
 
-  // skipped harmonics pass the staged value through
+  // active plus change, limit clamp; skipped harmonics pass the staged value through
+  logic signed [18:0] coef_bound;
+  logic signed [18:0] updated [16];
+
+  assign coef_bound = $signed({4'd0, coef_limit});
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      fit_coef[i] = skipped[i / 2] ? staged_coef[i] : result[i];
+      updated[i] = $signed({{3{active_coef[i][15]}}, active_coef[i]}) + $signed({result[i][17], result[i]});
+      if (skipped[i / 2]) begin
+        fit_coef[i] = staged_coef[i];
+      end else if (updated[i] > coef_bound) begin
+        fit_coef[i] = coef_bound[15:0];
+      end else if (updated[i] < -coef_bound) begin
+        fit_coef[i] = 16'd0 - coef_bound[15:0];
+      end else begin
+        fit_coef[i] = updated[i][15:0];
+      end
     end
   end
 

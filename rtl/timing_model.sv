@@ -201,6 +201,24 @@ module timing_model (
   assign read_staged = staged_coef[read_index];
   assign read_active = active_coef[read_index];
 
+  // the staged value is clamped to the limit before the step, so no move exceeds the step; the sweep reads
+  // the limit as it stands at frame_begin, the first coefficient from the register and the rest from the copy
+  logic        [14:0] read_bound;
+  logic signed [16:0] read_limit;
+  logic signed [16:0] read_target;
+
+  assign read_bound = frame_begin ? cfg_coef_limit : sweep_limit;
+  assign read_limit = $signed({2'd0, read_bound});
+
+  always_comb begin
+    read_target = $signed({read_staged[15], read_staged});
+    if (read_target > read_limit) begin
+      read_target = read_limit;
+    end else if (read_target < -read_limit) begin
+      read_target = -read_limit;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid <= 1'b0;
@@ -212,7 +230,7 @@ module timing_model (
   always_ff @(posedge clk) begin
     step_switch <= read_switch;
     step_index <= read_index;
-    step_difference <= $signed({read_staged[15], read_staged}) - $signed({read_active[15], read_active});
+    step_difference <= read_target - $signed({read_active[15], read_active});
     step_active <= read_active;
   end
 
@@ -283,32 +301,6 @@ module timing_model (
     limit_sum <= $signed({{2{add_active[15]}}, add_active}) + $signed({add_change[16], add_change});
   end
 
-  // limit clamp and write back
-  logic        [14:0] limit_bound;
-  logic signed [17:0] coef_limit;
-  logic        [15:0] limit_coef;
-
-  // the limit is copied once more for the sweep's last three coefficients, which are clamped after
-  // the next frame_begin may already have loaded sweep_limit
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      limit_bound <= '0;
-    end else if (add_valid && add_index == 4'd0) begin
-      limit_bound <= sweep_limit;
-    end
-  end
-
-  assign coef_limit = $signed({3'd0, limit_bound});
-
-  always_comb begin
-    limit_coef = limit_sum[15:0];
-    if (limit_sum > coef_limit) begin
-      limit_coef = coef_limit[15:0];
-    end else if (limit_sum < -coef_limit) begin
-      limit_coef = 16'd0 - coef_limit[15:0];
-    end
-  end
-
   // phase of each harmonic, p_h = h * theta, one harmonic every two coefficients
   logic [23:0] theta_part0;
   logic [19:0] theta_part1;
@@ -367,7 +359,7 @@ module timing_model (
     multiply_first <= limit_index == 4'd0;
     multiply_last <= limit_index == 4'd15;
     multiply_negative <= quadrant[1];
-    multiply_coef <= limit_switch ? limit_coef : limit_sum[15:0];
+    multiply_coef <= limit_sum[15:0];
     multiply_sine <= rom_value;
   end
 
@@ -491,7 +483,7 @@ module timing_model (
     if (!rst_n) begin
       active_coef <= '0;
     end else if (active_enable) begin
-      active_coef[limit_index] <= limit_coef;
+      active_coef[limit_index] <= limit_sum[15:0];
     end
   end
 

@@ -245,6 +245,18 @@ class Case:
             self.bins.append((pack_bin(re, im), index == len(bins) - 1))
         self.op(OP_GHOST_GO, 0, len(bins))
 
+    def ghost_fit_start(self, bins):
+        """A complete set sent and waited for, whose fit the model leaves running until fit_end()."""
+        self.ghost_go(bins)
+        self.op(OP_GHOST_WAIT)
+        self.model.ghost(bins, defer=True)
+        if not self.model.fit_busy:
+            raise RuntimeError("the set started no fit")
+
+    def fit_end(self):
+        """The edge in which the running fit stages its set, passed after what the block took before it."""
+        self.model.fit_end()
+
     def ghost_set(self, bins, fit=False, model=True):
         self.ghost_go(bins)
         self.op(OP_GHOST_WAIT)
@@ -1236,7 +1248,8 @@ def test_registers(case):
     case.write(LOOP_GAIN, 0x1000)
     case.ghost_set(random_bins(rng, 256), fit=True)
     case.read(FIT_COUNT)
-    # a full-scale negative move is one more than the largest step
+    # a full-scale negative staged value: COEF_LIMIT (0x7FFF) clamps it to -32767 before the step, so the move is
+    # within the largest step and does not count
     case.write(coef(4, 1), 0x8000)
     dropped_beats(case, rng, 3)
     run_scans(case, signal, [36, 40])
@@ -1440,6 +1453,285 @@ def test_stepclamps(case):
     print(f"  step clamps counted at each scan start: {counts}")
 
 
+# step rule and fit settings
+# The bench has at most twelve runs, so the sign-off list holds one run of these, repairs, with a core reset
+# between parts. The parts also stand alone (limitstep, fitsettings and fitswitch), because a run stops at the
+# bench's error limit within the first part that fails, and make bench-previous runs each of them.
+
+def small_templates(rng, bits=6):
+    """Templates whose entries take bits bits."""
+    size = (1 << (bits - 1)) - 1
+    return [pack_template(rng.randint(-size, size), rng.randint(-size, size)) for _ in range(256)]
+
+
+def random_set(rng, bits=12):
+    size = 1 << (bits - 1)
+    return {index: rng.randint(-size, size - 1) for index in range(16)}
+
+
+def fit_bins(rng, templates, shift, change):
+    """Bins of a coefficient error whose corrections at a gain of 0.5 are up to about change, with some noise.
+
+    With A' = A >>> 8 and b' = b >>> GHOST_SHIFT, q is about the error times 2^(8 - GHOST_SHIFT).
+    """
+    size = change << (shift - 7)
+    error = [rng.choice((-1, 1)) * rng.randint(size // 5, size) for _ in range(16)]
+    return [(re + rng.randint(-999, 999), im + rng.randint(-999, 999)) for re, im in ghost_bins(templates, error)]
+
+
+def core_reset(case):
+    case.drain()
+    case.reset(CORE, AFTER_CYCLES, 0, MIN_RESET_PS)
+    case.reset_wait()
+    case.core_reset_model()
+    first_access(case, ID)
+    case.sync()
+
+
+def limitstep_part(case, example):
+    """A lowered COEF_LIMIT moves an active value by at most COEF_STEP at each scan start.
+
+    The staged value is clamped to the limit first and the active value steps toward that target, and STEP_CLAMPS
+    counts against the target. Every write lands in mid scan, 6 frames after a switch and 18 before the next, so
+    the step and the limit of each switch are known, and the reads follow each switch. With example, a value of 2000
+    meets a limit lowered to 1000 from the reset values; random settings follow.
+    """
+    rng = case.rng
+    signal = Signal(rng, amplitude=9000)
+    delay = 16
+    length = 24
+    reads_at = delay          # two frames after the switch, which is at frame delay - 2 of each scan
+    writes_at = delay + 4
+    all_active = [0x0030 + index for index in range(16)]
+    case.read(ID)
+    case.write(BASE_DELAY, delay)
+    case.write(PHASE_STEP, rng.randrange(1 << 24))
+    for channel in range(48):
+        case.write(shear(channel), u16(rng.randint(-200, 200)))
+
+    def scan(reads, writes=None):
+        def check():
+            for addr in reads:
+                case.read(addr)
+            case.read(STEP_CLAMPS)
+        hooks = {(0, reads_at): check}
+        if writes:
+            hooks[(0, writes_at)] = writes
+        run_scans(case, signal, [length], hooks=hooks)
+
+    if example:
+        # after reset (COEF_STEP 0x0100) COEF_A[1] = 2000 reaches 2000 at the eighth scan start, then COEF_LIMIT =
+        # 1000 in mid scan, and ACTIVE_A[1] steps down by 256; beside it a negative value, one that ends inside the
+        # old limit and one inside the new one
+        case.mark(1)
+        watched = [active(1, 0), active(1, 1), active(2, 0), active(2, 1)]
+        stage_set(case, {0: 2000, 1: -2000, 2: 1500, 3: 900})
+
+        def lower_limit():
+            case.write(COEF_LIMIT, 1000)
+            case.read(COEF_LIMIT)
+
+        trace = []
+        for number in range(13):
+            scan(watched, lower_limit if number == 7 else None)
+            trace.append(signed_active(case, 0))
+        if trace != [256, 512, 768, 1024, 1280, 1536, 1792, 2000, 1744, 1488, 1232, 1000, 1000]:
+            raise RuntimeError(f"ACTIVE_A[1] went {trace}")
+        print(f"  ACTIVE_A[1] at each scan start: {trace}")
+
+    # two fixed settings (COEF_STEP 616 after COEF_LIMIT 1,386 with active values 1,078 beyond it, and COEF_STEP
+    # 381 after COEF_LIMIT 1,695 with 1,305 beyond it), then random ones. Six coefficients at once stand beyond the new limit
+    # on both sides, four inside it, and one is staged beyond it while its active value is inside, so it steps to
+    # the limit from at most two steps inside it
+    settings = [(616, 1386, 1078), (381, 1695, 1305)]
+    for _ in range(3):
+        step = rng.randint(120, 900)
+        settings.append((step, rng.randint(700, 2500), rng.randint(step + 1, 4 * step)))
+    for number, (step, limit, move) in enumerate(settings):
+        case.mark(100 + number)
+        indexes = rng.sample(range(16), 16)
+        far, inside, climber = indexes[:6], indexes[6:10], indexes[10]
+        values = {index: rng.randint(-150, 150) for index in indexes}
+        values.update({index: rng.choice((-1, 1)) * (limit + move) for index in far})
+        values.update({index: rng.randint(-limit // 2, limit // 2) for index in inside})
+        side = rng.choice((-1, 1))
+        values[climber] = side * (limit - rng.randint(1, 2 * step))
+
+        def raise_set():
+            case.write(COEF_LIMIT, 0x7FFF)
+            case.write(COEF_STEP, 0x7FFF)
+            stage_set(case, values)
+
+        def lower_limit():
+            case.write(COEF_STEP, step)
+            case.write(COEF_LIMIT, limit)
+            stage_set(case, {climber: side * (limit + rng.randint(1, 3000))})
+            case.read(COEF_STEP)
+            case.read(COEF_LIMIT)
+
+        scan([STEP_CLAMPS], raise_set)
+        scan(all_active, lower_limit)
+        before = [signed_active(case, index) for index in far]
+        moves = []
+        for _ in range(-(-move // step) + 1):
+            scan(all_active)
+            after = [signed_active(case, index) for index in far]
+            moves.append(max(abs(a - b) for a, b in zip(after, before)))
+            before = after
+        if max(moves) > step or any(abs(signed_active(case, index)) != limit for index in far + [climber]):
+            raise RuntimeError(f"step {step}, limit {limit}: moves {moves}")
+        print(f"  COEF_STEP {step}, COEF_LIMIT {limit} after {limit + move}: largest move at each scan start {moves}")
+    case.write(COEF_LIMIT, 0x7FFF)
+    final_reads(case)
+
+
+# the fit's length in core cycles, from the edge that accepts the last bin to the edge that stages the set: eight
+# harmonics of 500 + 2 GHOST_SHIFT cycles each and the update pipeline's tail as the RTL shows it:
+# 4,233 cycles at GHOST_SHIFT 14 and 4,393 at 24
+FIT_TAIL = 9
+
+
+def fit_cycles(shift):
+    return 8 * (500 + 2 * shift) + FIT_TAIL
+
+
+def fit_setup(case, rng, shift, templates=None):
+    """Settings of the fit tests; templates already in the memory, which a core reset keeps, are kept."""
+    case.read(ID)
+    case.write(BASE_DELAY, 4)
+    case.write(PHASE_STEP, rng.randrange(1 << 24))
+    for channel in range(48):
+        case.write(shear(channel), u16(rng.randint(-100, 100)))
+    if templates is None:
+        templates = small_templates(rng)
+        case.write_templates(templates)
+    for addr, value in ((LOOP_GAIN, 0x4000), (COEF_STEP, 0xFFFF), (GHOST_SHIFT, shift), (COEF_LIMIT, 0x7FFF)):
+        case.write(addr, value)
+    case.write(CONTROL, 1)
+    # the first set after reset is dropped
+    case.ghost_set(random_bins(rng, 256))
+    case.read(FIT_COUNT)
+    return templates
+
+
+def check_fit(case, fits):
+    if case.model.read(FIT_COUNT) != fits or case.model.read(FIT_SKIPS):
+        raise RuntimeError("a fit skipped a harmonic")
+    case.read(FIT_COUNT)
+    case.read(FIT_SKIPS)
+    for index in range(16):
+        case.read(0x0020 + index)
+
+
+def fitsettings_part(case, first):
+    """A fit reads GHOST_SHIFT, LOOP_GAIN and COEF_STEP at its start and COEF_LIMIT as it stages.
+
+    With the sample input idle, one write lands about
+    2,410 cycles into a fit of 4,233 (GHOST_SHIFT 14), far from both ends: LOOP_GAIN 0x1000, GHOST_SHIFT 12,
+    COEF_STEP 200 or COEF_LIMIT 300, after a fit without a write. Each fit adds to an active set of 12 bits that
+    differs from the staged one. The write numbered first (1 to 4) goes first and the others after it.
+    """
+    rng = case.rng
+    signal = Signal(rng, amplitude=9000)
+    shift = 14
+    templates = fit_setup(case, rng, shift)
+    write_at = 2400
+    if not 1000 < write_at < fit_cycles(12) - 1000:
+        raise RuntimeError("the write is not well inside the fit")
+
+    writes = [(LOOP_GAIN, 0x1000), (GHOST_SHIFT, 12), (COEF_STEP, 200), (COEF_LIMIT, 300)]
+    writes = writes[first - 1:] + writes[:first - 1]
+    base = {LOOP_GAIN: 0x4000, COEF_STEP: 0xFFFF, GHOST_SHIFT: shift, COEF_LIMIT: 0x7FFF}
+    for number, (addr, value) in enumerate([(None, None)] + writes):
+        case.mark(700 + number)
+        stage_set(case, random_set(rng))
+        run_scans(case, signal, [8])
+        stage_set(case, random_set(rng))
+        case.drain()
+        fits = case.model.read(FIT_COUNT) + 1
+        case.ghost_fit_start(fit_bins(rng, templates, shift, 1200))
+        case.idle(write_at)
+        if addr is not None:
+            case.write(addr, value)
+        case.op(OP_WAIT_FIT)
+        case.fit_end()
+        check_fit(case, fits)
+        if addr is not None:
+            case.read(addr)
+            case.write(addr, base[addr])
+    final_reads(case)
+    return templates
+
+
+def fitswitch_part(case, templates=None):
+    """A fit adds its corrections to the active set as it stands when it stages.
+
+    Scans of 100 frames run at full rate (a switch every 1,600 cycles) with
+    BASE_DELAY 4, a new staged set of 12 bits in each scan until the fit ends, LOOP_GAIN 0x4000, COEF_STEP 0xFFFF
+    and GHOST_SHIFT 24. The set of bins goes out so that its fit starts about 20 frames before a switch and meets
+    three; it ends in mid scan, about 50 frames from the switches either side.
+    """
+    rng = case.rng
+    signal = Signal(rng, amplitude=9000)
+    shift = 24
+    templates = fit_setup(case, rng, shift, templates)
+    case.mode(gap=0, stall=0)
+    length = 100
+    switch = 2                               # BASE_DELAY - 2
+    stage_at = switch + 8
+    send_at = 48
+    frame_cycles = 16                        # a frame at full rate: the coefficient sweep holds beat 0 for 16 cycles
+    start_at = send_at + 256 * 2 // frame_cycles  # a bin every two cycles
+    end_scan, end_at = divmod(start_at + -(-fit_cycles(shift) // frame_cycles), length)
+    # the staging writes go in the background while the beats go on, and land within about 46 frames
+    if end_scan != 3 or not switch + 40 < end_at < length - 40:
+        raise RuntimeError(f"the fit ends at frame {end_at} of scan {end_scan}")
+    read_at = length - 12
+    bins = fit_bins(rng, templates, shift, 200)
+
+    def stage():
+        for index, value in random_set(rng).items():
+            case.write(0x0020 + index, u16(value), background=True)
+
+    def send():
+        case.ghost_go(bins)
+        case.model.ghost(bins, defer=True)
+
+    fits = case.model.read(FIT_COUNT) + 1
+    hooks = {(0, stage_at): stage, (0, send_at): send, (1, stage_at): stage, (2, stage_at): stage,
+             (3, end_at): case.fit_end, (3, read_at): lambda: check_fit(case, fits),
+             (4, stage_at): lambda: [case.read(0x0030 + index) for index in range(16)]}
+    run_scans(case, signal, [length] * 5, hooks=hooks)
+    print(f"  fit from frame {start_at} of scan 0 to frame {end_at} of scan {end_scan}")
+    case.mode()
+    final_reads(case)
+    for index in range(16):
+        case.read(0x0020 + index)
+
+
+def test_limitstep(case):
+    """Seed 1: a limit lowered below an active value of 2000, then random settings; seed 2: random settings alone."""
+    limitstep_part(case, example=case.seed == 1)
+
+
+def test_fitsettings(case):
+    """Seed N sends the Nth of the four writes first."""
+    fitsettings_part(case, case.seed)
+
+
+def test_fitswitch(case):
+    fitswitch_part(case)
+
+
+def test_repairs(case):
+    """Every part in one run, a core reset between parts; the fit across switches uses the templates of the first fits."""
+    limitstep_part(case, example=True)
+    core_reset(case)
+    templates = fitsettings_part(case, 1)
+    core_reset(case)
+    fitswitch_part(case, templates)
+
+
 TESTS = {
     "workload": (test_workload, [1]),
     "backpressure": (test_backpressure, [1]),
@@ -1451,6 +1743,10 @@ TESTS = {
     "sync": (test_sync, [1]),
     "registers": (test_registers, [1]),
     "stepclamps": (test_stepclamps, [1]),
+    "limitstep": (test_limitstep, [1, 2]),
+    "fitsettings": (test_fitsettings, [1, 2, 3, 4]),
+    "fitswitch": (test_fitswitch, [1]),
+    "repairs": (test_repairs, [1]),
 }
 
 
