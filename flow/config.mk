@@ -108,8 +108,9 @@ export FANOUT_TREE_SINKS = 32
 export FANOUT_TREE_SPAN = 150
 # most wire in um from an upper buffer to its loads, summed as a star, since 2000 um gave 0.64 ns of slew
 export FANOUT_TREE_REACH = 1200
-# a branch longer than this in um gets repeaters, since a lone 1.9 mm branch reached 0.8 ns of slew
-export FANOUT_TREE_BRANCH = 600
+# a branch longer than this in um gets repeaters, since a lone 1.9 mm branch reached 0.8 ns of slew, and a buffer's
+# two 515 um branches, routed through the congested channel at lane 1, reached 0.86 ns at ss
+export FANOUT_TREE_BRANCH = 400
 export FANOUT_TREE_LEAF = sky130_fd_sc_hd__buf_8
 export FANOUT_TREE_BUFFER = sky130_fd_sc_hd__buf_16
 # drives the loads that take the net inverted (synchronous reset logic)
