@@ -275,8 +275,8 @@ RC_$(FAST_CORNER) = min
 ROLE_$(SLOW_CORNER) = slow
 ROLE_$(TYPICAL_CORNER) = typical
 ROLE_$(FAST_CORNER) = fast
-OWN_CHECKS = check-clock-slew check-clock-skew check-clock-trunks check-scan check-reset check-counter \
-	check-utilization equivalence-routed
+OWN_CHECKS = check-clock-slew check-clock-skew check-clock-trunks check-macro-pins check-scan check-reset \
+	check-counter check-utilization equivalence-routed
 .PHONY: signoff signoff-scripts signoff-scripts-faults clock-branches $(OWN_CHECKS)
 
 signoff: gds $(FINAL).def views
@@ -312,6 +312,22 @@ check-clock-slew: $(CLOCK_REPORTS)
 
 check-clock-skew: $(CLOCK_REPORTS)
 	$(PYTHON) signoff/checks/clock_skew.py $^ | tee $(CHECKS)/clock_skew.txt
+
+# address, mask and select inputs of the srams at each corner and mode: $(call macro_report,corner,mode,def,report)
+macro_report = SIGNOFF_CORNER=$(1) SIGNOFF_ROLE=$(ROLE_$(1)) CHECK_MODE=$(2) CHECK_DEF=$(3) \
+	CHECK_SPEF=$(CHECKS)/parasitics/$(1).spef CHECK_OUT=$(4) \
+	openroad -threads 1 -no_splash -exit signoff/checks/macro_pins.tcl > $(4:.txt=.log) 2>&1
+define macro_rule
+$(CHECKS)/macro/$(1)_$(2).txt: $(FINAL).def $(CHECKS)/parasitics/$(1).spef signoff/checks/macro_pins.tcl \
+		constraints/$(2).sdc $(SDC_INPUTS) $(MACRO_LIB_FILES) $(MACRO_LEFS)
+	@mkdir -p $$(@D)
+	$$(call macro_report,$(1),$(2),$(FINAL).def,$$@)
+endef
+$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(eval $(call macro_rule,$(corner),$(mode)))))
+MACRO_REPORTS = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(CHECKS)/macro/$(corner)_$(mode).txt))
+
+check-macro-pins: $(MACRO_REPORTS) $(MACRO_LEFS)
+	$(PYTHON) signoff/checks/macro_pins.py $(MACRO_REPORTS) --lef $(MACRO_LEFS) | tee $(CHECKS)/macro_pins.txt
 
 # the latest clk arrivals at ss with and without the delay cells, by repeaters on the way (a report, not a check)
 $(CHECKS)/clock_branches.txt: $(FINAL).def $(CHECKS)/parasitics/$(SLOW_CORNER).spef scripts/clock_branches.tcl \
@@ -368,8 +384,8 @@ check-counter: $(SIM_MODELS)
 # each check shown a fault that it must catch: $(call caught,fault,command)
 caught = if $(2); then echo "signoff-scripts-faults: the $(1) went unnoticed"; exit 1; \
 	else echo "signoff-scripts-faults: the $(1) was caught"; fi
-signoff-scripts-faults: $(FINAL).def $(CHECKS)/parasitics/$(TYPICAL_CORNER).spef $(SCAN_NETLIST) $(OUT)/5_stitch.odb \
-		$(OUT)/synth.v $(SIM_MODELS)
+signoff-scripts-faults: $(FINAL).def $(CHECKS)/parasitics/$(TYPICAL_CORNER).spef \
+		$(CHECKS)/parasitics/$(SLOW_CORNER).spef $(SCAN_NETLIST) $(OUT)/5_stitch.odb $(OUT)/synth.v $(SIM_MODELS) $(MACRO_LEFS)
 	rm -rf $(CHECKS)/faults && mkdir -p $(CHECKS)/faults
 
 	$(PYTHON) signoff/checks/damage_def.py slow-clock --def $(FINAL).def --out $(CHECKS)/faults/delayed.def
@@ -378,6 +394,12 @@ signoff-scripts-faults: $(FINAL).def $(CHECKS)/parasitics/$(TYPICAL_CORNER).spef
 	grep '^clock slew: FAIL, .* over 0.40 ns' $(CHECKS)/faults/delayed_slew.txt
 	$(call caught,slowed clock tree,$(PYTHON) signoff/checks/clock_skew.py $(CHECKS)/faults/delayed.txt > $(CHECKS)/faults/delayed_skew.txt)
 	grep '^FAIL .* clk skew .* is over 0.6 ns' $(CHECKS)/faults/delayed_skew.txt
+
+	$(PYTHON) signoff/checks/damage_def.py weak-address --def $(FINAL).def --lef $(SC_LEF) --out $(CHECKS)/faults/weak_address.def
+	$(call macro_report,$(SLOW_CORNER),func,$(CHECKS)/faults/weak_address.def,$(CHECKS)/faults/weak_address.txt)
+	$(call caught,weak sram address driver,$(PYTHON) signoff/checks/macro_pins.py --runs 1 $(CHECKS)/faults/weak_address.txt \
+		--lef $(MACRO_LEFS) > $(CHECKS)/faults/weak_address_pins.txt)
+	grep '^macro pins: FAIL, .* over 0.10 ns' $(CHECKS)/faults/weak_address_pins.txt
 
 	$(PYTHON) signoff/checks/damage_def.py strip-rule --def $(FINAL).def --out $(CHECKS)/faults/no_rule.def
 	$(call caught,trunk without its rule,$(PYTHON) signoff/checks/clock_trunks.py --def $(CHECKS)/faults/no_rule.def \

@@ -64,12 +64,13 @@ First review
        between lanes 1 and 2.
      - clock slew, skew and insertion scripts at every corner
    * - 8
-     - No cell meets the SRAMs' 0.04 ns limit on address and mask at ss, so repair stops and the electrical check
-       fails.
+     - No cell meets the SRAMs' 0.04 ns limit on address and mask (``addr0``, ``addr1``, ``wmask0``) at ss, so repair
+       stops and the electrical check fails.
      - high
-     - A run-time Liberty copy without the limit, 0.10 ns on those pins in the SDC, a driver at each pin, and the
-       pins listed as macro pins with that reason.
-     - sign-off electrical check, flow log
+     - A run-time Liberty copy that holds those pins and the select pins (``csb0``, ``csb1``, ``web0``, which the kit
+       leaves without a limit) to the project's own 0.10 ns, a driver at each pin, and the pins listed as macro pins
+       with that reason. The timer takes no limit on a pin, so the SDC holds none, and sign-off holds them to 0.75 ns.
+     - own macro pin script at every corner and mode (``make check-macro-pins``), flow log
    * - 9
      - A macro turned by 90 degrees lays its met4 supply stripes parallel to the met5 straps, so a regular grid never
        reaches four macros.

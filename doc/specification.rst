@@ -480,11 +480,14 @@ late derate is further multiplied by the typical-to-slow delay ratio measured on
 checks are scaled alike. At the fast corner the early derate is multiplied by the typical-to-fast ratio for hold.
 The ratios come from the kit's Liberty files and are given with the constraints.
 
-The transition limit is 0.75 ns on data and 0.40 ns on clock paths. The SRAM Liberty limits the address, mask and
-select pins to 0.04 ns, which no cell meets at the slow corner. The flow reads a run-time copy of that Liberty in which
-the limit on those pins is 0.10 ns, and each pin is driven by a register or a buffer at the macro. The timer takes no
-transition limit on a single pin, so the 0.10 ns lives in that copy and not in the SDC. Sign-off lists the pins as
-macro pins with this reason.
+The transition limit is 0.75 ns on data and 0.40 ns on clock paths. The SRAM Liberty limits the address and mask
+pins (``addr0``, ``addr1``, ``wmask0``) to 0.04 ns, which no cell meets at the slow corner, and sets no limit on the
+select pins (``csb0``, ``csb1``, ``web0``). The project holds all six to 0.10 ns. The flow reads a run-time copy of
+that Liberty with this limit on those pins, and each pin is driven by a register or a buffer at the macro. The timer
+takes no transition limit on a single pin, so the 0.10 ns is not in the SDC, and sign-off, which lists the pins as
+macro pins, holds them only to the SDC's 0.75 ns. An own sign-off script (``make check-macro-pins``) reads the slew
+at each of these pins of the eight macros at every corner and mode of the final layout, on extracted parasitics, and
+fails above 0.10 ns.
 
 The register crossing and the reset inputs are bounded by ``set_max_delay -ignore_clock_latency`` of one core period
 (12.0 ns), with hold cut.

@@ -26,11 +26,12 @@ lef = "build/jsc/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/jsc/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
-# the kit's 0.04 ns slew limit on these pins is met by no cell at the slow corner; each pin is driven by a
-# register or a buffer at the macro, and the flow holds them to 0.10 ns through its run-time Liberty copy
+# the kit's 0.04 ns slew limit on the address and mask pins is met by no cell at the slow corner; each pin is driven
+# by a register or a buffer at the macro, the flow holds them and the select pins to 0.10 ns through its run-time
+# Liberty copy, and make check-macro-pins measures them at every corner and mode
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*", "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0"]
-reason = "the kit's SRAM Liberty limits address, mask and select pins to 0.04 ns, which no sky130hd cell meets at ss"
+reason = "the kit's SRAM Liberty limits the address and mask pins to 0.04 ns, which no sky130hd cell meets at ss; the project holds these and the select pins to 0.10 ns"
 
 [[inserted]]
 hold = { scan_en = 0 }
