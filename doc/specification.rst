@@ -895,8 +895,7 @@ placer it took about 1,180 buffers sized for the core clock; the tree has about 
 Figures as built
 ----------------
 
-Flow run r27 at commit e46f53c, with sign-off run sf17 and the own scripts on its layout (run e3, the same layout),
-gives:
+Flow run r36 at commit 7c9df98, with sign-off run sf26 and the own scripts on its layout, gives:
 
 .. list-table::
    :header-rows: 1
@@ -904,21 +903,23 @@ gives:
    * - Figure
      - Value
    * - standard cells
-     - 49,979 at synthesis, 68,220 in the routed report with scan, clock tree, reset and scan enable trees and repair
+     - 52,465 at synthesis, 70,524 in the routed report with scan, clock tree, reset and scan enable trees and repair
    * - outline
-     - 2,781.2 x 1,740.8 um, bounding box 4.841 mm2; cells at 55.2% of the free core
+     - 2,783.9 x 1,740.8 um, bounding box 4.846 mm2; cells at 57.0% of the free core
    * - setup at ss_100C_1v60 with the end-of-life derate
-     - +0.431 ns in function mode, +0.782 ns in shift mode
+     - +0.334 ns
    * - hold at ff_n40C_1v95
-     - +0.096 ns
+     - +0.103 ns
    * - ``clk`` insertion at ss, tt, ff
-     - 3.373 ns (3.040 ns without derates), 1.907 ns, 1.295 ns
+     - 3.482 ns (3.143 ns without derates), 1.966 ns, 1.325 ns
    * - ``clk`` skew at ss, tt, ff
-     - 0.427 ns, 0.275 ns, 0.198 ns
+     - 0.488 ns, 0.294 ns, 0.208 ns
    * - clock-tree slew at ss
-     - at most 0.347 ns; clock pins at most 0.187 ns (110 ps at tt)
+     - at most 0.397 ns; clock pins at most 0.194 ns (111.8 ps at tt)
+   * - SRAM address, mask and select slew at ss
+     - at most 0.093 ns
    * - static IR drop
-     - 0.052% on VDD, 0.048% on VSS
+     - 0.055% on VDD, 0.048% on VSS
 
 Functional ECO 1
 ----------------

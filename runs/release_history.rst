@@ -51,3 +51,14 @@ a pull, ``make eco THREADS=8`` built the ECO layout of 9fbd6d1 in 5.3 minutes (r
 working run g15, and that of d0afb6a in 6.8 minutes (run r33), equal to run g17; the own trunk script had failed on
 r32. Sign-off run sf22 (``signoff run signoff/jsc_eco1.toml -j 7 --record``, in that checkout at 91998c3) judged r33.
 ``make signoff`` was not run as one command over both layouts in this release.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout built whole from the RTL, which holds release 1.4's STEP_CLAMPS change and two repairs
+(*Release 1.5: step rule, fit settings and SRAM pin slews*). A clean checkout of 7c9df98 with an empty ``build/`` and
+``HOME`` built it with ``make gds views THREADS=8`` in 14.9 minutes (run r36), equal to the byte in its final DEF,
+netlist and synthesis to the working run r35. Sign-off run sf26 (``signoff run signoff/jsc.toml -j 7 --record``, in
+that checkout) ended in SIGNOFF OPEN with 28 checks passed and only ``die_area_um2`` open, and ``make
+signoff-scripts`` passed all 10 own scripts on r36. ECO 1's flow (``flow/eco.mk``, ``signoff/jsc_eco1.toml``) is no
+longer part of ``make signoff`` and runs at afe0139.

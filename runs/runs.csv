@@ -241,3 +241,11 @@ g17,80c2ae8,detailed route,0.194,0.000,0.108,0,0,4841443,"g16 with a trunk net t
 r33,d0afb6a,detailed route,0.194,0.000,0.108,0,0,4841443,"make eco THREADS=8 in r31's checkout after a pull of d0afb6a, 6.8 minutes: g17's DEF and netlist to the byte; release 1.4 (ECO 1)"
 sf22,91998c3,sign-off,0.195,0.000,0.104,0,0,4841443,"signoff run signoff/jsc_eco1.toml -j 7 --record on r33 in its checkout, 44 minutes: SIGNOFF OPEN, 29 checks passed, only the die-area goal open; frozen 7 of 7 (34 new registers excepted as new clock-tree sinks; 524 cells added, 0 moved, removed or resized, 2,602 nets routed again); setup +0.195 ns in both modes (a reg_clk to clk read data path), hold +0.104 ns; DRC and LVS clean; IR 0.053% and 0.048%; power 150.6 mW; bench 11 runs, coverage 99.9%/99.6%, mutants 28 of 30 and 20 of 20; equiv passed, rtl with 919 of 33,434 points on random cycles; figures recorded as jsc-eco1"
 eq33,d0afb6a,equivalence,,,,,,4841443,"tools/equivalence.sh on r33's ECO netlist against the patched RTL, scan held off, 4 threads, 26 minutes: INCONCLUSIVE (exit 2) at the 30-minute budget; 1,148 registers without a partner, the routed netlist's clock gate copies among them; make eco-equivalence runs the same script and stays a failing own check"
+sf23,8504f17,sign-off,,,,,,,"signoff run signoff/jsc.toml --only lock,design,bench on the repaired RTL with the regenerated cases (working copy, committed as 8504f17): bench 16 of 16 items, 12 runs in 10 s; the cases of 4d237bb had failed 3 runs on the repaired RTL (scanstart, registers, stepclamps), whose expectations the repair changes"
+bp1,8504f17,bench,,,,,,,"make bench-previous THREADS=4: limitstep 1 and 2, fitsettings 1 to 4, fitswitch 1 and repairs 1 each fail on 4d237bb's RTL at a register read (limitstep 1: ACTIVE_A[1] read 0x3e8, 1000 at once, where 0x6d0, 1744, was expected) and pass on the repaired RTL"
+r34,8504f17,detailed route,0.323,0.000,0.098,0,0,4846248,"make gds THREADS=8 on the repaired RTL (working copy; its synthesis equals 8504f17's to the byte): 52,465 cells at synthesis against 49,979 in release 1.3 (the fit's 16 adders and clamps, STEP_CLAMPS in the RTL), outline 2,783.9 x 1,740.8 um from the floorplan script; global route 6,921 gcell edges over by 10,698 tracks with free tracks everywhere; detailed route 0 violations; 3 scan enable tree inputs over the flow's slew limit"
+sf24,8504f17,sign-off,0.487,0.000,0.097,0,0,4846248,"signoff run on r34 with every layout, logic and timing group (bench, coverage, mutants and gatesim left for the release run): 21 passed; electrical failed at 3 scan enable tree inputs at ss (0.860, 0.808 and 0.77 ns against 0.75 ns: a buf_16 driving two 515 um branches through the lane 1 channel); setup +0.487 ns, hold +0.097 ns, DRC and LVS clean, power 154.5 mW; die area open as pending"
+r35,b0ef210,detailed route,0.194,0.000,0.113,0,0,4846248,"r34 with FANOUT_TREE_BRANCH 400 in place of 600 (given on the command line, committed as b0ef210): scan enable tree 34 repeaters in place of 10, worst slew at placement 0.430 ns in place of 0.697 ns; reset tree 23 repeaters in place of 8; 0 router violations"
+sf25,b0ef210,sign-off,0.334,0.000,0.103,0,0,4846248,"signoff run --only corners,parasitics,slack,electrical on r35: all passed; setup +0.334 ns, hold +0.103 ns"
+r36,7c9df98,detailed route,0.194,0.000,0.113,0,0,4846248,"make gds views THREADS=8 from a clean checkout of 7c9df98 with empty build/ and HOME, 14.9 minutes: r35's final DEF, netlist and synthesis to the byte; release 1.5 layout. Own scripts on it (make signoff-scripts THREADS=8): clock slew 0.397 ns at ss (clk_trunk_repeater_1/A, limit 0.40), clock pins 111.8 ps at tt, insertion 3.482 ns and skew 0.488 ns at ss with derates (limits 3.5 and 0.6), trunks pass (2,379 nets), SRAM pins at most 0.093 ns (addr1[7] of lane 0's macro a at ss, limit 0.10), scan flush 8 of 8 (99 to 1,557 flops), reset pass on RTL and synthesis, counter bench pass, utilization 57.0%, routed against placed netlist pass"
+sf26,7c9df98,sign-off,0.334,0.000,0.103,0,0,4846248,"signoff run signoff/jsc.toml -j 7 --record on r36 in its checkout, 22.5 minutes: SIGNOFF OPEN, 28 checks passed, only the die-area goal open; setup +0.334 ns, hold +0.103 ns; DRC and LVS clean; IR 0.055% and 0.048%; power 154.5 mW; bench 16 items (12 runs), coverage 99.87% lines and 99.64% branches, mutants 28 of 30 (survivors 11 and 27) and 20 of 20; equiv passed, rtl with 616 of 33,533 points on random cycles; figures recorded"
