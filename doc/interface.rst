@@ -352,7 +352,8 @@ Register map
 
 ID gives the block code (ASCII "JS") in bits 31:16, the register map's major revision in bits 15:8 and its minor
 revision in bits 7:0. Release 1.4 reads revision 1.4 (0x4A53_0104), since it adds STEP_CLAMPS and keeps every other
-address and field. Releases 1.0 to 1.3 read 0x4A53_0103.
+address and field. Releases 1.0 to 1.3 read 0x4A53_0103, and release 1.5, which changes no address or field, reads
+0x4A53_0104 as well.
 
 In STATUS, WINDOW_VALID is set at the acceptance of beat 0 of input frame 63 after a core reset, the first frame
 whose output is not forced to 0. SCAN_ACTIVE is set one cycle after the acceptance of beat 0 of the input frame whose

@@ -7,7 +7,9 @@ database, so release 1.5 is a new layout built whole from the RTL, which now hol
 release 1.4 as well (``eco/`` and ``flow/eco.mk`` run at afe0139). A clean checkout of 7c9df98 with an empty
 ``build/`` and ``HOME`` built it with ``make gds views THREADS=8`` in 14.9 minutes (run r36), equal to the byte in
 its final DEF, netlist and synthesis to the working run r35, and sign-off run sf26 judged it
-(``signoff run signoff/jsc.toml -j 7 --record``, 22.5 minutes).
+(``signoff run signoff/jsc.toml -j 7 --record``, 22.5 minutes). ``make signoff`` from a clean checkout of 4e0b14b,
+which holds these records, rebuilt the layout to the byte and repeated the sign-off and own scripts with the same
+figures in 49 minutes (runs r37 and sf27, the record check 18 of 18).
 
 .. image:: r36_routed.png
    :width: 480

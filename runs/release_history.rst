@@ -60,5 +60,9 @@ Release 1.5 is a new layout built whole from the RTL, which holds release 1.4's 
 ``HOME`` built it with ``make gds views THREADS=8`` in 14.9 minutes (run r36), equal to the byte in its final DEF,
 netlist and synthesis to the working run r35. Sign-off run sf26 (``signoff run signoff/jsc.toml -j 7 --record``, in
 that checkout) ended in SIGNOFF OPEN with 28 checks passed and only ``die_area_um2`` open, and ``make
-signoff-scripts`` passed all 10 own scripts on r36. ECO 1's flow (``flow/eco.mk``, ``signoff/jsc_eco1.toml``) is no
+signoff-scripts`` passed all 10 own scripts on r36. For 4e0b14b, which holds those figures, ``make signoff`` from a
+clean checkout with an empty ``build/`` and ``HOME`` (run r37) reproduced r36's DEF, netlist and synthesis to the
+byte, and its sign-off command (run sf27) ended in SIGNOFF OPEN with 29 checks passed and only ``die_area_um2`` open,
+with the record check within 2% of ``runs/signoff.csv`` (18 of 18); the whole run took 49 minutes, and all 10 own
+scripts passed in it. ECO 1's flow (``flow/eco.mk``, ``signoff/jsc_eco1.toml``) is no
 longer part of ``make signoff`` and runs at afe0139.

@@ -14,7 +14,8 @@ ghost fit reads GHOST_SHIFT, LOOP_GAIN and COEF_STEP once at its start and the a
 stages its result, and `make check-macro-pins` measures the 0.10 ns slew limit at the SRAM address, mask and select
 pins. The STEP_CLAMPS change of release 1.4 now stands in the RTL, and the layout is built whole from it; ECO 1's
 patches, stage and configuration (`eco/`, `flow/eco.mk`, `signoff/jsc_eco1.toml`) stay in the tree but run at commit
-afe0139. Sign-off run sf26 ended in SIGNOFF OPEN with only the die-area goal open, and every own script passes. The
+afe0139. Sign-off run sf26 ended in SIGNOFF OPEN with only the die-area goal open, and every own script passes; `make
+signoff` from a clean checkout of 4e0b14b rebuilt the layout to the byte and repeated both (runs r37 and sf27). The
 block is not signed off, since the die area stays pending (`signoff/pending`). The run history of every release is
 in `runs/` (*Release history*).
 
@@ -29,7 +30,7 @@ in `runs/` (*Release history*).
 | 1.2 | c9becdd | r28 (= r27 at e46f53c, = e3) | sf18 (sf17 recorded) | SIGNOFF OPEN | die area 4.841 mm2 | 82 min, `make signoff` |
 | 1.3 | 632e374 | r30 (= r29 at baf6aac, = k9; = r31 at cae3013) | sf20 (sf19 recorded) | SIGNOFF OPEN | die area 4.841 mm2 | 81 min, `make signoff` (r30); 12.6 min, `make gds` at 6 threads (r31) |
 | 1.4 (ECO 1) | d0afb6a | r33 (= g17) | sf22 (recorded) | SIGNOFF OPEN | die area 4.841 mm2; own proof of the ECO netlist ran out of budget | 6.8 min, `make eco` after r31's `make gds` (12.6 min) |
-| 1.5 | 7c9df98 | r36 (= r35) | sf26 (recorded) | SIGNOFF OPEN | die area 4.846 mm2 | 14.9 min, `make gds views` at 8 threads (r36) |
+| 1.5 | 4e0b14b | r37 (= r36 at 7c9df98, = r35) | sf27 (sf26 recorded) | SIGNOFF OPEN | die area 4.846 mm2 | 49 min, `make signoff` (r37); 14.9 min, `make gds views` (r36) |
 
 ## Targets
 
