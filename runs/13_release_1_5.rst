@@ -54,9 +54,9 @@ SRAM pin slews
 
 The flow's run-time Liberty copy holds ``addr0``, ``addr1``, ``wmask0``, ``csb0``, ``csb1`` and ``web0`` to 0.10 ns,
 but nothing measured them: the timer refuses a transition limit on a pin (``STA-0100 unsupported object type Pin``,
-and likewise for instances, library pins and library cells), and sign-off holds listed macro pins to the SDC's
+and likewise for instances, library pins and library cells, run sp2), and sign-off holds listed macro pins to the SDC's
 0.75 ns. ``make check-macro-pins`` reads the slew at the 198 pins of the eight macros at every corner and mode on
-extracted parasitics. On release 1.3's layout it read at most 0.079 ns. On r36:
+extracted parasitics. On release 1.3's layout it read at most 0.079 ns (run sp1). On r36:
 
 ::
 
@@ -67,7 +67,7 @@ extracted parasitics. On release 1.3's layout it read at most 0.079 ns. On r36:
 
 The select pins read at most 0.090 ns (``csb0``), and every ``wmask0`` pin is tied, so it reads 0.001 ns.
 ``make signoff-scripts-faults`` swaps the driver of the longest address net for the weakest cell of its family and
-sees the check fail (0.294 ns on release 1.3's layout, 0.288 ns on r36, where a ``buf_12`` became a ``buf_1``).
+sees the check fail (0.294 ns on release 1.3's layout in run sp1, 0.288 ns on r36, where a ``buf_12`` became a ``buf_1``).
 
 What failed on the way
 ----------------------

@@ -44,7 +44,7 @@ sign-off run sf26, excerpted in the run record *Release 1.5: step rule, fit sett
 | register clock, scan shift | 50 ns, 40 ns | both modes timed at every corner | 7c9df98, sf26 | met |
 | latency without contention | <= 13 cycles | 13, asserted on every beat in every bench run | 7c9df98, sf26 | met |
 | throughput | >= 990 samples a lane per 1000 cycles | 1000 | 7c9df98, sf26 `test=workload` | met |
-| coefficient moves | never over COEF_STEP at a scan start | bench runs `repairs` and `limitstep` pass, and fail on release 1.4's RTL | 7c9df98, sf26 and bp1 | met |
+| coefficient moves | never over COEF_STEP at a scan start | bench runs `repairs` and `limitstep` pass, and fail on release 1.4's RTL | 8504f17 and 7c9df98, bp1 and sf26 | met |
 | cells | 37,000 planned | 52,465 at synthesis, 70,524 in the routed report | 7c9df98, r36 and sf26 | size corrected |
 | outline | L, 1.6:1, box at most 4.557 mm2 (46% of the free core) | 2,783.9 x 1,740.8 um, 4.846 mm2, 6.3% over; cells fill 57.0% of the free core (own script) | 7c9df98, r36 and sf26 | missed |
 | pins | by side | all 341 signal pins on their sides | 7c9df98, sf26 | met |
@@ -60,7 +60,7 @@ sign-off run sf26, excerpted in the run record *Release 1.5: step rule, fit sett
 | static IR drop | <= 2% a rail | 0.055% on VDD and 0.048% on VSS (SRAM power an estimate) | 7c9df98, sf26 | met |
 | DRC, LVS | clean | DRC clean on the merged GDS, LVS clean | 7c9df98, sf26 | met |
 | coverage, mutants | 90% lines and branches; mutants at the bars | 99.87% lines, 99.64% branches; 28 of 30 mutants, 20 of 20 in control logic | 7c9df98, sf26 | met |
-| equivalence | netlists equal to the RTL | sign-off's equiv and rtl passed, 616 of 33,533 points on random cycles; the own chain passed: synthesis and placement against the RTL (CI on dd8e7f8, the same flow), routed against placed (r36) | 7c9df98, sf26 and r36 | met |
+| equivalence | netlists equal to the RTL | sign-off's equiv and rtl passed, 616 of 33,533 points on random cycles; the own chain passed: synthesis and placement against the RTL (CI run ci1 on dd8e7f8, the same flow), routed against placed (r36) | 7c9df98, sf26, r36 and ci1 | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, each checked | built and checked by `make views` | 7c9df98, r36 | met |
 
 ## Layout of the repository
@@ -105,32 +105,33 @@ release 1.5's in run sf26, ECO 1's in run sf22.
 
 ## Open items
 
-- Die area: the bounding box is 4.846 mm2, 6.3% over the 4.557 mm2 goal (runs r36 and sf26; 4.841 mm2 in releases
-  1.3 and 1.4). Without the snap room across a turned macro the column arrangement fits the locked outline (4.549
+- Die area: the bounding box is 4.846 mm2, 6.3% over the 4.557 mm2 goal (7c9df98, runs r36 and sf26; 4.841 mm2 in
+  releases 1.3 and 1.4). Without the snap room across a turned macro the column arrangement fits the locked outline (4.549
   mm2), but there the band's south edge has 860 tracks through its five openings, as the global router counts them,
   for 1,132 to 1,158 nets. Three attempts moved the overflow between the openings and none routed (runs q1 to q3,
   *Locked outline and release 1.2*). The row in `signoff/pending` gives the figure and this limit.
-- The clock tree meets its limits at ss by small margins on r36: slew 0.397 ns at `clk_trunk_repeater_1/A` against
+- The clock tree meets its limits at ss by small margins (7c9df98, run r36): slew 0.397 ns at `clk_trunk_repeater_1/A` against
   0.40 ns, insertion 3.482 ns against 3.5 ns. The trunk follows the placement, which the larger synthesis changed,
   and no run tried to win the margin back. On release 1.1's placement the release 1.3 tree settings gave two trunk
   pins over 0.40 ns (trial k10), so the settings are not shown to hold on every placement.
-- The worst SRAM address pin reads 0.093 ns at ss against 0.10 ns. Its ss and ff figures use the driving cells'
+- The worst SRAM address pin reads 0.093 ns at ss against 0.10 ns (7c9df98, run r36). Its ss and ff figures use the driving cells'
   corner Liberty with the macros' typical pin capacitance, since the kit has only a typical SRAM view.
 - A register write or a coefficient switch within about 20 cycles of a fit's start or end is not tested, since the
-  bench's register crossing is not cycle exact there.
+  bench's register crossing is not cycle exact there (tests of 8504f17, runs sf23 and bp1).
 - ID reads 0x4A53_0104 in release 1.5 as in 1.4, since the register map did not change, so software cannot tell the
   two apart by it.
-- ECO 1's own proof of its netlist against the patched RTL ended INCONCLUSIVE at its 30-minute budget (run eq33 on
-  r33). Release 1.5 does not use the ECO netlist; its own chain passes.
+- ECO 1's own proof of its netlist against the patched RTL ended INCONCLUSIVE at its 30-minute budget (d0afb6a,
+  run eq33 on r33). Release 1.5 does not use the ECO netlist; its own chain passes.
 - `scan_en` is held in both sign-off modes, so its tree is timed only in the flow, against one 40 ns shift period
   with 16 ns outside (*JSC integration notes*, Scan).
 - Paths through the SRAMs rest on their typical timing view, which sign-off scales by the kit cells' slow-to-typical
   ratio, so they are estimates, as are the macros' power and IR drop.
 - Sign-off's RTL comparison is not a full proof: 616 of 33,533 compare points (the ghost solver's partial products)
-  rest on 20,000 random cycles (run sf26). A clock gate copy's latch may power up unlike its original's until the
+  rest on 20,000 random cycles (7c9df98, run sf26). A clock gate copy's latch may power up unlike its original's until the
   clock's first low phase, which no run compares.
-- STEP_CLAMPS's saturation and a clear meeting a count are tested on the RTL only, by the own counter bench.
+- STEP_CLAMPS's saturation and a clear meeting a count are tested on the RTL only, by the own counter bench (7c9df98, run
+  r36's own scripts).
 - A SHEAR write during streaming pauses the sample input for up to 8 cycles (JSC interface, Sample streams).
-- Mutants 11 and 27 survive: 11 is the register port's `waiting` flag (*RTL freeze and runs r3 to r12*), and 27 a
+- Mutants 11 and 27 survive (7c9df98, run sf26): 11 is the register port's `waiting` flag (*RTL freeze and runs r3 to r12*), and 27 a
   term of lane 2's gate enable that another term covers (*Release 1.5: step rule, fit settings and SRAM pin slews*).
 - DRC density is not checked by the sign-off command.
