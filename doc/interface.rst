@@ -366,7 +366,8 @@ COEF_STEP. It counts at most 16 a scan start. Like the other counters it is clea
 
 Configuration registers take effect at once, with these exceptions. Staged coefficients become active only at an
 output scan start, moving toward the staged value clamped to COEF_LIMIT by at most COEF_STEP. A ghost fit reads
-GHOST_SHIFT, LOOP_GAIN and COEF_STEP when it starts, and the active set and COEF_LIMIT when it stages its result.
+GHOST_SHIFT, LOOP_GAIN and COEF_STEP when it starts, and each coefficient's active value and COEF_LIMIT when it
+stages that coefficient, one coefficient a cycle in register order over the fit's last 16 cycles.
 ZPD_FRAME is fixed for a frame two input frames before it is sent. ZPD_START is read 20 cycles after the acceptance
 of beat 0 of an input scan-start frame, so a write that lands up to 19 cycles after that acceptance reaches that
 scan. BASE_DELAY may be changed only while the sample input is idle. After a change, the samples and
@@ -381,14 +382,14 @@ Shared resources
 
    * - Requests that meet
      - Outcome
-   * - a register write to a staged coefficient and the ghost fit's update in the same cycle
-     - the register write wins for its coefficient, the fit's values stand for the others
-   * - a register write to a staged coefficient and the fit's update in different cycles
+   * - a register write to a staged coefficient and the ghost fit's staging of that coefficient in the same cycle
+     - the register write wins
+   * - a register write to a staged coefficient and the fit's staging of that coefficient in different cycles
      - the later write stands
    * - a coefficient write in mid-scan
      - staged only, applied at the next output scan start whose switch point it meets, step-clamped
    * - a template or bins access while a fit runs
-     - held, ``reg_ack`` rises after the fit ends with the access done (a fit takes at most 5,020 cycles, so the
+     - held, ``reg_ack`` rises after the fit ends with the access done (a fit takes at most 5,031 cycles, so the
        acknowledge can wait about 61 us)
    * - a template or bins access that reaches the ghost fit on the edge where a fit starts
      - done before the fit, so a template written then is used by that fit

@@ -367,8 +367,11 @@ sums over the 32 bins:
    da  = clamp((qa * gain) >>> 15, -COEF_STEP, +COEF_STEP)        db likewise
 
 The staged coefficient becomes the active one plus the correction, clamped to plus or minus COEF_LIMIT. A harmonic
-with det <= 0 keeps its staged values and counts in FIT_SKIPS. One divider serves all sixteen divisions. All eight
-harmonics are staged in one cycle at the end of the fit, and FIT_COUNT counts fits.
+with det <= 0 is not written, so it keeps its staged values, and counts in FIT_SKIPS. One divider serves all sixteen
+divisions, and one adder and clamp stage the result. The fit ends with 16 staging edges, one coefficient an edge in
+register order (a_1, b_1, a_2, ... b_8), and FIT_COUNT counts the fit at the last of them. The first staging edge
+comes 8 (500 + 2 GHOST_SHIFT) + 8 cycles after the edge that accepts the last bin, so a fit takes at most 5,031
+cycles.
 
 Loop stability
 ~~~~~~~~~~~~~~
@@ -1044,9 +1047,17 @@ Ghost fit
 
 Bins of a set that is later discarded are written to the bins memory as they arrive, up to 256. The set dropped
 after a core reset is neither written nor counted in GHOST_DISCARDS. FIT_COUNT counts every fit, also one in which
-every harmonic is skipped. The fit reads GHOST_SHIFT, LOOP_GAIN and COEF_STEP in the cycle in which it starts, and
-the active set and COEF_LIMIT in the cycle in which it stages its result, so every harmonic uses one value of each
-and a coefficient switch during a fit is seen by that fit.
+every harmonic is skipped. The fit reads GHOST_SHIFT, LOOP_GAIN and COEF_STEP in the cycle in which it starts, so
+every harmonic uses one value of each. Each coefficient's staging edge writes it from its active value and COEF_LIMIT
+as they stand before that edge, so a coefficient switch during a fit is seen by that fit.
+
+The switch of Scan boundaries and the staging both take one coefficient a cycle in register order, so a switch that
+meets the staging treats every coefficient alike. With the switch's beat 0 accepted at edge t_a, coefficient i's
+staged value is read as it stands after edge t_a + i and its new active value is written at edge t_a + i + 4. With
+coefficient i staged at edge t_f + i, the switch therefore moves toward the fit's values when t_f <= t_a and toward
+the values staged before the fit otherwise, and the fit adds its corrections to the switched active values when
+t_a <= t_f - 5 and to the active values before the switch otherwise. A register write to a staged coefficient at or
+after the edge at which the fit stages that coefficient stands, and one before it is replaced by the fit's value.
 
 Registers
 ~~~~~~~~~

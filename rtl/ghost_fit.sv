@@ -17,10 +17,10 @@ module ghost_fit (
   input  logic [15:0]       cfg_coef_step,
   input  logic [14:0]       cfg_coef_limit,
   input  logic [15:0][15:0] active_coef,
-  input  logic [15:0][15:0] staged_coef,
 
   output logic              fit_write,
-  output logic [15:0][15:0] fit_coef,
+  output logic [3:0]        fit_index,
+  output logic [15:0]       fit_value,
   output logic              fit_busy,
 
   input  logic              mem_request,
@@ -73,11 +73,9 @@ module ghost_fit (
       bin_count <= '0;
       second_word <= 1'b0;
       fit_running <= 1'b0;
-      fit_write <= 1'b0;
     end else begin
       ghost_in_ready <= !accept && !fit_running;
       second_word <= store_bin;
-      fit_write <= fit_running && solver_done;
       if (fit_start) begin
         fit_running <= 1'b1;
       end else if (solver_done) begin
@@ -223,6 +221,7 @@ module ghost_fit (
 
   // solver
   logic harmonic_skipped;
+  logic stage_write;
 
   ghost_solver u_solver (
     .clk              (datapath_clk),
@@ -233,7 +232,6 @@ module ghost_fit (
     .coef_step        (cfg_coef_step),
     .coef_limit       (cfg_coef_limit),
     .active_coef      (active_coef),
-    .staged_coef      (staged_coef),
     .template_read    (solver_template_read),
     .template_address (solver_template_address),
     .bins_read        (solver_bins_read),
@@ -242,8 +240,12 @@ module ghost_fit (
     .bins_data        (bins_read_data),
     .harmonic_skipped (harmonic_skipped),
     .done             (solver_done),
-    .fit_coef         (fit_coef)
+    .stage_write      (stage_write),
+    .stage_index      (fit_index),
+    .stage_value      (fit_value)
   );
+
+  assign fit_write = fit_running && stage_write;
 
   // counters
   ghost_counter u_ghost_discards (

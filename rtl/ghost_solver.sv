@@ -7,7 +7,6 @@ module ghost_solver (
   input  logic [15:0]       coef_step,
   input  logic [14:0]       coef_limit,
   input  logic [15:0][15:0] active_coef,
-  input  logic [15:0][15:0] staged_coef,
   output logic              template_read,
   output logic [7:0]        template_address,
   output logic              bins_read,
@@ -16,7 +15,9 @@ module ghost_solver (
   input  logic [31:0]       bins_data,
   output logic              harmonic_skipped,
   output logic              done,
-  output logic [15:0][15:0] fit_coef
+  output logic              stage_write,
+  output logic [3:0]        stage_index,
+  output logic [15:0]       stage_value
 );
 
   // operations
@@ -481,54 +482,60 @@ module ghost_solver (
     end
   end
 
-  // the changes enter the result chain, a1 first; the fit adds them to the active set and clamps to the limit
-  // as it stages, so the active set and the limit are read in the cycle that writes the staged set
-  logic [3:0]         coefficient_index;
-  logic               updated_valid;
-  logic [15:0][17:0]  result;
+  // the changes enter the result chain, a1 first, and leave it one a cycle as the set is staged
+  logic [3:0]        change_count;
+  logic              staging;
+  logic [15:0][17:0] result;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       harmonic_skipped <= 1'b0;
       change_valid <= 1'b0;
-      updated_valid <= 1'b0;
-      coefficient_index <= '0;
+      change_count <= '0;
+      staging <= 1'b0;
+      stage_index <= '0;
     end else begin
       harmonic_skipped <= kind[5] == OP_STORE && argument[5] == TO_DET && det_nonpositive;
       change_valid <= kind[5] == OP_UPDATE;
-      updated_valid <= change_valid;
-      if (updated_valid) begin
-        coefficient_index <= coefficient_index + 4'd1;
+      if (change_valid) begin
+        change_count <= change_count + 4'd1;
+      end
+      if (change_valid && change_count == 4'd15) begin
+        staging <= 1'b1;
+      end else if (done) begin
+        staging <= 1'b0;
+      end
+      if (staging) begin
+        stage_index <= stage_index + 4'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (change_valid) begin
+    if (change_valid || staging) begin
       result <= {change, result[15:1]};
     end
   end
 
-  assign done = updated_valid && coefficient_index == 4'd15;
+  assign done = staging && stage_index == 4'd15;
 
-  // active plus change, limit clamp; skipped harmonics pass the staged value through
+  // staging, one coefficient a cycle in register order: its active value plus its change, clamped to the limit,
+  // with the active value and the limit of that cycle; a skipped harmonic keeps its staged values
   logic signed [18:0] coef_bound;
-  logic signed [18:0] updated [16];
+  logic signed [18:0] updated;
 
   assign coef_bound = $signed({4'd0, coef_limit});
+  assign updated = $signed({{3{active_coef[stage_index][15]}}, active_coef[stage_index]})
+                 + $signed({result[0][17], result[0]});
+  assign stage_write = staging && !skipped[stage_index[3:1]];
 
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      updated[i] = $signed({{3{active_coef[i][15]}}, active_coef[i]}) + $signed({result[i][17], result[i]});
-      if (skipped[i / 2]) begin
-        fit_coef[i] = staged_coef[i];
-      end else if (updated[i] > coef_bound) begin
-        fit_coef[i] = coef_bound[15:0];
-      end else if (updated[i] < -coef_bound) begin
-        fit_coef[i] = 16'd0 - coef_bound[15:0];
-      end else begin
-        fit_coef[i] = updated[i][15:0];
-      end
+    if (updated > coef_bound) begin
+      stage_value = coef_bound[15:0];
+    end else if (updated < -coef_bound) begin
+      stage_value = 16'd0 - coef_bound[15:0];
+    end else begin
+      stage_value = updated[15:0];
     end
   end
 

@@ -82,7 +82,8 @@ module jsc (
   logic [15:0][15:0] staged_coef;
   logic [15:0][15:0] active_coef;
   logic              fit_write;
-  logic [15:0][15:0] fit_coef;
+  logic [3:0]        fit_index;
+  logic [15:0]       fit_value;
   logic              zpd_frame_write;
   logic [15:0]       zpd_frame_wdata;
   logic [15:0]       zpd_frame;
@@ -208,7 +209,8 @@ module jsc (
     .coef_index        (coef_index),
     .coef_wdata        (coef_wdata),
     .fit_write         (fit_write),
-    .fit_coef          (fit_coef),
+    .fit_index         (fit_index),
+    .fit_value         (fit_value),
     .zpd_frame_write   (zpd_frame_write),
     .zpd_frame_wdata   (zpd_frame_wdata),
     .zpd_pending_valid (zpd_pending_valid),
@@ -325,9 +327,9 @@ module jsc (
     .cfg_coef_step        (cfg_coef_step),
     .cfg_coef_limit       (cfg_coef_limit),
     .active_coef          (active_coef),
-    .staged_coef          (staged_coef),
     .fit_write            (fit_write),
-    .fit_coef             (fit_coef),
+    .fit_index            (fit_index),
+    .fit_value            (fit_value),
     .fit_busy             (fit_busy),
     .mem_request          (mem_request),
     .mem_write            (mem_write),

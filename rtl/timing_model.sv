@@ -18,7 +18,8 @@ module timing_model (
   input  logic [3:0]           coef_index,
   input  logic [15:0]          coef_wdata,
   input  logic                 fit_write,
-  input  logic [15:0][15:0]    fit_coef,
+  input  logic [3:0]           fit_index,
+  input  logic [15:0]          fit_value,
 
   // zpd frame
   input  logic                 zpd_frame_write,
@@ -472,8 +473,8 @@ module timing_model (
       for (int index = 0; index < 16; index++) begin
         if (coef_write && coef_index == 4'(index)) begin
           staged_coef[index] <= coef_wdata;
-        end else if (fit_write) begin
-          staged_coef[index] <= fit_coef[index];
+        end else if (fit_write && fit_index == 4'(index)) begin
+          staged_coef[index] <= fit_value;
         end
       end
     end
