@@ -427,7 +427,7 @@ include flow/views.mk
 # testbench, whose first error is printed, and pass on this tree's RTL
 PREVIOUS_RTL ?= 4d237bb
 PREVIOUS = $(OUT)/previous
-REPAIR_RUNS = limitstep:1 limitstep:2 fitsettings:1 fitsettings:2 fitsettings:3 fitsettings:4 fitswitch:1 repairs:1
+REPAIR_RUNS = limitstep:1 limitstep:2 fitsettings:1 fitsettings:2 fitsettings:3 fitsettings:4 fitswitch:1 fitstaging:1 repairs:1
 # one run of the bench: $(call bench_run,folder,rtl files,test,seed,name)
 bench_run = $(call file_list,$(1)/$(5).f,$(CELL_MODELS) $(2) tb/jsc_tb.sv +test=$(3) +seed=$(4)) && \
 	{ $(call simulate_timed,$(1)/$(5).f,jsc_tb,$(1)/$(5).log) || true; }

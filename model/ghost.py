@@ -69,7 +69,8 @@ def coefficient_step(q, gain, step):
 def ghost_update(solutions, active, staged, gain, step, limit):
     """New staged set (16 values, a1, b1, a2, ...) and the number of skipped harmonics.
 
-    gain and step are those read at the fit's start, active and limit those standing when it stages the set.
+    gain and step are those read at the fit's start. Coefficient i is staged from active[i] and limit as they
+    stand before its own staging edge, and a skipped harmonic is not written, so it keeps its staged values.
     """
     result = list(staged)
     skips = 0

@@ -216,12 +216,11 @@ class JscModel:
     def ghost(self, bins, defer=False):
         """One set of (re, im) bins ending with ghost_in_last.
 
-        An enabled fit starts at the last bin of a complete set (fit_start) and stages its result at its end
-        (fit_end). Without defer the call stands for both edges, so nothing may happen between them that the fit
-        reads: a register write of GHOST_SHIFT, LOOP_GAIN, COEF_STEP or COEF_LIMIT, or a coefficient switch. With
-        defer the fit is left running, and the caller passes fit_end() where the fit writes the staged set, with the
-        writes and beats that the block takes in between passed before it. A register write in the edge that
-        stages must be passed after fit_end().
+        An enabled fit starts at the last bin of a complete set (fit_start) and stages its result over its last
+        16 edges (fit_end). Without defer the call stands for all of them, so nothing may happen in between that
+        the fit reads: a register write of GHOST_SHIFT, LOOP_GAIN, COEF_STEP or COEF_LIMIT, a write to a staged
+        coefficient, or a coefficient switch. With defer the fit is left running, and the caller passes fit_end()
+        where the fit stages its set, with the writes and beats that the block takes before it passed first.
         """
         if not bins:
             raise ValueError("a ghost set holds at least its last bin")
@@ -259,25 +258,41 @@ class JscModel:
         solutions = ghost_solve(stored, templates, self.ghost_shift)
         self.fit = (solutions, self.loop_gain, self.coef_step)
 
-    def fit_end(self):
-        """The cycle in which the fit writes the staged set.
+    def fit_end(self, active=None):
+        """The fit's 16 staging edges, coefficient i (register order a_1, b_1, a_2, ... b_8) at edge t_f + i.
 
-        Each harmonic that is not skipped becomes clamp(active + correction, -COEF_LIMIT, +COEF_LIMIT) with the
-        active set and COEF_LIMIT as they stand in this cycle, the corrections formed with the gain and step read at
-        the start. Skipped harmonics keep their staged values.
+        t_f is 8 (500 + 2 GHOST_SHIFT) + 8 edges after the edge that accepts the last bin. Coefficient i of a
+        harmonic that is not skipped becomes clamp(active + correction, -COEF_LIMIT, +COEF_LIMIT) with its active
+        value and COEF_LIMIT as they stand before its edge, and the corrections are formed with the gain and step
+        read at the start. Skipped harmonics are not written. FIT_COUNT counts at the last edge. The call stages
+        all 16 at once, which holds while COEF_LIMIT is not written during the 16 edges.
+
+        A register write to staged coefficient k that lands at edge t_f + k or later stands and is passed after
+        this call, and one that lands earlier is passed before it, since the fit replaces it.
+
+        A coefficient switch whose beat 0 is accepted at edge t_a reads staged coefficient i after edge t_a + i
+        and writes active coefficient i at edge t_a + i + 4, so it meets every coefficient alike. With
+        t_a <= t_f - 5 its beat is passed before this call, and with t_a >= t_f after it. With
+        t_f - 4 <= t_a <= t_f - 1 the switch reads the staged values from before the fit and the fit adds to the
+        active values from before the switch. The beat is then passed first, and active gives the active set as
+        it stood before that beat.
         """
         if self.fit is None:
             raise RuntimeError("no fit is running")
+        base = self.active if active is None else list(active)
+        if len(base) != 16:
+            raise ValueError("an active set holds 16 coefficients")
         solutions, gain, step = self.fit
         self.fit = None
-        self.staged[:], skips = ghost_update(solutions, self.active, self.staged, gain, step, self.coef_limit)
+        self.staged[:], skips = ghost_update(solutions, base, self.staged, gain, step, self.coef_limit)
         self._count("FIT_SKIPS", skips)
         self._count("FIT_COUNT")
 
     # register port
 
     def status(self):
-        """FIT_BUSY reads 1 between fit_start() and fit_end(), so 0 after a fit that ghost() ran at once."""
+        """FIT_BUSY reads 1 from fit_start() to fit_end(), which stands for the last staging edge, so 0 after a
+        fit that ghost() ran at once."""
         window_valid = self.frame >= WINDOW_FRAMES
         return (int(self.fit_busy) | (int(window_valid) << 1) | (int(self.scan_active) << 2)
                 | (int(self.in_sync) << 3))
@@ -324,8 +339,8 @@ class JscModel:
         """Register or memory write, effective at once.
 
         Bits outside a field are dropped before BASE_DELAY and LOOP_GAIN
-        saturate. A write that meets a counter increment or a fit result in the
-        same edge is passed after that event, so the write wins.
+        saturate. A write that meets a counter increment or the staging of its
+        coefficient in the same edge is passed after that event, so the write wins.
         """
         address &= 0xFFFF
         value &= 0xFFFFFFFF

@@ -828,18 +828,92 @@ def test_fit_stages_with_the_limit_and_active_set_of_its_end():
     assert model.staged != fit_expected(model, bins, templates, 24, 0x4000, 0xFFFF, 0x7FFF, before)
 
 
-def test_fit_skipped_harmonic_keeps_the_staged_value_of_its_end():
+def test_fit_skipped_harmonic_keeps_a_host_write_before_its_staging():
     generator = random.Random(15)
     templates = small_templates(generator)
     templates[32 * 7 + 16:32 * 8] = templates[32 * 7:32 * 7 + 16]
     model = fit_model(generator, templates)
     model.ghost(fit_bins(generator, templates), defer=True)
     model.write(reg.coef_a(8), 1234)
+    model.write(reg.coef_b(8), -1234)
     model.write(reg.coef_a(1), 4321)
     model.fit_end()
     assert model.read(reg.FIT_SKIPS) == 1
     assert model.read(reg.coef_a(8)) == 1234
+    assert model.read(reg.coef_b(8)) == -1234 & 0xFFFFFFFF
     assert model.read(reg.coef_a(1)) != 4321
+
+
+def staging_met_by_switch(switch_first, active_before_switch):
+    """A fit met by one switch, in the model's order for the switch's class."""
+    generator = random.Random(17)
+    templates = small_templates(generator)
+    model = fit_model(generator, templates)
+    model.write(reg.COEF_LIMIT, 1500)
+    bins = fit_bins(generator, templates)
+    model.ghost(bins, defer=True)
+    staged = list(model.staged)
+    active = list(model.active)
+    if switch_first:
+        scan_starts(model, 1, 10)
+        model.fit_end(active=active if active_before_switch else None)
+    else:
+        model.fit_end()
+        scan_starts(model, 1, 10)
+    return model, bins, templates, staged, active
+
+
+def clamped(values, limit):
+    return [min(max(value, -limit), limit) for value in values]
+
+
+def test_switch_well_before_the_staging_is_seen_by_the_fit():
+    model, bins, templates, staged, active = staging_met_by_switch(True, False)
+    assert model.active == clamped(staged, 1500) != active
+    assert model.staged == fit_expected(model, bins, templates, 14, 0x4000, 0xFFFF, 1500, model.active)
+
+
+def test_switch_just_before_the_staging_reads_old_values_on_both_sides():
+    model, bins, templates, staged, active = staging_met_by_switch(True, True)
+    assert model.active == clamped(staged, 1500)
+    fitted = fit_expected(model, bins, templates, 14, 0x4000, 0xFFFF, 1500, active)
+    assert model.staged == fitted
+    assert fitted != fit_expected(model, bins, templates, 14, 0x4000, 0xFFFF, 1500, model.active)
+
+
+def test_switch_from_the_first_staging_edge_takes_the_fit_values():
+    model, bins, templates, staged, active = staging_met_by_switch(False, False)
+    fitted = fit_expected(model, bins, templates, 14, 0x4000, 0xFFFF, 1500, active)
+    assert model.staged == fitted
+    assert model.active == fitted != clamped(staged, 1500)
+
+
+def test_fit_end_takes_a_whole_active_set():
+    generator = random.Random(18)
+    templates = small_templates(generator)
+    model = fit_model(generator, templates)
+    model.ghost(fit_bins(generator, templates), defer=True)
+    with pytest.raises(ValueError):
+        model.fit_end(active=[0] * 15)
+    assert model.fit_busy
+
+
+def test_register_write_around_its_coefficient_staging():
+    generator = random.Random(19)
+    templates = small_templates(generator)
+    model = fit_model(generator, templates)
+    bins = fit_bins(generator, templates)
+    model.ghost(bins, defer=True)
+    fitted = fit_expected(model, bins, templates, 14, 0x4000, 0xFFFF, 0x7FFF, model.active)
+
+    # b_8 written before edge t_f + 15 is replaced, a_1 written after edge t_f stands
+    model.write(reg.coef_b(8), 1111)
+    model.fit_end()
+    model.write(reg.coef_a(1), 2222)
+    assert fitted[0] != 2222 and fitted[15] != 1111
+    assert model.read(reg.coef_b(8)) == fitted[15]
+    assert model.read(reg.coef_a(1)) == 2222
+    assert model.staged[1:15] == fitted[1:15]
 
 
 def test_fit_runs_one_at_a_time():

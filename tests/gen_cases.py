@@ -253,9 +253,9 @@ class Case:
         if not self.model.fit_busy:
             raise RuntimeError("the set started no fit")
 
-    def fit_end(self):
-        """The edge in which the running fit stages its set, passed after what the block took before it."""
-        self.model.fit_end()
+    def fit_end(self, active=None):
+        """The running fit's staging edges, passed after what the block took before them (see JscModel.fit_end)."""
+        self.model.fit_end(active)
 
     def ghost_set(self, bins, fit=False, model=True):
         self.ghost_go(bins)
@@ -267,9 +267,12 @@ class Case:
 
     # frames
 
-    def frame_beats(self, samples, scan_start=False, metro=None, filler=False, tight=False):
+    def frame_beats(self, samples, scan_start=False, metro=None, filler=False, tight=False, before=None):
         metro = metro or {}
+        before = before or {}
         for b in range(12):
+            if b in before:
+                before[b]()
             data = pack_beat(samples[4 * b:4 * b + 4])
             self.beat(data, b == 0, scan_start and b == 0, metro.get(b), filler, tight)
         self.frame += 1
@@ -1455,8 +1458,8 @@ def test_stepclamps(case):
 
 # step rule and fit settings
 # The bench has at most twelve runs, so the sign-off list holds one run of these, repairs, with a core reset
-# between parts. The parts also stand alone (limitstep, fitsettings and fitswitch), because a run stops at the
-# bench's error limit within the first part that fails, and make bench-previous runs each of them.
+# between parts. The parts also stand alone (limitstep, fitsettings, fitswitch and fitstaging), because a run
+# stops at the bench's error limit within the first part that fails, and make bench-previous runs each of them.
 
 def small_templates(rng, bits=6):
     """Templates whose entries take bits bits."""
@@ -1585,14 +1588,23 @@ def limitstep_part(case, example):
     final_reads(case)
 
 
-# the fit's length in core cycles, from the edge that accepts the last bin to the edge that stages the set: eight
-# harmonics of 500 + 2 GHOST_SHIFT cycles each and the update pipeline's tail as the RTL shows it:
-# 4,233 cycles at GHOST_SHIFT 14 and 4,393 at 24
-FIT_TAIL = 9
+# fit timing in core cycles from the edge that accepts the last bin: eight harmonics of 500 + 2 GHOST_SHIFT
+# cycles, then one staging edge a coefficient in register order, the first 8 cycles after the harmonics
+# (4,232 to 4,247 cycles at GHOST_SHIFT 14, 4,392 to 4,407 at 24)
+FIRST_STAGE = 8
+
+# with the testbench's clocks a background register write lands 11 to 15 core cycles after its op, depending on
+# the phase of the register clock, and at full rate beat b of a frame is taken b + b // 3 cycles after beat 0
+WRITE_LEAD = (11, 15)
+BEAT_CYCLES = [beat + beat // 3 for beat in range(12)]
+
+
+def stage_edge(shift, index=0):
+    return 8 * (500 + 2 * shift) + FIRST_STAGE + index
 
 
 def fit_cycles(shift):
-    return 8 * (500 + 2 * shift) + FIT_TAIL
+    return stage_edge(shift, 15)
 
 
 def fit_setup(case, rng, shift, templates=None):
@@ -1627,7 +1639,7 @@ def fitsettings_part(case, first):
     """A fit reads GHOST_SHIFT, LOOP_GAIN and COEF_STEP at its start and COEF_LIMIT as it stages.
 
     With the sample input idle, one write lands about
-    2,410 cycles into a fit of 4,233 (GHOST_SHIFT 14), far from both ends: LOOP_GAIN 0x1000, GHOST_SHIFT 12,
+    2,410 cycles into a fit of 4,247 (GHOST_SHIFT 14), far from both ends: LOOP_GAIN 0x1000, GHOST_SHIFT 12,
     COEF_STEP 200 or COEF_LIMIT 300, after a fit without a write. Each fit adds to an active set of 12 bits that
     differs from the staged one. The write numbered first (1 to 4) goes first and the others after it.
     """
@@ -1709,6 +1721,120 @@ def fitswitch_part(case, templates=None):
         case.read(0x0020 + index)
 
 
+def landing_region(offset, index, before):
+    """Edges from t_f, inside the staging edges, at which a write to staged coefficient index may land.
+
+    The write lands before the coefficient's staging edge or from it on, and on the wider of the two sides of the
+    switch's read of the coefficient, which is at t_f + offset + index.
+    """
+    low, high = (0, index - 1) if before else (index, 15)
+    read = offset + index
+    if low <= read < high:
+        low, high = max((low, read), (read + 1, high), key=lambda span: span[1] - span[0])
+    return low, high
+
+
+def write_cycle(offset, low, high):
+    """Cycle from the switch's beat 0 after which the write's op goes in, so that it lands between low and high
+    edges from t_f with the widest margin. An op can follow any beat, and beats are taken three in every four
+    cycles."""
+    cycles = [16 * frame + BEAT_CYCLES[beat] for frame in range(-4, 1) for beat in range(12)]
+    margin, cycle = max((min(offset + cycle + WRITE_LEAD[0] - low, high - offset - cycle - WRITE_LEAD[1]), cycle)
+                        for cycle in cycles)
+    if margin < 2:
+        raise RuntimeError(f"a write cannot land between t_f + {low} and t_f + {high}")
+    return cycle
+
+
+def fitstaging_part(case, templates=None):
+    """Coefficient switches and staged-coefficient writes that meet a fit's 16 staging edges.
+
+    With t_f the fit's first staging edge, each fit meets one switch, its beat 0 accepted at t_f + offset, and one
+    background write to a staged coefficient that lands inside the staging edges. Up to t_f - 5 the fit adds to
+    the switched active set, from t_f - 4 to t_f - 1 both read the old values, and from t_f on the switch takes
+    the fit's values. The offsets are t_f - 12 and t_f - 5, t_f - 4 and t_f - 1, and t_f, t_f + 2 and t_f + 3.
+    Writes to a_1 or b_1 land after their coefficient is staged and stand, and writes to b_8 or a_8 land before
+    and are replaced. The last fit skips harmonic 8, so its write to a_8 stands. The sample input runs at full
+    rate from a few frames before the switch, and every staged and active coefficient is read back after each fit.
+    """
+    rng = case.rng
+    signal = Signal(rng, amplitude=9000)
+    shift = 14
+    templates = fit_setup(case, rng, shift, templates)
+    case.mode(gap=0, stall=0)
+    case.write(COEF_LIMIT, 1800)
+    lead_frames = 4
+    switch_frame = lead_frames + 2           # BASE_DELAY - 2 frames after the scan start
+
+    # switch offset from t_f, written coefficient, write before its staging edge
+    plans = [(-12, 15, True), (-5, 0, False), (-4, 15, True), (-1, 1, False), (0, 14, True), (3, 0, False),
+             (2, 14, True)]
+    skipping = len(plans) - 1
+    for number, (offset, index, before) in enumerate(plans):
+        case.mark(800 + number)
+        if number == skipping:
+            for word in range(16):
+                case.write(template(32 * 7 + 16 + word), templates[32 * 7 + word])
+        # a new staged set, written while the bins go in, so the switch moves every active value
+        for address, value in random_set(rng).items():
+            case.write(0x0020 + address, u16(value), background=True)
+        fits = case.model.read(FIT_COUNT) + 1
+        case.ghost_fit_start(fit_bins(rng, templates, shift, 600))
+
+        low, high = landing_region(offset, index, before)
+        cycle = write_cycle(offset, low, high)
+        op_frame, op_cycle = divmod(cycle, 16)
+        op_frame += switch_frame
+        op_beat = BEAT_CYCLES.index(op_cycle) + 1
+        if op_beat == 12:
+            op_frame, op_beat = op_frame + 1, 0
+        value = rng.randint(-2048, 2047)
+
+        def send_write(address=0x0020 + index, value=value):
+            case.write(address, u16(value), background=True, model=False)
+
+        # the model takes the switch, the staging and the write in the order in which they meet the coefficient
+        landing = offset + cycle + sum(WRITE_LEAD) / 2
+        events = sorted([(offset + index + 0.5, "switch"), (index - 0.25, "fit"), (landing, "write")])
+        order = [name for _, name in events]
+        split = order.index("switch")
+        old_values = -4 <= offset <= -1
+
+        def model_steps(names, active):
+            for name in names:
+                if name == "fit":
+                    case.fit_end(active if old_values else None)
+                elif name == "write":
+                    case.model.write(0x0020 + index, u16(value))
+
+        # the first beat 0 is taken on the edge after the idle cycles
+        case.idle(stage_edge(shift) + offset - 1 - 16 * switch_frame)
+        for frame in range(switch_frame + 6):
+            before_beat = {op_beat: send_write} if frame == op_frame else None
+            if frame == switch_frame:
+                active = list(case.model.active)
+                model_steps(order[:split], active)
+            case.frame_beats(signal.frame(case.frame + 1), scan_start=frame == lead_frames, before=before_beat)
+            if frame == switch_frame:
+                model_steps(order[split + 1:], active)
+        if case.model.fit_busy or case.model.read(FIT_COUNT) != fits:
+            raise RuntimeError(f"fit {number} did not end")
+        if case.model.read(FIT_SKIPS) != int(number == skipping):
+            raise RuntimeError(f"fit {number} skipped {case.model.read(FIT_SKIPS)} harmonics")
+        print(f"  fit {number}: switch at t_f {offset:+d}, write to coefficient {index} at t_f + "
+              f"{offset + cycle + WRITE_LEAD[0]} to {offset + cycle + WRITE_LEAD[1]} (allowed {low} to {high}), "
+              f"order {', '.join(order)}")
+
+        case.drain()
+        case.read(FIT_COUNT)
+        case.read(FIT_SKIPS)
+        for address in range(0x0020, 0x0040):
+            case.read(address)
+    case.write(COEF_LIMIT, 0x7FFF)
+    case.mode()
+    final_reads(case)
+
+
 def test_limitstep(case):
     """Seed 1: a limit lowered below an active value of 2000, then random settings; seed 2: random settings alone."""
     limitstep_part(case, example=case.seed == 1)
@@ -1723,13 +1849,19 @@ def test_fitswitch(case):
     fitswitch_part(case)
 
 
+def test_fitstaging(case):
+    fitstaging_part(case)
+
+
 def test_repairs(case):
-    """Every part in one run, a core reset between parts; the fit across switches uses the templates of the first fits."""
+    """Every part in one run, a core reset between parts; the later fits use the templates of the first ones."""
     limitstep_part(case, example=True)
     core_reset(case)
     templates = fitsettings_part(case, 1)
     core_reset(case)
     fitswitch_part(case, templates)
+    core_reset(case)
+    fitstaging_part(case, templates)
 
 
 TESTS = {
@@ -1746,6 +1878,7 @@ TESTS = {
     "limitstep": (test_limitstep, [1, 2]),
     "fitsettings": (test_fitsettings, [1, 2, 3, 4]),
     "fitswitch": (test_fitswitch, [1]),
+    "fitstaging": (test_fitstaging, [1]),
     "repairs": (test_repairs, [1]),
 }
 
