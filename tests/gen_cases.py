@@ -852,10 +852,11 @@ def test_ghost(case):
         case.read(coef(h, 1))
 
     # template writes held by a fit, read back before the next one
-    # the idle cycles vary how long each write is held
-    for number in range(4):
+    # steps of 5 idle cycles move each request across register-clock edges, so that the holds take odd and even
+    # numbers of cycles and a held word that drifts while it waits is seen
+    for number in range(6):
         case.ghost_set(ghost_bins(templates, [rng.randint(-300, 300) for _ in range(16)]))
-        case.idle(number)
+        case.idle(5 * number)
         word = rng.randrange(256)
         case.write(template(word), rng.getrandbits(32), hold=True)
         case.op(OP_WAIT_FIT)
