@@ -5,7 +5,7 @@ JSC is delivered as a hard block for the processor's top level. It is an L-shape
 quarter is left free for the spectral block, with eight SRAM macros inside, signals on met1 to met4 and a power grid
 on met4 and met5 whose met5 straps are the block's supply pins. The top places it with the spectral block in its
 notch, feeds its two clocks and resets, joins its supply pins with its own met5 grid and times it by its Liberty
-model. The figures below are those of flow run r36 at commit 7c9df98 with sign-off run sf26, and change with the
+model. The figures below are those of flow run r38 at commit 15556b7 with sign-off run sf30, and change with the
 layout.
 
 Views
@@ -50,9 +50,9 @@ copy of its view, which the check must refuse.
      - port budgets of each mode, constraints of the block in a flat top run
      - read on the layout with no object unmatched
 
-``jsc_physical.v`` holds every cell with its supply pins, 152,415 instances in r36. ``jsc.v`` leaves out the fill,
-decap and tap cells and any antenna diode that is on no net (81,821 of them), which leaves 70,594 instances. The SPEF
-views are extracted as sign-off extracts them, with the same rules and cut resistances. All 74,270 nets of two pins
+``jsc_physical.v`` holds every cell with its supply pins, 151,983 instances in r38. ``jsc.v`` leaves out the fill,
+decap and tap cells and any antenna diode that is on no net (86,110 of them), which leaves 65,873 instances. The SPEF
+views are extracted as sign-off extracts them, with the same rules and cut resistances. All 69,002 nets of two pins
 or more are annotated in each.
 
 The Liberty models are written in function mode, one corner a session with only that corner's libraries loaded, so that each model carries its own corner's delays, with the corner's end-of-life derates loaded, and with a gate's inputs timed one at a time, as sign-off's timer takes them. Their setup and hold checks carry the derates, but their delay arcs (clock to output and clock-tree paths)
@@ -61,39 +61,37 @@ check times the model the same way. Since the top's cell derate of 1.113 then fa
 clock-to-output arc too, where the layout derates them by 1.05, the outputs are compared with a flat run whose nets
 take the cell derate, and the inputs with the flat run as the layout is timed.
 
-.. list-table:: Model against flat timing of the layout, largest difference over 670 port checks, run r36
+.. list-table:: Model against flat timing of the layout, largest difference over 670 port checks, run r38
    :header-rows: 1
 
    * - Corner
      - Setup
      - Hold
-     - Tolerance   * - ss_100C_1v60
-     - 9.1 ps (``sample_out_data[27]``)
-     - 3.7 ps
+     - Tolerance
+   * - ss_100C_1v60
+     - 7.6 ps (``sample_out_data[32]``)
+     - 3.9 ps
      - 25 ps
    * - tt_025C_1v80
-     - 4.7 ps
-     - 2.7 ps
+     - 4.8 ps
+     - 1.7 ps
      - 25 ps
    * - ff_n40C_1v95
-     - 1.7 ps
-     - 2.0 ps
+     - 1.4 ps
+     - 1.1 ps
      - 25 ps
 
-The largest setup differences are pessimistic. The models of release 1.1 were written with the inputs of a gate
-that carry one signal timed as switching together, which cut 26.6 ps from an early arc of a mux whose selects are a
-net and its complement, and read the hold of ``sample_in_frame_start`` 24.6 ps pessimistic at ss (r25). Compared
-with the flat run as the layout is timed, the outputs of r24 read up to 26.4 ps pessimistic at ss.
+The largest setup differences are pessimistic. A gate's inputs are timed one at a time because inputs that carry
+one signal, timed as switching together, shorten an early arc of a mux whose selects are a net and its complement.
 
-On r36's views every check refused its damaged copy (``make views-faults``), including an empty flat run of the
-outputs. The Liberty check's damage scales the first setup arc of an input (``ghost_in_last``) by 1.2 and lengthens it
-by 0.1 ns, since that arc is about 0.1 ns long and scaling alone moved the r15 model by only 19.6 ps, within the
-tolerance.
+On r38's views every check refused its damaged copy (``make views-faults``), including an empty flat run of the
+outputs. The Liberty check's damage scales the first setup arc of an input (``ghost_in_last``, 2.11 to 3.09 ns at ss)
+by 1.2 and also lengthens it by 0.1 ns, so that a short arc would move by more than the tolerance as well.
 
 Outline and pins
 ----------------
 
-The bounding box is 2,783.92 x 1,740.80 um (4.846 mm2), and the notch spans (1,391.96, 0) to (2,783.92, 870.40) um,
+The bounding box is 2,781.16 x 1,740.80 um (4.841 mm2), and the notch spans (1,390.58, 0) to (2,781.16, 870.40) um,
 half of each side. The LEF's size is the bounding box. Its obstructions cover the L on every layer the block uses
 (nwell, pwell, li1 and met1 to met5), less a spacing's width around each pin, and nothing lies in the notch on any
 layer. The block's own placement and routing blockages in the notch stay in its layout and do not appear in the
@@ -118,16 +116,17 @@ instances, and the overlap check of the top's floorplan is expected to flag them
    * - notch's north edge (y = 870.4 um)
      - met2
      - 68
-     - corrected output   * - notch's west edge (x = 1,391.96 um)
+     - corrected output
+   * - notch's west edge (x = 1,390.58 um)
      - met3
      - 67
      - ghost bins
 
 The ports and their timing are given in JSC interface, section Ports. The sample and metrology inputs enter on the
-west edge from y = 1,103.30 to 1,239.30 um, across the channel between lane 0's macros. The corrected output leaves at the notch's inner corner, from x = 1,413.35 to 1,536.63 um, and the ghost-bin pins run along the notch's west
+west edge from y = 1,103.30 to 1,239.30 um, across the channel between lane 0's macros. The corrected output leaves at the notch's inner corner, from x = 1,411.51 to 1,534.79 um, and the ghost-bin pins run along the notch's west
 edge from y = 75.14 to 793.22 um. The spectral block's pins for them therefore belong on its north edge near its
 northwest corner and along its west edge. ``clk`` is on the north edge at x = 1,260.63 um, in the 74 um channel
-between lane 1's two macros, and its only load is the tree's pin buffer (``clkbuf_8``, 0.004 pF) beside the pin. The other
+between lane 1's two macros, and its only load is the tree's pin buffer (``clkbuf_16``, 0.007 pF) beside the pin. The other
 north pins lie from x = 1,727.99 to 1,822.75 um, between lanes 1 and 2. Only met5 is free for top wiring over the block, and there only
 on the supply stripes.
 
@@ -138,7 +137,7 @@ The supply pins are ``VDD`` and ``VSS`` at 1.8 V, and the SRAMs' ``vccd1`` and `
 Each pin is a set of horizontal met5 stripes, 1.6 um wide, 65 for each net. The regular stripes, 63 of each
 net, lie at a pitch of 27.2 um, with VDD centred at y = 38.08 um + k x 27.2 um and VSS 13.6 um lower, in block
 coordinates. Over the turned SRAMs a further VDD and VSS pair, 3.4 um apart, lies at y = 46.58 and 43.18 um over the
-bins macro and at y = 1,025.78 and 1,022.38 um over lanes 1 and 2. Stripes above the notch run from x = 10.12 to 2,773.80 um, and those beside it from x = 10.12 to 1,390.36 um, 1.6 um short of the notch. No grid enters the
+bins macro and at y = 1,025.78 and 1,022.38 um over lanes 1 and 2. Stripes above the notch run from x = 10.12 to 2,771.04 um, and those beside it from x = 10.12 to 1,388.98 um, 1.6 um short of the notch. No grid enters the
 notch.
 
 The LEF leaves a band free on met5 along every stripe, 1.6 um either side of it and on to the edges of the L. The
@@ -148,14 +147,15 @@ whole length. The two pairs over the turned SRAMs lie off that pitch. They are j
 the grid inside the block, but the IR figures below take them as fed as well. The top's met4 does not reach the block,
 since met4 is closed over the L.
 
-.. list-table:: Static IR drop, run sf26
+.. list-table:: Static IR drop, run sf30
    :header-rows: 1
 
    * - Rail
      - Block's drop
      - Limit for the rail
-     - Left for the top   * - VDD
-     - 0.055% (0.99 mV)
+     - Left for the top
+   * - VDD
+     - 0.047% (0.85 mV)
      - 2% (36 mV)
      - 1.95%
    * - VSS
@@ -165,7 +165,7 @@ since met4 is closed over the L.
 
 The drops add, so the top's grid, package and pads must keep their own drop at the block's pins within what is left.
 The block's figures take ideal supplies over the whole length of all 65 VDD and 65 VSS pin shapes and the sign-off
-power of 154.5 mW (86 mA). A top that joins the stripes only at their ends raises the block's share, and that case
+power of 149.7 mW (83 mA). A top that joins the stripes only at their ends raises the block's share, and that case
 has not been analysed. The SRAMs have no power view, and the power figure takes 5 mW for each of them on top of their
 Liberty clock energy, so it is an estimate.
 
@@ -182,21 +182,21 @@ Clocks and resets
    * - ``clk``, core
      - 12.0 ns
      - 40.0 ns
-     - 3.126, 1.773, 1.207 ns
+     - 3.158, 1.795, 1.224 ns
    * - ``reg_clk``, register port, asynchronous to ``clk``
      - 50.0 ns
      - 40.0 ns
-     - 0.924, 0.518, 0.348 ns
+     - 0.911, 0.504, 0.337 ns
 
 Insertion is the latest register or SRAM clock pin with the derates, from an input driven by
-``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.383 ns at ss, 0.247 ns at tt and 0.177 ns at ff. Its insertion
-at ss meets the 3.5 ns goal of JSC specification, section Clock tree, by 0.374 ns (2.818 ns without the derates). The
-Liberty models give the latency as clock-tree path arcs by input slew, without the derates (2.25 to 2.99 ns for
+``sky130_fd_sc_hd__buf_2``. The skew of ``clk`` is 0.473 ns at ss, 0.298 ns at tt and 0.219 ns at ff. Its insertion
+at ss meets the 3.5 ns goal of JSC specification, section Clock tree, by 0.342 ns (2.848 ns without the derates). The
+Liberty models give the latency as clock-tree path arcs by input slew, without the derates (2.26 to 3.03 ns for
 ``clk`` at ss over the table's input slews), and the top balances its own registers on the block's ports to them.
 Each clock must reach its pin within the clock-path transition limit of 0.40 ns.
 
-Inside the block the ``clk`` tree stays within that limit at every corner: at most 0.363 ns at ss, and the register
-and SRAM clock pins see at most 0.197 ns at ss.
+Inside the block the ``clk`` tree stays within that limit at every corner: at most 0.362 ns at ss, and the register
+and SRAM clock pins see at most 0.221 ns at ss.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each is synchronized inside in its own domain. Each
 must be held low for at least 200 ns (four ``reg_clk`` cycles), alone or with the other. Either may be asserted alone,
@@ -218,17 +218,17 @@ the core clock.
      - Flip-flops
    * - 0, 1, 2, 4, 5
      - ``clk``
-     - 1,547 each
+     - 1,557 each
    * - 3, 6
      - ``clk``
-     - 1,548 each
+     - 1,558 each
    * - 7
      - ``reg_clk``
      - 99
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths are those of the stitching, and a flush of every
 chain through the final netlist returned its pattern after exactly that many cycles. The longest chain sets the
-shift length at 1,548 cycles.
+shift length at 1,558 cycles.
 
 Timing at the top
 -----------------
