@@ -531,8 +531,8 @@ Standard cells take 46% of the core area that the macros leave free. The planned
 
 The outline is corrected to the cell area that synthesis measures. The frozen RTL synthesized to 0.527 mm2, which
 set the locked goal of a 4.557 mm2 bounding box (the 46% outline was given as 2,701.2 x 1,688.2 um, whose
-product is 4.560 mm2, with a core L of 3.331 mm2; the goal stands as locked). Synthesis reads the layout's transition aim, and at 0.70 ns it gives 0.523 mm2 (49,979 cells), whose 46%
-outline is 2,696.8 x 1,685.5 um. The macros fill two thirds of that L, and the quarter is narrower than two
+product is 4.560 mm2, with a core L of 3.331 mm2; the goal stands as locked). Synthesis reads the layout's transition aim, and at 0.70 ns it gives 0.518 mm2 (49,119 cells), whose 46%
+outline is 2,692.5 x 1,682.8 um. The macros fill two thirds of that L, and the quarter is narrower than two
 512x32 macros side by side in either orientation.
 
 Arrangements in the L
@@ -898,7 +898,7 @@ placer it took about 1,180 buffers sized for the core clock; the tree has about 
 Figures as built
 ----------------
 
-Flow run r36 at commit 7c9df98, with sign-off run sf26 and the own scripts on its layout, gives:
+Flow run r38 at commit 15556b7, with sign-off run sf30 and the own scripts on its layout, gives:
 
 .. list-table::
    :header-rows: 1
@@ -906,23 +906,23 @@ Flow run r36 at commit 7c9df98, with sign-off run sf26 and the own scripts on it
    * - Figure
      - Value
    * - standard cells
-     - 52,465 at synthesis, 70,524 in the routed report with scan, clock tree, reset and scan enable trees and repair
+     - 49,119 at synthesis, 65,790 in the routed report with scan, clock tree, reset and scan enable trees and repair
    * - outline
-     - 2,783.9 x 1,740.8 um, bounding box 4.846 mm2; cells at 57.0% of the free core
+     - 2,781.2 x 1,740.8 um, bounding box 4.841 mm2; cells at 53.8% of the free core
    * - setup at ss_100C_1v60 with the end-of-life derate
-     - +0.334 ns
+     - +0.260 ns
    * - hold at ff_n40C_1v95
-     - +0.103 ns
+     - +0.052 ns
    * - ``clk`` insertion at ss, tt, ff
-     - 3.482 ns (3.143 ns without derates), 1.966 ns, 1.325 ns
+     - 3.158 ns (2.848 ns without derates), 1.795 ns, 1.224 ns
    * - ``clk`` skew at ss, tt, ff
-     - 0.488 ns, 0.294 ns, 0.208 ns
+     - 0.473 ns, 0.298 ns, 0.219 ns
    * - clock-tree slew at ss
-     - at most 0.397 ns; clock pins at most 0.194 ns (111.8 ps at tt)
+     - at most 0.362 ns; clock pins at most 0.221 ns (124.9 ps at tt)
    * - SRAM address, mask and select slew at ss
-     - at most 0.093 ns
+     - at most 0.085 ns
    * - static IR drop
-     - 0.055% on VDD, 0.048% on VSS
+     - 0.047% on VDD, 0.048% on VSS
 
 Functional ECO 1
 ----------------

@@ -66,3 +66,12 @@ byte, and its sign-off command (run sf27) ended in SIGNOFF OPEN with 29 checks p
 with the record check within 2% of ``runs/signoff.csv`` (18 of 18); the whole run took 49 minutes, and all 10 own
 scripts passed in it. ECO 1's flow (``flow/eco.mk``, ``signoff/jsc_eco1.toml``) is no
 longer part of ``make signoff`` and runs at afe0139.
+
+Release 1.6
+-----------
+
+Release 1.6 stages the ghost fit's result one coefficient a cycle through one adder and one clamp, which returns the
+outline to release 1.4's 4,841,443 um2 (*Release 1.6: fit staging one coefficient a cycle*). ``make gds views
+THREADS=8`` in the working tree at 15556b7's RTL and flow built it (run r38), and sign-off run sf30 (``signoff run
+signoff/jsc.toml -j 7 --record``, at b5c2f90) ended in SIGNOFF OPEN with 28 checks passed and only ``die_area_um2``
+open, while ``make signoff-scripts`` passed all 10 own scripts on r38.

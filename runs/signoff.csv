@@ -2,19 +2,19 @@ name,figure,value
 jsc,bench_lane_samples_per_kcycle,1000
 jsc,bench_steady_end_ns,343398
 jsc,bench_steady_start_ns,212862
-jsc,cell_area_um2,773843
-jsc,core_area_um2,4.75088e+06
-jsc,die_area_um2,4.84625e+06
-jsc,excepted_endpoints,11998
+jsc,cell_area_um2,728868
+jsc,core_area_um2,4.74613e+06
+jsc,die_area_um2,4.84144e+06
+jsc,excepted_endpoints,12004
 jsc,exceptions,10
-jsc,hold_slack_ns,0.103171
+jsc,hold_slack_ns,0.051804
 jsc,max_delays_ns,12
 jsc,period_ns,12
-jsc,power_mw,154.483
-jsc,setup_slack_ns,0.334427
-jsc,synth_cells,52465
-jsc,timed_endpoints,53819
-jsc,wire_length_um,3.79393e+06
+jsc,power_mw,149.686
+jsc,setup_slack_ns,0.260044
+jsc,synth_cells,49119
+jsc,timed_endpoints,53679
+jsc,wire_length_um,3.66728e+06
 jsc-eco1,bench_lane_samples_per_kcycle,1000
 jsc-eco1,bench_steady_end_ns,343398
 jsc-eco1,bench_steady_start_ns,212862
