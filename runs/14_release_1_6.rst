@@ -6,7 +6,9 @@ a COEF_LIMIT clamp for each of them. The synthesis grew from release 1.4's size 
 derives the outline from the synthesized area, and the bounding box grew from 4,841,443 to 4,846,248 um2, past the
 figure given for the listed die-area miss. Release 1.6 stages the result one coefficient a cycle through one adder
 and one clamp, which keeps the rules of release 1.5 and returns the outline to 4,841,443 um2. The layout is built
-whole (run r38) and sign-off run sf30 judged it.
+whole (run r38) and sign-off run sf30 judged it. ``make signoff`` from a clean checkout of c5fc8f8, which holds
+these records, rebuilt the layout to the byte in its final DEF, netlist and synthesis and repeated the sign-off and
+own scripts with the same figures in 53 minutes (runs r39 and sf31, the record check 18 of 18).
 
 .. image:: r38_routed.png
    :width: 480

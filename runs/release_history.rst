@@ -74,4 +74,8 @@ Release 1.6 stages the ghost fit's result one coefficient a cycle through one ad
 outline to release 1.4's 4,841,443 um2 (*Release 1.6: fit staging one coefficient a cycle*). ``make gds views
 THREADS=8`` in the working tree at 15556b7's RTL and flow built it (run r38), and sign-off run sf30 (``signoff run
 signoff/jsc.toml -j 7 --record``, at b5c2f90) ended in SIGNOFF OPEN with 28 checks passed and only ``die_area_um2``
-open, while ``make signoff-scripts`` passed all 10 own scripts on r38.
+open, while ``make signoff-scripts`` passed all 10 own scripts on r38. For c5fc8f8, which holds those figures,
+``make signoff`` from a clean checkout with an empty ``build/`` and ``HOME`` (run r39) reproduced r38's DEF, netlist
+and synthesis to the byte, and its sign-off command (run sf31) ended in SIGNOFF OPEN with 29 checks passed and only
+``die_area_um2`` open, with the record check within 2% of ``runs/signoff.csv`` (18 of 18); the whole run took 53
+minutes, and all 10 own scripts passed in it.

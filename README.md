@@ -14,7 +14,8 @@ rules of release 1.5 stand: a move never exceeds COEF_STEP, a fit takes one valu
 COEF_STEP, and each staged value is the active value plus the correction, clamped to COEF_LIMIT as they stand when
 that coefficient is staged. Synthesis falls from 52,465 to 49,119 cells and the outline returns to release 1.4's
 4,841,443 um2. The layout is built whole (run r38) and sign-off run sf30 ended in SIGNOFF OPEN with only the die-area
-goal open, and every own script passes. The block is not signed off, since the die area stays pending
+goal open, and every own script passes; `make signoff` from a clean checkout of c5fc8f8 rebuilt the layout to the
+byte and repeated both (runs r39 and sf31). The block is not signed off, since the die area stays pending
 (`signoff/pending`). ECO 1's patches, stage and configuration (`eco/`, `flow/eco.mk`, `signoff/jsc_eco1.toml`) stay in
 the tree but run at commit afe0139. The run history of every release is in `runs/` (*Release history*).
 
@@ -30,7 +31,7 @@ the tree but run at commit afe0139. The run history of every release is in `runs
 | 1.3 | 632e374 | r30 (= r29 at baf6aac, = k9; = r31 at cae3013) | sf20 (sf19 recorded) | SIGNOFF OPEN | die area 4.841 mm2 | 81 min, `make signoff` (r30); 12.6 min, `make gds` at 6 threads (r31) |
 | 1.4 (ECO 1) | d0afb6a | r33 (= g17) | sf22 (recorded) | SIGNOFF OPEN | die area 4.841 mm2; own proof of the ECO netlist ran out of budget | 6.8 min, `make eco` after r31's `make gds` (12.6 min) |
 | 1.5 | 4e0b14b | r37 (= r36 at 7c9df98, = r35) | sf27 (sf26 recorded) | SIGNOFF OPEN | die area 4.846 mm2 | 49 min, `make signoff` (r37); 14.9 min, `make gds views` (r36) |
-| 1.6 | b5c2f90 | r38 (at 15556b7) | sf30 (recorded) | SIGNOFF OPEN | die area 4.841 mm2 | not yet run; 10.6 min `make gds` and 6.7 min `make views` in the working tree (r38) |
+| 1.6 | c5fc8f8 | r39 (= r38 at 15556b7) | sf31 (sf30 recorded) | SIGNOFF OPEN | die area 4.841 mm2 | 53 min, `make signoff` (r39) |
 
 ## Targets
 
