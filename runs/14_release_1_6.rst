@@ -61,7 +61,7 @@ to 4 edges ahead of the first staging edge. The case generator has a new part, `
 rate whose staging meets a switch at t_f - 12, -5, -4, -1, 0, +3 and +2 and a background write to a_1, b_1, a_8 or
 b_8 inside the staging edges, one of them with harmonic 8 skipped. Every staged and active coefficient is read back
 exactly after each fit. The bench's register crossing is not cycle exact, so the generator places each write by its
-measured landing window (11 to 15 cycles after its operation) with at least 2 edges of margin. The part stands alone
+measured landing window (11 to 15 cycles after its operation, run pr1) with at least 2 edges of margin. The part stands alone
 and joins the sign-off run ``repairs`` after a core reset. On 843701e's RTL, which staged all sixteen coefficients at
 one edge, it fails at its first fit (run bp3)::
 

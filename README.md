@@ -114,7 +114,8 @@ with `--record`: release 1.6's in run sf30, ECO 1's in run sf22.
   q3, *Locked outline and release 1.2*). The row in `signoff/pending` gives the figure and this limit.
 - The clock tree follows the placement. On release 1.1's placement the release 1.3 tree settings gave two trunk pins
   over 0.40 ns (trial k10), and release 1.5's layout came within 3 ps of that limit and 18 ps of the 3.5 ns insertion
-  limit (run r36), so the settings are not shown to hold on every placement. r38 reads 0.362 ns and 3.158 ns.
+  limit (7c9df98, run r36), so the settings are not shown to hold on every placement. r38 reads 0.362 ns and 3.158 ns
+  (15556b7, run r38's own scripts).
 - On r38 global routing took the double-width rule off 143 trunk nets in crowded gcells before the detailed route.
   The final DEF holds the rule on every trunk net and the own trunk report passes, but the widths drawn on those nets
   were not measured (15556b7, run r38).
@@ -122,23 +123,26 @@ with `--record`: release 1.6's in run sf30, ECO 1's in run sf22.
   the kit has only a typical SRAM view (15556b7, run r38: at most 0.085 ns).
 - A COEF_LIMIT write that lands within a fit's 16 staging edges is not tested, and the model cannot express one. A
   register write or a coefficient switch within about 20 cycles of a fit's start is not tested, since the bench's
-  register crossing is not cycle exact (tests of 3775b64, run bp3).
-- The bench run `repairs` takes 178,494 of the bench's 200,000 cycles, so little room is left for further parts.
+  register crossing is not cycle exact (tests of 3775b64, runs pr1 and bp3).
+- The bench run `repairs` takes 178,494 of the bench's 200,000 cycles, so little room is left for further parts
+  (b5c2f90, run sf30).
 - ID reads 0x4A53_0104 in releases 1.4 to 1.6, since the register map did not change, so software cannot tell them
-  apart by it. Release 1.6's fit keeps FIT_BUSY and `ghost_in_ready` 15 cycles longer than release 1.5's.
+  apart by it (b5c2f90, the bench's ID reads in run sf30). Release 1.6's fit keeps FIT_BUSY and `ghost_in_ready` 15
+  cycles longer than release 1.5's (15556b7, *JSC specification*, Ghost fit; measured in run pr1).
 - ECO 1's own proof of its netlist against the patched RTL ended INCONCLUSIVE at its 30-minute budget (d0afb6a,
   run eq33 on r33). Release 1.6 does not use the ECO netlist; its own chain passes.
 - `scan_en` is held in both sign-off modes, so its tree is timed only in the flow, against one 40 ns shift period
-  with 16 ns outside (*JSC integration notes*, Scan).
+  with 16 ns outside (*JSC integration notes*, Scan; 15556b7, run r38).
 - Paths through the SRAMs rest on their typical timing view, which sign-off scales by the kit cells' slow-to-typical
-  ratio, so they are estimates, as are the macros' power and IR drop.
+  ratio, so they are estimates, as are the macros' power and IR drop (b5c2f90, run sf30 notes).
 - Sign-off's RTL comparison is not a full proof: 613 of 33,542 compare points (the ghost solver's partial products)
   rest on 20,000 random cycles (15556b7, run sf30). A clock gate copy's latch may power up unlike its original's until
   the clock's first low phase, which no run compares.
 - STEP_CLAMPS's saturation and a clear meeting a count are tested on the RTL only, by the own counter bench (15556b7,
   run r38's own scripts).
-- A SHEAR write during streaming pauses the sample input for up to 8 cycles (JSC interface, Sample streams).
+- A SHEAR write during streaming pauses the sample input for up to 8 cycles (JSC interface, Sample streams; RTL of
+  15556b7).
 - Mutants 11 and 27 survive (b5c2f90, run sf30): 11 is the register port's `waiting` flag (*RTL freeze and runs r3 to
   r12*), and 27 a term of lane 2's gate enable that another term covers (*Release 1.5: step rule, fit settings and
   SRAM pin slews*).
-- DRC density is not checked by the sign-off command.
+- DRC density is not checked by the sign-off command (b5c2f90, run sf30 note).
